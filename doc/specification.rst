@@ -1,0 +1,290 @@
+Vidalia-DPC specification
+=========================
+
+Vidalia-DPC corrects the switching sequence of a segmented 16-bit, 9 GS/s
+DAC. Every ``clk_core`` cycle (1.125 GHz) it takes eight consecutive
+samples and gives, for each of eight lanes, 64 unary cell selects and a
+corrected 10-bit binary word. The unary cells are used in rotation
+(data-weighted averaging). The binary word carries a correction for the
+mismatch of the cells that switch and of the level that is held. The block
+is implemented in ASAP7 as one lane partition, ``dpc_lane``, hardened once
+and placed eight times under the top, ``vidalia_dpc``, which holds the
+eight table memories and the shared logic.
+
+What the ports and registers do is given in the interface specification.
+This document gives the implementation: names, pipeline, units, clocks,
+floorplan and the budgets behind them.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``vidalia_dpc``, sign-off configuration ``signoff/vidalia_dpc.toml``
+   * - Lane partition
+     - ``dpc_lane``, configuration ``signoff/dpc_lane.toml``, instances
+       ``u_lane0`` to ``u_lane7``
+   * - Table memory
+     - ``dpc_sram`` around ``fakeram_256x128``, instances ``u_sram0`` to
+       ``u_sram7``
+   * - Clocks
+     - ``clk_core`` 888.889 ps, ``clk_cfg`` 1777.778 ps (rising edges
+       aligned), ``clk_scan`` 4000 ps
+   * - Modes
+     - ``func``, ``shift``
+   * - Sizing parameter
+     - ``TERMS``, terms per cell, 1 to 3, set in ``rtl/dpc_params.vh``
+
+The sign-off limits are kept in ``signoff/vidalia_dpc.limits.toml`` and
+``signoff/dpc_lane.limits.toml``. They match clocks, modes and ports by the
+names above.
+
+Pipeline
+--------
+
+A vector passes eight register stages, so the latency is eight
+``clk_core`` cycles in every mode of operation. The requirement allows ten,
+which leaves two stages in reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Where
+     - Registers
+   * - T1
+     - top, west
+     - the port vector, or the mute vector, and its tag
+   * - T2
+     - top, west
+     - the eight offset-binary sample words, codes, prefix offsets, the
+       vector sum, lane 7's code of the previous vector, tag
+   * - L1
+     - lane, pin edge
+     - sample word, previous code, lane pointer, tag. The table row byte
+       has its own clock gate and a mux in front of it.
+   * - L2
+     - lane
+     - ``on``, ``rise`` and ``fall`` masks, group counts, LSB word, tag
+   * - L3
+     - lane
+     - table entries times group counts with one 3:2 level, term rows
+       with the first carry-save levels
+   * - L4
+     - lane
+     - carry-save levels down to four rows
+   * - L5
+     - lane
+     - two 3:2 levels, carry-propagate add, saturation, the mute word of a
+       tagged vector, delayed ``on`` mask
+   * - T3
+     - top, east
+     - ``dac_sel``, ``dac_bin``
+
+The pointer *P* sits in ``dpc_pointer`` in the middle of the spine. Its
+6-bit add and mute select close in one cycle. In the same cycle *P* plus
+each lane's prefix offset is captured by that lane's L1 register. For a
+tagged vector T2 holds zero offsets, so every lane pointer equals *P*.
+
+The lane's L1 row register addresses its table memory directly. The
+memory captures the row at the L2 edge, and the lane captures the read data
+at L3 after the group-count select and one compressor level. Both of these
+paths are fixed at one cycle by the architecture, so no stage may be added
+inside them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Unit
+     - Level
+     - Function
+   * - ``dpc_lane_input``
+     - lane
+     - L1 registers, table row register and its mux
+   * - ``dpc_therm_rotate``
+     - lane
+     - thermometer decode and rotation of the current and previous codes,
+       masks, group counts
+   * - ``dpc_term_bank``
+     - lane
+     - 64 x ``TERMS`` x 10 term flops, written through clock gates
+   * - ``dpc_group_select``
+     - lane
+     - table entry times group count, one 3:2 level
+   * - ``dpc_csa_tree``
+     - lane
+     - carry-save tree of the term rows and table partial sums
+   * - ``dpc_lane_output``
+     - lane
+     - final add, saturation, mute word, output registers
+   * - ``dpc_prefix``
+     - top
+     - T1 and T2 banks, prefix sums and vector sum
+   * - ``dpc_pointer``
+     - top
+     - pointer *P*, mute select, the eight lane pointers
+   * - ``dpc_axi_slave``
+     - top
+     - AXI4-Lite slave and registers on ``clk_cfg``
+   * - ``dpc_config``
+     - top
+     - command transfer from ``clk_cfg`` to ``clk_core``, term write bus,
+       table row load and write, mute, drain and run control
+   * - ``dpc_output_bank``
+     - top
+     - T3 output registers
+   * - ``dpc_sram``
+     - top
+     - wrapper of ``fakeram_256x128``
+   * - ``dpc_clock_gate``
+     - both
+     - wrapper of the integrated clock gate cell
+   * - ``dpc_clock_mux``
+     - top
+     - wrapper of the scan clock select at each tree root
+   * - ``dpc_reset_sync``
+     - top
+     - wrapper of the two-stage reset synchronizer
+
+The simulation model of ``fakeram_256x128`` is the project's own
+(``tb/models/fakeram_256x128.v``), because the kit's model ORs each write
+into the row. A read or write while ``ce_in`` is low gives unknown read
+data, as in the kit's model.
+
+Lane ports
+----------
+
+All lane ports are on its ``clk`` and are driven by, or captured in,
+registers of the top or of the lane, so the lane's budgets are plain
+register-to-register paths across its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``
+     - in
+     - ``clk_core`` trunk, ungated
+   * - ``rst_n``
+     - in
+     - synchronous core reset from the top's synchronizer, active low
+   * - ``run``
+     - in
+     - enables the lane's datapath clock gate
+   * - ``smp_word[15:0]``
+     - in
+     - offset-binary sample *u* from T2
+   * - ``smp_prev[5:0]``
+     - in
+     - previous code of this lane from T2
+   * - ``smp_ptr[5:0]``
+     - in
+     - lane pointer *p*\ :sub:`i` from ``dpc_pointer``
+   * - ``smp_valid``
+     - in
+     - 0 for a tagged vector
+   * - ``ram_addr[7:0]``
+     - out
+     - table row, from the L1 row register, to the memory's ``addr_in``
+   * - ``ram_rdata[127:0]``
+     - in
+     - table read data from the memory's ``rd_out``
+   * - ``ram_row[7:0]``, ``ram_load``
+     - in
+     - row to load into the row register for a table write
+   * - ``cfg_we``
+     - in
+     - one-cycle term write strobe
+   * - ``cfg_cell[5:0]``, ``cfg_term[1:0]``, ``cfg_wdata[9:0]``
+     - in
+     - cell, term index and value of a term write
+   * - ``dac_sel[63:0]``, ``dac_bin[9:0]``
+     - out
+     - L5 outputs to the top's T3 bank
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - test mode and scan enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 
+     - the lane's four scan chains
+
+The lane's L1 row register is clocked by its own gate, enabled by ``run``,
+``ram_load`` or reset. It takes ``ram_row`` when ``ram_load`` is 1 and
+``smp_word[15:8]`` otherwise. The memory's address pins therefore have no
+mux in front of them. For a table write the top raises ``ram_load`` for one
+cycle and drives ``we_in``, ``ce_in`` and ``wd_in`` of the memory in the
+next cycle, so the row is written at the edge after the row load.
+
+For a term write the top raises ``cfg_we`` for one cycle. The lane
+registers the write bus once and then opens the clock gate of the one
+addressed term, so the term holds its new value two edges after the
+``cfg_we`` cycle. The top answers the write later than that.
+
+Reset of the lane opens every clock gate of the lane, clears every term
+flop and puts a tagged vector with pointer 0 into every stage, so
+``dac_sel`` shows cells 32 to 63 and ``dac_bin`` is 0.
+
+Mute, drain and run
+-------------------
+
+``dpc_config`` copies ``CTRL.MUTE`` into the core domain at every
+``clk_core`` edge. While the copy is 1, T1 takes the mute vector and tags
+it. A drain counter counts eight edges from the first tagged vector, after
+which every stage holds tagged vectors. ``run`` then falls, which closes the
+root gates of the top's datapath banks and of every lane, and the memories'
+``ce_in`` falls with it. ``STATUS.MUTED`` reads 1 from then on, and only
+then are term and table writes carried out. When the copy returns to 0,
+``run`` rises in the same edge, so T1 takes the port at the next edge with
+its clock running. A vector with ``smp_valid`` low is tagged in the same
+way but does not stop the clocks.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` and ``clk_cfg`` come from the same PLL and are timed together,
+so every path between them has one ``clk_core`` period. In ``shift`` mode
+``scan_mode`` selects ``clk_scan`` at the root of each tree through
+``dpc_clock_mux``, and ``scan_en`` selects the scan path and opens every
+clock gate through its test input.
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. All other logic is
+reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
+Every clock gate is held open while its domain's synchronized reset is
+asserted, so the reset reaches the flops behind gates that ``run`` or a
+term write would close.
+
+``core_rst_n`` is also released through a synchronizer on ``clk_cfg``.
+Its output blocks the AXI slave, forces ``CTRL.MUTE`` to 1 and ends an
+outstanding write with SLVERR. The AXI slave's ready and valid outputs are
+gated by the synchronized ``cfg_rst_n``, whose assertion is asynchronous,
+so they fall as soon as the pin falls.
+
+Every tree is gated at its root. Each lane gates its datapath with one
+clock gate enabled by ``run`` from the top, and its term flops with
+write-enable gates hanging off the ungated lane clock, so terms can be
+written while muted. The top gates its T1, T2, pointer and T3 banks in the
+same way.
+
+Scan
+----
+
+Full scan uses ``SDFHx*`` flops, which have only an inverting output, so
+chains invert. Each lane has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]``. The top joins each lane chain with a share of its own
+flops into 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Chains
+that cross between trees get a lockup latch, and no chain ends on a
+synchronizer's first stage. The RTL declares the scan ports and drives
+``scan_out`` low. The chains are stitched after placement.
