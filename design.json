@@ -1,20 +1,79 @@
 {
   "top": "vidalia_dpc",
-  "files": [],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_cfg", "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 4.0}
+  "files": [
+    "rtl/common/dpc_clock_gate.v",
+    "rtl/common/dpc_clock_mux.v",
+    "rtl/common/dpc_reset_sync.v",
+    "rtl/common/dpc_sram.v",
+    "rtl/lane/dpc_compressor_3to2.v",
+    "rtl/lane/dpc_csa_level.v",
+    "rtl/lane/dpc_csa_reduce.v",
+    "rtl/lane/dpc_csa_tree.v",
+    "rtl/lane/dpc_full_adder.v",
+    "rtl/lane/dpc_group_select.v",
+    "rtl/lane/dpc_lane.v",
+    "rtl/lane/dpc_lane_input.v",
+    "rtl/lane/dpc_lane_output.v",
+    "rtl/lane/dpc_term_bank.v",
+    "rtl/lane/dpc_therm_rotate.v",
+    "rtl/top/dpc_axi_slave.v",
+    "rtl/top/dpc_config.v",
+    "rtl/top/dpc_output_bank.v",
+    "rtl/top/dpc_pointer.v",
+    "rtl/top/dpc_prefix.v",
+    "rtl/top/vidalia_dpc.v"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/dpc_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vidalia_dpc/config.mk", "sdc": ["constraints/vidalia_dpc.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vidalia_dpc/config.mk",
+    "sdc": [
+      "constraints/vidalia_dpc.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

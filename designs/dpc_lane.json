@@ -1,15 +1,51 @@
 {
   "top": "dpc_lane",
-  "files": [],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "files": [
+    "rtl/lane/dpc_compressor_3to2.v",
+    "rtl/lane/dpc_csa_level.v",
+    "rtl/lane/dpc_csa_reduce.v",
+    "rtl/lane/dpc_csa_tree.v",
+    "rtl/lane/dpc_full_adder.v",
+    "rtl/lane/dpc_group_select.v",
+    "rtl/lane/dpc_lane.v",
+    "rtl/lane/dpc_lane_input.v",
+    "rtl/lane/dpc_lane_output.v",
+    "rtl/lane/dpc_term_bank.v",
+    "rtl/lane/dpc_therm_rotate.v",
+    "rtl/common/dpc_clock_gate.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/dpc_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/dpc_lane/config.mk", "sdc": ["constraints/dpc_lane.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dpc_lane/config.mk",
+    "sdc": [
+      "constraints/dpc_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -88,8 +88,9 @@ The AXI ports are ``axi_awaddr[15:0]``, ``axi_awvalid``, ``axi_awready``,
 ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr[15:0]``,
 ``axi_arvalid``, ``axi_arready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``,
 ``axi_rvalid`` and ``axi_rready``. There is no ``AWPROT`` or ``ARPROT``.
-Every AXI output is driven by a register and then gated by the
-configuration reset, so no input reaches an output in the same cycle.
+Every AXI output is driven by a register. The ready and valid outputs are
+then gated by both resets as seen on ``clk_cfg``, so they fall as soon as
+either reset pin falls, and no input reaches an output in the same cycle.
 
 Timing at the ports
 ^^^^^^^^^^^^^^^^^^^
@@ -180,17 +181,21 @@ For a tagged vector every lane shows the mute word: cells *P*-32 to *P*-1
 While the block stays muted the outputs therefore hold one constant word.
 
 The mute takes effect at a fixed time. Let edge *E* be the ``clk_cfg``
-edge at which the slave accepts a write that changes ``CTRL.MUTE``. The
-first ``clk_core`` edge that samples the new value is edge *E* + 2 in
-``clk_core`` cycles. When ``CTRL.MUTE`` goes to 1, the vector at edge
-*E* + 2 and every later one is tagged. When it goes to 0, the port vector
-at edge *E* + 2 is the first one taken. It leaves at the fixed latency, and
+rising edge that completes the write to ``CTRL`` (``axi_awvalid``,
+``axi_awready``, ``axi_wvalid`` and ``axi_wready`` all high). ``CTRL.MUTE``
+takes its new value at *E*. Count ``clk_core`` edges from *E*, so that
+*E* + 1 is the ``clk_core`` edge half a ``clk_cfg`` cycle later. When
+``CTRL.MUTE`` goes to 1, the vector at edge *E* + 2 and every later one is
+tagged. When it goes to 0, the port vector at edge *E* + 2 is the first one
+taken. It leaves at the fixed latency, and
 lane 0 sees code 32 ending at *P* as its previous sample, so it rises and
 falls against the mute word.
 
 Eight cycles after the first tagged vector of a mute, every stage holds
 tagged vectors. The block then stops the clocks of its datapath and of its
-lanes, and switches off the tables' memories, and ``STATUS.MUTED`` reads 1.
+lanes, and switches off the tables' memories. The last clocked edge is
+*E* + 9, and ``STATUS.MUTED`` reads 1 for a read accepted at *E* + 10 or
+later.
 Only the clock trunk up to the root gates, the configuration side and
 leakage still draw power. Term and table writes are carried out only in
 this state.
@@ -281,11 +286,19 @@ Reads are accepted one at a time in the same way, and the data come with
 ``axi_rvalid`` in a later cycle. Reads and writes do not wait for each
 other.
 
-``axi_bvalid`` rises only once the write has taken effect. For ``CTRL`` and
-the ``STAGE`` registers that is the cycle after acceptance. A ``TERM`` or
-``TABLE`` write first waits for ``STATUS.MUTED``, and is answered once the
-term flops or the table row hold the new value. A following write, to
-``CTRL`` for example, therefore cannot overtake it.
+``axi_awready`` and ``axi_wready`` rise one cycle after both valids are
+seen high, and ``axi_arready`` one cycle after ``axi_arvalid``. Each ready
+is high for one cycle, so a new transfer is accepted at the earliest two
+cycles after the previous response was taken.
+
+``axi_bvalid`` rises only once the write has taken effect. For ``CTRL``,
+the ``STAGE`` registers and every SLVERR that is the cycle after
+acceptance. A ``TERM`` or ``TABLE`` write first waits for
+``STATUS.MUTED``, and is answered once the term flops or the table row hold
+the new value, two ``clk_cfg`` cycles after acceptance when the block is
+already drained. A following write, to ``CTRL`` for example, therefore
+cannot overtake it. ``axi_rvalid`` rises in the cycle after acceptance,
+with the data sampled at the accepting edge.
 
 Responses and collisions
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -87,9 +87,13 @@ which leaves two stages in reserve.
      - ``dac_sel``, ``dac_bin``
 
 The pointer *P* sits in ``dpc_pointer`` in the middle of the spine. Its
-6-bit add and mute select close in one cycle. In the same cycle *P* plus
-each lane's prefix offset is captured by that lane's L1 register. For a
-tagged vector T2 holds zero offsets, so every lane pointer equals *P*.
+6-bit add closes in one cycle. In the same cycle *P* plus each lane's
+prefix offset is captured by that lane's L1 register. For a tagged vector
+``dpc_prefix`` zeroes the codes ahead of the prefix adders, so the offsets
+and the vector sum are 0, *P* holds without a select, and every lane
+pointer equals *P*. T1 and T2 have no reset of their own: during a core
+reset the mute copy is 1 and the datapath gate is held open, so both banks
+fill with tagged vectors within three edges.
 
 The lane's L1 row register addresses its table memory directly. The
 memory captures the row at the L2 edge, and the lane captures the read data
@@ -227,10 +231,14 @@ mux in front of them. For a table write the top raises ``ram_load`` for one
 cycle and drives ``we_in``, ``ce_in`` and ``wd_in`` of the memory in the
 next cycle, so the row is written at the edge after the row load.
 
-For a term write the top raises ``cfg_we`` for one cycle. The lane
-registers the write bus once and then opens the clock gate of the one
-addressed term, so the term holds its new value two edges after the
-``cfg_we`` cycle. The top answers the write later than that.
+For a term write the top raises ``cfg_we`` at edge *s* for one cycle,
+with the cell, index and value registered at the same edge. The lane
+registers the write bus at *s* + 1 and opens the clock gate of the one
+addressed term, which takes its value at *s* + 2. The top acknowledges at
+*s* + 2 and answers the write at the next ``clk_cfg`` edge. A table write
+raises ``ram_load`` at *s*, drives ``we_in`` and ``ce_in`` from *s* + 1,
+and the memory writes at *s* + 2. The memory's ``ce_in`` is ``run`` or
+its write enable. A read of the row being written returns the old data.
 
 Reset of the lane opens every clock gate of the lane, clears every term
 flop and puts a tagged vector with pointer 0 into every stage, so
@@ -240,15 +248,17 @@ Mute, drain and run
 -------------------
 
 ``dpc_config`` copies ``CTRL.MUTE`` into the core domain at every
-``clk_core`` edge. While the copy is 1, T1 takes the mute vector and tags
-it. A drain counter counts eight edges from the first tagged vector, after
-which every stage holds tagged vectors. ``run`` then falls, which closes the
-root gates of the top's datapath banks and of every lane, and the memories'
-``ce_in`` falls with it. ``STATUS.MUTED`` reads 1 from then on, and only
-then are term and table writes carried out. When the copy returns to 0,
-``run`` rises in the same edge, so T1 takes the port at the next edge with
-its clock running. A vector with ``smp_valid`` low is tagged in the same
-way but does not stop the clocks.
+``clk_core`` edge, so the copy changes at *E* + 1. While the copy is 1, T1
+takes the mute vector and tags it. A drain counter counts the tagged
+vectors, and with the eighth, taken at *E* + 9, every stage holds tagged
+vectors. ``run`` falls at that edge, which closes the root gates of the
+top's datapath banks and of every lane, and the memories' ``ce_in`` falls
+with it. ``STATUS.MUTED`` is ``run`` inverted, and only while it is 1 are
+term and table writes carried out. ``run`` is taken from ``CTRL.MUTE``
+itself, so when the bit is cleared ``run`` rises at *E* + 1 together with
+the copy, and T1 takes the port at *E* + 2 with its clock running. A vector
+with ``smp_valid`` low is tagged in the same way but does not stop the
+clocks.
 
 Clocks, resets and modes
 ------------------------
@@ -284,7 +294,8 @@ Scan
 Full scan uses ``SDFHx*`` flops, which have only an inverting output, so
 chains invert. Each lane has four chains on ``scan_in[3:0]`` and
 ``scan_out[3:0]``. The top joins each lane chain with a share of its own
-flops into 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Chains
+flops into 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Lane
+*i* takes chains 4i to 4i+3. Chains
 that cross between trees get a lockup latch, and no chain ends on a
 synchronizer's first stage. The RTL declares the scan ports and drives
 ``scan_out`` low. The chains are stitched after placement.

@@ -242,7 +242,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[63:0]),
         .dac_bin(lane_bin[9:0]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[3:0]),
         .scan_out()
@@ -266,7 +265,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[127:64]),
         .dac_bin(lane_bin[19:10]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[7:4]),
         .scan_out()
@@ -290,7 +288,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[191:128]),
         .dac_bin(lane_bin[29:20]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[11:8]),
         .scan_out()
@@ -314,7 +311,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[255:192]),
         .dac_bin(lane_bin[39:30]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[15:12]),
         .scan_out()
@@ -338,7 +334,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[319:256]),
         .dac_bin(lane_bin[49:40]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[19:16]),
         .scan_out()
@@ -362,7 +357,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[383:320]),
         .dac_bin(lane_bin[59:50]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[23:20]),
         .scan_out()
@@ -386,7 +380,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[447:384]),
         .dac_bin(lane_bin[69:60]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[27:24]),
         .scan_out()
@@ -410,7 +403,6 @@ module vidalia_dpc (
         .cfg_wdata(cfg_wdata),
         .dac_sel(lane_sel[511:448]),
         .dac_bin(lane_bin[79:70]),
-        .scan_mode(scan_mode),
         .scan_en(scan_en),
         .scan_in(scan_in[31:28]),
         .scan_out()

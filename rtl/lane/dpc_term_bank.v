@@ -1,0 +1,64 @@
+// Per-cell term flops
+
+module dpc_term_bank #(
+    parameter integer TERMS = 2
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+    input  wire                   scan_en,
+    input  wire                   cfg_we,
+    input  wire [5:0]             cfg_cell,
+    input  wire [1:0]             cfg_term,
+    input  wire [9:0]             cfg_wdata,
+    output wire [64*TERMS*10-1:0] terms
+);
+
+    reg        write_enable;
+    reg  [5:0] write_cell;
+    reg  [1:0] write_term;
+    reg  [9:0] write_data;
+    wire [9:0] term_next;
+
+    genvar cell_index;
+    genvar term;
+
+    // Register the write bus
+    always @(posedge clk) begin
+        write_enable <= cfg_we;
+        write_cell <= cfg_cell;
+        write_term <= cfg_term;
+        write_data <= cfg_wdata;
+    end
+
+    // Clear every term during reset
+    assign term_next = write_data & {10{rst_n}};
+
+    // Open the gate of the addressed term, or of every term during reset
+    generate
+        for (cell_index = 0; cell_index < 64; cell_index = cell_index + 1) begin : cell_terms
+            for (term = 0; term < TERMS; term = term + 1) begin : term_flops
+                localparam [5:0] CELL_INDEX = cell_index;
+                localparam [1:0] TERM_INDEX = term;
+
+                wire       term_enable;
+                wire       term_clk;
+                reg  [9:0] value;
+
+                assign term_enable = ~rst_n | (write_enable & (write_cell == CELL_INDEX) & (write_term == TERM_INDEX));
+
+                dpc_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (term_enable),
+                    .test_enable (scan_en),
+                    .gated_clk   (term_clk)
+                );
+
+                always @(posedge term_clk)
+                    value <= term_next;
+
+                assign terms[(cell_index*TERMS+term)*10 +: 10] = value;
+            end
+        end
+    endgenerate
+
+endmodule
