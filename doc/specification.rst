@@ -217,9 +217,9 @@ register-to-register paths across its edge.
    * - ``dac_sel[63:0]``, ``dac_bin[9:0]``
      - out
      - L5 outputs to the top's T3 bank
-   * - ``scan_mode``, ``scan_en``
+   * - ``scan_en``
      - in
-     - test mode and scan enable
+     - scan enable, also the test input of every lane clock gate
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - 
      - the lane's four scan chains
@@ -240,9 +240,24 @@ raises ``ram_load`` at *s*, drives ``we_in`` and ``ce_in`` from *s* + 1,
 and the memory writes at *s* + 2. The memory's ``ce_in`` is ``run`` or
 its write enable. A read of the row being written returns the old data.
 
-Reset of the lane opens every clock gate of the lane, clears every term
-flop and puts a tagged vector with pointer 0 into every stage, so
-``dac_sel`` shows cells 32 to 63 and ``dac_bin`` is 0.
+A tagged vector must carry code 32 (``smp_word`` = 0x8000). The lane
+forms the mute word by inverting its ``on`` mask, which is cells
+``smp_ptr`` - 32 to ``smp_ptr`` - 1 only for that code. The lane has no
+``scan_mode`` input, because its clock gates open on ``scan_en`` alone.
+
+Reset of the lane opens every clock gate of the lane and clears every term
+flop. L1 takes code 32, pointer 0 and the tag, and L5 takes the mute word
+for pointer 0, so ``dac_sel`` shows cells 32 to 63 and ``dac_bin`` is 0
+from the first reset edge. L2 to L4 are not reset and fill from L1 within
+four edges, well inside the minimum reset length.
+
+Every term row and table product is kept in offset form, with its sign bit
+inverted, so no row needs sign extension. One constant removes the offsets
+again. Its low ten bits are zero, so it shares a row with the LSB word.
+The sum is 17 bits wide for ``TERMS`` 1 and 2 and 18 bits for ``TERMS`` =
+3, which is exact for every input. With ``TERMS`` = 1 a falling cell
+contributes its inverted term, and L2 adds the missing ones, the number of
+falling cells, to the LSB word.
 
 Mute, drain and run
 -------------------

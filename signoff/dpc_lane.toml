@@ -13,3 +13,44 @@ sdc = ["constraints/dpc_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpc_lane.shift.sdc"]
+
+# Port budgets of the lane, from the top's floorplan
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "run"
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "ram_row*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "ram_load"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "dac_*"
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
