@@ -55,11 +55,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vidalia_dpc_tb",
+    "files": [
+      "tb/vidalia_dpc_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=mute",
+      "+test=tables",
+      "+test=terms",
+      "+test=axi",
+      "+test=resets_core",
+      "+test=resets_cfg",
+      "+test=resets_both",
+      "+test=sweep_core",
+      "+test=sweep_cfg"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/dpc_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dpc_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -29,7 +29,41 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "vidalia_dpc_tb",
+    "files": [
+      "rtl/common/dpc_clock_mux.v",
+      "rtl/common/dpc_reset_sync.v",
+      "rtl/common/dpc_sram.v",
+      "rtl/top/dpc_axi_slave.v",
+      "rtl/top/dpc_config.v",
+      "rtl/top/dpc_output_bank.v",
+      "rtl/top/dpc_pointer.v",
+      "rtl/top/dpc_prefix.v",
+      "rtl/top/vidalia_dpc.v",
+      "tb/vidalia_dpc_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mute",
+      "+test=tables",
+      "+test=terms",
+      "+test=axi",
+      "+test=resets_core",
+      "+test=resets_cfg",
+      "+test=resets_both",
+      "+test=sweep_core",
+      "+test=sweep_cfg"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/dpc_model.py",
   "macros": [],
