@@ -54,3 +54,15 @@ output_ns = [0.0, 0.450]
 name = "scan_*"
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# The lane is tested where it stands, in the top's bench, which holds the memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow; scan_en at 0 is functional mode"

@@ -1,4 +1,4 @@
-include = "signoff/vidalia_dpc.limits.toml"
+include = ["signoff/vidalia_dpc.limits.toml", "signoff/vidalia_dpc.sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -24,3 +24,50 @@ name = "dpc_lane"
 lef = "build/dpc_lane/views/dpc_lane.lef"
 gds = "build/dpc_lane/6_final.gds"
 lib = { slow = "build/dpc_lane/views/dpc_lane_slow.lib", typical = "build/dpc_lane/views/dpc_lane_typical.lib", fast = "build/dpc_lane/views/dpc_lane_fast.lib" }
+
+# Port budgets in the modes that the locked limits leave open
+# In shift mode the functional ports keep a budget of a quarter of the
+# scan period, and in func mode the scan ports keep the functional ones.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.490]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow; scan_en at 0 is functional mode"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through two-stage synchronizers"
+
+[[rebuilt]]
+committed = "signoff/vidalia_dpc.sources.toml"
+built = "build/vidalia_dpc/reports/power_sources.toml"

@@ -1,0 +1,219 @@
+Top floorplan
+=============
+
+The top, ``vidalia_dpc``, places its eight lanes in two rows of four and
+runs a spine of table memories and shared logic between them from west to
+east. Samples enter on the west edge and the DAC words leave on the east
+edge, so a vector crosses the die once along the spine. Every size below
+follows from the lane outline and the memory outline, and
+``flow/vidalia_dpc/floorplan.tcl`` computes it again whenever the lane
+changes. The figures in this document are for the lane outline of the
+current lane placement (95.526 x 48.870 um), so you must read them as
+estimates until the lane is routed.
+
+Die and spine
+-------------
+
+The lanes stand flush with the core edges, north lanes with their top edge
+on the core's top edge and south lanes with their bottom edge on the core's
+bottom edge. The core is 2.16 um inside the die on every side, which is
+eight rows and forty sites.
+
+The column pitch is the lane width plus a 10 um channel, rounded up to a
+multiple of 0.576 um. That is the least common multiple of the M3, M5 and
+M7 track pitches, so every lane's pins land on track. The core width is three column pitches
+plus one lane width. The die height is the die width divided by 1.6,
+rounded up to a whole number of row pairs. What the two lane rows leave of the core height is
+the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+     - Value
+   * - Lane
+     - from the lane's abstract
+     - 95.526 x 48.870 um
+   * - Column pitch
+     - lane width + 10 um, on the 0.576 um grid
+     - 105.984 um
+   * - Channel between lanes
+     - column pitch - lane width
+     - 10.458 um
+   * - Core width
+     - 3 column pitches + lane width
+     - 413.478 um
+   * - Die
+     - core + 2 x 2.16 um, height = width / 1.6
+     - 417.798 x 261.360 um (1.599:1)
+   * - Spine height
+     - core height - 2 lane heights
+     - 159.300 um
+   * - Memory row
+     - 84 um memories centred in the spine
+     - 37.7 um of spine above and below
+
+The channels between lanes are the only plain channels of the top, and
+the specification allows at most 12 um. The rounding adds less than
+0.576 um to the 10 um channel for any lane width.
+
+Table memories
+--------------
+
+Each lane column has two memories back to back on the spine centre line,
+centred under the column. Their pins are all on one long edge, on M4, with
+the read data at one end and the clock at the other. The north lane's
+memory is placed MX, so its pins face west and its read data leave at its
+north end, next to the north lane's pins. The south lane's memory is placed
+MY, so its pins face east and its read data stay at its south end, next to
+the south lane's pins. Rows are cut 2 um round every memory and every lane,
+and nothing else keeps the logic away from the pin edges, so hold buffers
+on the memory inputs can stand right beside them.
+
+Spine logic
+-----------
+
+Three inclusive fences hold the shared logic in place. Members must stay
+inside their fence, and repair buffers may join them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Modules
+     - x range
+   * - west
+     - ``u_prefix`` (T1, prefix sums, T2)
+     - core edge to 2 um before the first memory pair
+   * - middle
+     - ``u_pointer``, ``u_config``, ``u_axi_slave``, the three reset
+       synchronizers
+     - the die centre, 6 um clear of the memory pairs on each side
+   * - east
+     - ``u_output_bank`` (T3)
+     - 2 um after the last memory pair to the core edge
+
+Every fence spans the spine height less 2 um at each lane row. The reset
+synchronizers sit in the middle because their outputs reach all eight
+lanes and both ends of the spine. The clock muxes, the datapath clock gate
+and the repair buffers between the fences are placed freely.
+
+Pins
+----
+
+West and east pins are on M4 and M6 and lie along the spine, 4 um clear of
+the lane rows. North and south pins are on M7, which crosses the lanes,
+because the lanes own M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Span
+   * - west
+     - ``smp_data``, ``smp_valid``
+     - 129
+     - spine height
+   * - east
+     - ``dac_sel``, ``dac_bin``
+     - 592
+     - spine height
+   * - north
+     - ``axi_*``, ``clk_core``, ``clk_cfg``, ``core_rst_n``, ``cfg_rst_n``
+     - 118
+     - 120 um round the middle
+   * - south
+     - ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 67
+     - 80 um round the middle
+
+The east edge is the densest. Its 592 pins along 151 um need a slot every
+0.26 um, against a track every 0.048 um on M4 and 0.064 um on M6, so pins
+are kept two tracks apart.
+
+Power grid
+----------
+
+The top routes signals on M1 to M7, and M8 and M9 carry only the mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch (VDD to VDD)
+     - Joins
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - 0.54 um
+     - standard cells
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - rails, memory M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - M5 and M7
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - lane M6 supply straps, M6 and M8
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 8.0 um
+     - M7 and M9
+   * - M9
+     - vertical
+     - 1.6 um
+     - 8.0 um
+     - bumps
+
+M5 and M6 stop at the lanes and pass over the memories, whose obstructions
+end at M4. M7 is kept sparse, 10% of its tracks, because the AXI and clock
+nets cross the lanes on it. Each lane strap meets an M7 strap of its own
+net every 10.8 um, nine times across the current lane. On M8 and M9 each
+net covers 20% of the layer. The vias from M6 to M7 use a cut pitch of
+0.078 um, and those above M7 a pitch of 0.114 um, to meet the cut spacing
+rules.
+
+Bump grid
+---------
+
+The supply enters through bumps on M9. Each rail has a bump every 50 um in
+x and in y, and the VSS grid is offset from the VDD grid by 25 um in both,
+so every bump has its four nearest neighbours on the other rail, 35 um
+away. The VDD grid is centred on the die, and a bump whose 16 um pad would
+cross the die edge is left out. A bump feeds the M9 straps of its own net
+under its pad, which is two straps at the 8 um pitch (one for the VDD
+bumps at x = 8.899 um, whose pad reaches only one strap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump x (um)
+     - Bump y (um)
+     - Bumps
+   * - VDD
+     - 8.899 + 50k, k = 0 to 8
+     - 30.680 + 50k, k = 0 to 4
+     - 45
+   * - VSS
+     - 33.899 + 50k, k = 0 to 7
+     - 55.680 + 50k, k = 0 to 3
+     - 32
+
+The power grid stage writes the 149 feed points to
+``build/vidalia_dpc/reports/power_sources.toml`` in the form that the
+sign-off configuration takes as ``power.sources``. The 2% of static drop
+that the specification leaves to the top is counted from these points.
