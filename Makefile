@@ -4,19 +4,26 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 SHELL := /bin/bash
 
+SIGNOFF_THREADS ?= 8
+
 -include flow/dpc_lane/lane.mk
 -include flow/vidalia_dpc/top.mk
+-include scripts/signoff.mk
 
-.PHONY: help lock bench mutants early-lane early-top ci
+.PHONY: help lock bench mutants coverage ci-function early-lane early-top xcheck \
+	signoff signoff-lane signoff-top handoff-all ci
 
 help:
-	@echo "make bench        testbench on the RTL under signoff (lock, design, bench)"
-	@echo "make mutants      bench plus mutants"
-	@echo "make lane-place   lane synthesis, floorplan and placement"
-	@echo "make top-place    top synthesis, floorplan and placement"
-	@echo "make ci           what CI runs on every landing"
+	@echo "make bench          testbench on the RTL under signoff"
+	@echo "make ci-function    lock, design, bench, mutants and coverage, as CI runs them"
+	@echo "make lane-place     lane synthesis, floorplan and placement"
+	@echo "make lane-final     lane to GDS"
+	@echo "make top-place      top synthesis, floorplan and placement"
+	@echo "make top-final      top to GDS"
+	@echo "make signoff        both levels from a clean checkout to GDS, signoff and own checks"
+	@echo "make ci             what CI runs on every landing"
 
-# Lock and bench
+# RTL checks under signoff
 lock:
 	signoff lock
 
@@ -25,3 +32,34 @@ bench:
 
 mutants:
 	signoff run signoff/vidalia_dpc.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/vidalia_dpc.toml --only coverage --out build/signoff/coverage
+
+ci-function:
+	signoff run signoff/vidalia_dpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+
+# Four-state run after reset
+xcheck:
+	bash scripts/xcheck.sh
+
+# Early sign-off of each level
+early-lane: build/dpc_lane/3_place.odb
+	signoff run signoff/dpc_lane.toml --early build/dpc_lane/3_place.odb -j $(SIGNOFF_THREADS) --out build/signoff/dpc_lane.early
+
+early-top: build/vidalia_dpc/1_synth.v
+	signoff run signoff/vidalia_dpc.toml --early build/vidalia_dpc/1_synth.v -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc.early
+
+# Full sign-off: the lane first, because the top's levels check reads its verdict
+signoff-lane: lane-final lane-handoff
+	signoff run signoff/dpc_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/dpc_lane
+
+signoff-top: signoff-lane top-final top-handoff
+	signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc
+
+signoff: signoff-top
+	$(MAKE) own-checks
+
+# What CI runs on every landing
+ci:
+	bash .ci/run

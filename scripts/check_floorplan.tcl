@@ -205,6 +205,23 @@ foreach inst [$block getInsts] {
 }
 check clock_gates [expr {$gates > 0 && $idle == 0}] "$gates clock gates, $idle driving nothing"
 
+# Supply connections
+# Every supply pin of every instance must be on a supply net after
+# global_connect, or the cell is dead in silicon while timing looks fine.
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check supply_connect [expr {![llength $floating]}] \
+  "[llength $floating] supply pins off their supply net [lrange $floating 0 4]"
+
 # Verdict
 if {$misses} {
   puts "check_floorplan: $misses checks failed"
