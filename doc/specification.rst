@@ -314,3 +314,129 @@ flops into 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Lane
 that cross between trees get a lockup latch, and no chain ends on a
 synchronizer's first stage. The RTL declares the scan ports and drives
 ``scan_out`` low. The chains are stitched after placement.
+
+Size
+----
+
+The first full synthesis with ``TERMS`` = 3 gives 12,410 cells for a lane
+and 5,101 for the top's own logic, so eight lanes and the top come to
+about 104,000 cells before placement, against the 178,000 of the
+requirements (21,000 a lane, 10,000 for the top). ``TERMS`` is the only
+size setting the requirements accept, and 3 is the largest, so it is
+used. At ``TERMS`` = 2 a lane has 8,203 cells in a plain Yosys run and at
+1 it has 8,559, because the switching term then needs an inverted select
+and an extra adder. The estimate assumed a larger term bank and tree than
+the carry-save form needs. Throughput and latency are the same at every
+setting. The block is built at the size that its function takes, without
+added logic.
+
+Floorplan
+---------
+
+The top is a landscape die of 1.6:1 with a spine of memories and shared
+logic from west to east. Samples enter on the west edge and the DAC words
+leave on the east edge, so each vector crosses the die once. Lanes 0 to 3
+stand in the north row and lanes 4 to 7 in the south row, west to east.
+North lanes are placed R0 and south lanes MX, so the pin edge of every
+lane faces the spine and the pin order reads the same in both rows.
+
+Two memories stand back to back under each lane column on the spine's
+centre line. The north lane's memory is placed MX and the south lane's
+MY, so each has its pin edge facing the logic of its own half-column and
+its read data at the end nearer its lane. T1, ``dpc_prefix`` and T2 stay
+at the west end, because the prefix sum and 200 um of wire do not fit in
+one cycle together. ``dpc_pointer``, ``dpc_config``, the AXI slave and
+the reset synchronizers sit in the middle, and T3 at the east end.
+
+The lane is 2:1 with all pins on its long south edge: inputs and
+configuration to the west, the memory's pins in the middle around the
+clock pin, and outputs to the east. It routes on M1 to M6, and its supply
+pins are its M6 straps. The top routes on M1 to M7, and M8 and M9 carry
+the power mesh, fed at the bump positions.
+
+The derivations are in two documents: Lane outline and port budgets
+(outline, pin plan, the split of every lane port path between the two
+levels) and Top floorplan (die, spine, channels, memories, fences, pins,
+power mesh and bumps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - Lane outline
+     - 95.526 x 48.870 um, 52% starting utilization
+   * - Top die
+     - 417.798 x 261.360 um (1.599:1)
+   * - Channel between lanes
+     - 10.458 um (at most 12 um)
+   * - Spine height
+     - 159.3 um, memories 84 um tall on its centre line
+
+Clocking
+--------
+
+Every tree is gated at its root, and the trunk up to the gates is LVT.
+The insertion delay from the ``clk_core`` port is split between the
+levels so that no flop or memory clock pin is later than the 600 ps cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock budget at the slow corner
+     - Target
+   * - ``clk_core`` port to a lane clock pin: scan mux and trunk, on M7
+     - at most 300 ps
+   * - Lane clock pin to a lane flop, clock gate included
+     - at most 270 ps
+   * - Any flop or memory clock pin
+     - at most 600 ps
+   * - Skew over all ``clk_core`` flops, flat
+     - at most 100 ps
+   * - Memory clock pins
+     - scheduled 100 ps before balanced latency, within 20 ps
+
+The trunk reaches the farthest lane pin over about 390 um from the north
+edge, so it takes the larger share. The memory offset serves both sides of
+the memory. Its hold requirement is 50 ps, and an L1 flop's fast
+clock-to-output is 30 to 44 ps, so a balanced clock would need hold buffers
+on every address and control pin. Clocked 100 ps early, the memory meets
+hold without them and gives its read data 100 ps more, while the address
+path keeps ample slack. Offsets are limited to 150 ps.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - ``smp_*`` to T1
+     - 400 ps input delay
+   * - T3 to ``dac_*``
+     - 490 ps output delay
+   * - ``axi_*``
+     - 710 ps each way on ``clk_cfg``
+   * - T1 to T2
+     - prefix sum of eight 6-bit codes, short wire
+   * - *P* to *P*, and *P* plus offset to the eight L1 registers
+     - one cycle, a 6-bit add and up to about 450 um of wire
+   * - L1 to the memory address (setup 50 ps)
+     - one cycle less the memory offset
+   * - Memory read (218 ps, 10% derate for its typical-only view) to L3
+     - one cycle plus the memory offset
+   * - L5 to T3 across the spine, up to about 430 um
+     - one cycle
+
+Uncertainty is 27 ps for setup on ``clk_core``, 50 ps on ``clk_cfg`` and
+``clk_scan``, and 8 ps for hold, with 5% on-chip variation. Hold is also
+signed off at the fast corner. Hold buffers stay under 10% of cell area,
+and SLVT cells under 28% of all cells.
+
+Static IR drop
+--------------
+
+The 3% limit on static drop is shared between the levels, because their
+drops add: 1% inside the lane and 2% at the top, with 3.5 mW counted for
+each memory.
