@@ -21,8 +21,10 @@ module vidalia_dpc_tb;
     // Ports
     logic         clk_core = 1'b0;
     logic         clk_cfg = 1'b0;
-    logic         core_rst_n = 1'b0;
-    logic         cfg_rst_n = 1'b0;
+    // Start with the resets high, so that their first fall is an edge that
+    // the synchronizers' asynchronous clears see in a gate-level netlist
+    logic         core_rst_n = 1'b1;
+    logic         cfg_rst_n = 1'b1;
     logic [127:0] smp_data = '0;
     logic         smp_valid = 1'b0;
     wire  [511:0] dac_sel;
@@ -549,13 +551,13 @@ module vidalia_dpc_tb;
 
         // Compare with the model
         if (!in_case) begin
-            if (!core_rst_n) begin
-                reset_seen = 1'b1;
-            end
             wanted = {80'b0, {8{64'hFFFFFFFF_00000000}}};
             if (reset_seen && seen !== wanted) begin
                 fail($sformatf("outputs are not the mute word for P = 0 after reset: dac_sel[63:0] 0x%016h dac_bin[9:0] %0d",
                                dac_sel[63:0], dac_bin[9:0]));
+            end
+            if (!core_rst_n) begin
+                reset_seen = 1'b1;
             end
             return;
         end

@@ -1,0 +1,165 @@
+Own sign-off checks
+===================
+
+The ``signoff`` command judges each level on its own. The targets that it
+does not measure are checked by the project's own scripts, which read the
+final layout of both levels together: the lane is linked under each of the
+eight ``u_laneN`` instances of the top, so timing, clocks, power and scan
+are seen as the chip sees them. The scripts build nothing. They read what
+the flows and ``signoff run`` leave under ``build/``.
+
+Running the checks
+------------------
+
+Run ``make own-checks`` from the project's root after ``signoff run`` has
+passed on ``signoff/dpc_lane.toml`` and ``signoff/vidalia_dpc.toml``. It
+runs every target below, continues past a failure and fails at the end if
+any target failed. You can also run a single target, for example ``make
+clock-insertion``. Each target prints what it read, one ``PASS`` or
+``FAIL`` line per item with its figure, and a ``SUMMARY`` line, and exits
+non-zero on any miss. The full tool logs are kept in
+``build/own-checks/logs/``. A script that cannot read a file, a report
+section or a tool's output fails with the reason and never reports a
+figure of zero.
+
+Each result is also printed as ``FIGURE name value``. A miss that stands in
+``signoff/pending`` uses that name as its key.
+
+By default the scripts read these files. Each one can be overridden on the
+make command line, for example to run on the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``OWN_TOP_NETLIST``, ``OWN_LANE_NETLIST``
+     - ``build/signoff/NAME/layout/final.v``
+   * - ``OWN_TOP_PARASITICS``, ``OWN_LANE_PARASITICS``
+     - ``build/signoff/NAME/parasitics``, holding ``SS.spef`` and
+       ``FF.spef``
+   * - ``OWN_TOP_DB``, ``OWN_LANE_DB``
+     - ``build/NAME/6_final.odb``
+   * - ``OWN_TOP_REPORT``, ``OWN_LANE_REPORT``
+     - ``build/signoff/NAME/report.json``
+   * - ``OWN_TOP_CHAINS``, ``OWN_LANE_CHAINS``
+     - ``build/NAME/reports/scan_chains.txt``
+   * - ``OWN_CLOCK_TREE_BUILT``
+     - 1. Set it to 0 only on a placed database, where the clocks are
+       ideal.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 26 30
+
+   * - Target and script
+     - Target checked
+     - Reads
+     - Seen to fail
+   * - ``flat-timing``, ``scripts/flat_timing.tcl``
+     - Setup and hold slack not negative across the hierarchy, in
+       ``func`` and ``shift``, at SS with maximum RC and FF with minimum
+       RC. One ``sta`` session per corner and mode.
+     - both final netlists, each level's parasitics per corner (the
+       lane's under every ``u_laneN``), the mode's SDC with the tree
+       built, kit Liberty and ``fakeram_256x128.lib``
+     - on the placed design with ``tests/cases/bad_flat_timing``, whose
+       SDC widens the ``clk_core`` setup uncertainty to 450 ps: setup
+       WNS -364 ps, FAIL
+   * - ``clock-insertion``, ``scripts/clock_insertion.tcl``
+     - Insertion delay at most 600 ps from the clock port to every flop
+       and memory clock pin of ``clk_core`` and ``clk_cfg``, root mux and
+       gates included. Skew at most 100 ps over all ``clk_core`` flops
+       outside the scheduled groups. Slow corner, late arrivals.
+     - as ``flat-timing``, slow corner, ``func``
+     - on the placed design, which has no clock tree: insertion 22.7 ns
+       and skew 14.9 ns, FAIL
+   * - ``skew-schedule``, ``scripts/skew_schedule.tcl``
+     - Every pin of a scheduled group within 20 ps of its intended offset
+       and within 150 ps of the balanced latency, which is the mean
+       latency of all ``clk_core`` flops. Writes
+       ``build/handoff/skew_schedule.csv``.
+     - as ``clock-insertion``
+     - on the placed design: memory clock offsets of -1950 to -8304 ps
+       against the intended -100 ps, FAIL
+   * - ``cell-mix``, ``scripts/cell_mix.tcl``
+     - Hold-buffer area under 10% of cell area over all levels. SLVT at
+       most 28% of cells in the lane, in the top and over all levels,
+       counting the eight lane copies. Placed cells over all levels,
+       reported against the 178,000 estimate.
+     - both final databases
+     - with the lane database from ``tests/cases/bad_cell_mix``, whose
+       script swaps every RVT cell for SLVT: 69% in the lane, FAIL
+   * - ``muted-power``, ``scripts/workload_saif.sh``,
+       ``scripts/saif_activity.py`` and ``scripts/muted_power.tcl``
+     - Muted standard-cell power at most 15% of full-load standard-cell
+       power, at the slow corner, with the memories left out.
+     - both final netlists, the bench's ``workload`` run on them, its
+       windows (``load_start_ns`` to ``load_end_ns`` and
+       ``mute_start_ns`` to ``mute_end_ns``), the slow parasitics
+     - without activity files it fails with that reason, and with
+       activity from a trace that left out the netlists' underscore nets
+       only 44.9% of the pins carried activity, FAIL
+   * - ``ir-total``, ``scripts/ir_total.py``
+     - Static IR drop of lane and top added on each supply net at most
+       3%. Each level's own share (1% and 2%) is judged by ``signoff``.
+     - the ``ir`` items of both levels' ``report.json``
+     - with ``tests/cases/bad_ir_total``: VDD 0.92% + 2.31% = 3.23%,
+       FAIL, and without a routed sign-off run it fails for want of the
+       ``ir`` check
+   * - ``scan-shift``, ``scripts/scan_shift.sh`` and
+       ``tb/scan_shift_tb.sv``
+     - Every chain of each level shifts a random pattern from
+       ``scan_in`` to ``scan_out`` with ``scan_mode`` and ``scan_en`` at
+       1 on ``clk_scan``, delayed by the chain's length in the flow's
+       chain report and inverted exactly when that length is odd. The
+       chains together hold every scan flop of the level.
+     - the level's final netlists, the chain report, cell models built
+       from the kit's Liberty functions, the project's memory model
+     - with ``tests/cases/bad_scan_shift``, which lists chain 2 one flop
+       short, FAIL, and on the unstitched placed lane, where no pattern
+       arrives, FAIL
+
+How the figures are measured
+----------------------------
+
+Clock latency is the late arrival of the rising edge at the clock pin,
+measured from the clock port with the SDC's derates at the slow corner.
+The same figure gives the insertion delay, the skew and the scheduled
+offsets, so the three agree with each other. The table memory pins are
+the only scheduled group. Their latency serves two sides: the L1 row
+register to ``addr_in`` loses the offset in setup, and ``rd_out`` to L3
+gains it, as do ``ce_in``, ``we_in`` and ``wd_in`` in hold.
+
+Power is computed by ``report_power`` on the flat netlists with only the
+port drivers and loads taken from the SDC. The clocks are left out,
+because the timer would otherwise run every gated branch at the full clock
+rate, while the workload has the gated branches stopped. The activity of
+every pin, clock pins included, comes from the bench's ``workload`` run on
+the final netlists in Verilator, which must pass first. Each window is
+traced to SAIF in a run of its own, and the script turns the file into a
+density and a duty for each pin and net. Two points of the tools decide
+how this is done:
+
+* Verilator counts ``DURATION`` from time zero and counts a net that is
+  high when the trace opens as one transition. The window's own length is
+  used instead, and the counts of a second trace, closed right after it
+  opens, are subtracted.
+* OpenSTA's SAIF reader takes no ``/`` inside a name, and the flattened
+  netlists have one in most names. The script therefore sets the activity
+  pin by pin, and a net's activity is given to each of its pins. The check fails if under 95% of the pins get
+  the workload's activity.
+
+The cell models for that run and for the scan shift are built from the
+kit's Liberty functions by ``scripts/cell_models.sh``, with the integrated
+clock gate written by hand because Yosys leaves it out.
+
+Hold buffers are the buffers that the resizer's hold repair names
+``holdN``. Fill, decap and tap cells are not counted as cells.
+
+The scan shift runs in Icarus Verilog, so an unknown value that reaches
+``scan_out`` after the chain is flushed fails the chain.

@@ -1,0 +1,86 @@
+# Own sign-off checks
+
+OWN_THREADS := 2
+OWN_STA = TMPDIR=/tmp sta -no_init -no_splash -threads $(OWN_THREADS) -exit
+OWN_OPENROAD = TMPDIR=/tmp openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
+OWN_LOGS := build/own-checks/logs
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+# Final views of both levels
+OWN_TOP_NETLIST ?= build/signoff/vidalia_dpc/layout/final.v
+OWN_LANE_NETLIST ?= build/signoff/dpc_lane/layout/final.v
+OWN_TOP_PARASITICS ?= build/signoff/vidalia_dpc/parasitics
+OWN_LANE_PARASITICS ?= build/signoff/dpc_lane/parasitics
+OWN_TOP_DB ?= build/vidalia_dpc/6_final.odb
+OWN_LANE_DB ?= build/dpc_lane/6_final.odb
+OWN_TOP_REPORT ?= build/signoff/vidalia_dpc/report.json
+OWN_LANE_REPORT ?= build/signoff/dpc_lane/report.json
+OWN_TOP_CHAINS ?= build/vidalia_dpc/reports/scan_chains.txt
+OWN_LANE_CHAINS ?= build/dpc_lane/reports/scan_chains.txt
+OWN_CLOCK_TREE_BUILT ?= 1
+
+OWN_FLAT = TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
+	CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT)
+OWN_SLOW = $(OWN_FLAT) TOP_SPEF=$(OWN_TOP_PARASITICS)/SS.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/SS.spef
+
+# Print the check's own lines and keep the whole log
+# The exit status is the tool's, not the filter's.
+own_run = (set -o pipefail; mkdir -p $(OWN_LOGS); \
+	$(2) 2>&1 | tee $(OWN_LOGS)/$(1).log | grep -E '^([a-z_]+: |FIGURE )')
+
+OWN_TARGETS := flat-timing clock-insertion skew-schedule cell-mix muted-power ir-total scan-shift
+.PHONY: own-checks $(OWN_TARGETS)
+
+# Flat timing, one session for each corner and mode
+flat-timing:
+	@status=0; \
+	for corner in slow:SS fast:FF; do \
+		for mode in func shift; do \
+			$(call own_run,flat_timing_$${mode}_$${corner%%:*},FLAT_CORNER=$${corner%%:*} FLAT_MODE=$$mode $(OWN_FLAT) \
+				TOP_SPEF=$(OWN_TOP_PARASITICS)/$${corner#*:}.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/$${corner#*:}.spef \
+				$(OWN_STA) scripts/flat_timing.tcl) || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Clock insertion and skew at the slow corner
+clock-insertion:
+	@$(call own_run,clock_insertion,$(OWN_SLOW) $(OWN_STA) scripts/clock_insertion.tcl)
+
+# Skew schedule, also written as the hand-off table
+skew-schedule:
+	@$(call own_run,skew_schedule,$(OWN_SLOW) SCHEDULE_CSV=build/handoff/skew_schedule.csv \
+		$(OWN_STA) scripts/skew_schedule.tcl)
+
+# Hold buffers, SLVT share and cell count
+cell-mix:
+	@$(call own_run,cell_mix,LANE_DB=$(OWN_LANE_DB) TOP_DB=$(OWN_TOP_DB) $(OWN_OPENROAD) scripts/cell_mix.tcl)
+
+# Muted against full-load power from the workload on the final netlists
+muted-power:
+	@$(call own_run,workload_saif,TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
+		scripts/workload_saif.sh) && \
+	$(call own_run,muted_power,$(OWN_SLOW) $(OWN_STA) scripts/muted_power.tcl)
+
+# Static drop of both levels on each rail
+ir-total:
+	@$(call own_run,ir_total,LANE_REPORT=$(OWN_LANE_REPORT) TOP_REPORT=$(OWN_TOP_REPORT) python3 scripts/ir_total.py)
+
+# Scan shift through every chain of each level
+scan-shift:
+	@status=0; \
+	$(call own_run,scan_shift_lane,LANE_NETLIST=$(OWN_LANE_NETLIST) SCAN_REPORT=$(OWN_LANE_CHAINS) \
+		scripts/scan_shift.sh dpc_lane) || status=1; \
+	$(call own_run,scan_shift_top,TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
+		SCAN_REPORT=$(OWN_TOP_CHAINS) scripts/scan_shift.sh vidalia_dpc) || status=1; \
+	exit $$status
+
+# Run every check and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for target in $(OWN_TARGETS); do \
+		echo "own-checks: $$target"; \
+		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
