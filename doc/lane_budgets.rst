@@ -164,3 +164,77 @@ These figures come from placement with ideal clocks and the platform's
 wire estimates. The memory figures rest on the memory's typical-only view
 and are estimates. Flat timing of the top with the placed lanes confirms
 the split.
+
+Clock tree
+----------
+
+The lane's clock pin is reached by the top's trunk, and the lane keeps its
+own share of the insertion delay, from its clock pin to the clock pin of
+every flop, as the specification's Clocking section gives it. Every flop is
+clocked on the rising edge, so chains and paths between branches need no
+lockup latch.
+
+The clock pin feeds three kinds of branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate
+     - Flops
+   * - Term write bus
+     - none
+     - 19
+   * - Datapath (L1 to L5)
+     - one, enabled by ``run`` or reset
+     - 970
+   * - Table row register
+     - one, enabled by ``run``, ``ram_load`` or reset
+     - 8
+   * - Terms
+     - 192, one for each term of each cell
+     - 1,920
+
+The tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``)
+with its wires estimated on M5, which has about 19 ohm/um against the
+platform's default of 51 ohm/um. Leaf clusters hold at most 16 flops within
+10 um, which keeps the clock pin slew at the typical corner under the
+60 ps that sign-off allows on ASAP7. The gates' own clock pins are sinks of
+the top level of the tree, and each gate drives a subtree of its own, so a
+gate's clock pin is reached up to about 100 ps before the flops behind it.
+The enable paths of the gates (``rst_n`` and the term write decode) lose
+that much of the slack that they had at placement. The tree builder
+balances the branches with chains of delay buffers on the shorter ones.
+
+Hold is repaired at the fast corner to 5 ps above zero, because flat timing
+of the top reads hold inside a lane a few picoseconds worse than the lane
+alone.
+
+Scan chains
+-----------
+
+The 2,917 scan flops form four chains from ``scan_in[n]`` to
+``scan_out[n]``. The flops are sorted by height into four bands of equal
+count, one band a chain. A chain runs east through the lower half of its
+band and back west through the upper half, in columns 2 um wide, so both
+of its ends lie near the scan pins at the west end of the south edge. Each
+``scan_in`` port feeds its first flop through a buffer at the pin, and the
+last flop drives the buffer of its ``scan_out`` port.
+
+The flops have only an inverting output, so a chain inverts once per flop.
+The stage writes the order of every chain, scan input first, with its
+length and polarity to ``build/dpc_lane/reports/scan_chains.txt``, which
+the shift simulation reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Output for a bit shifted in
+   * - 0, 1, 2
+     - 729
+     - inverted
+   * - 3
+     - 730
+     - true

@@ -65,3 +65,91 @@ $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/place.hash
 # Floorplan and scan targets on the placed lane
 lane-check: $(LANE_BUILD)/3_place.odb
 	CHECK_DESIGN=dpc_lane CHECK_DB=$< $(LANE_OPENROAD) scripts/check_floorplan.tcl
+
+# Stages after placement
+LANE_LATE := flow/dpc_lane/stage_settings.tcl $(LANE_VIEWS) constraints/dpc_lane.func.sdc
+LANE_SCAN_INPUTS := $(LANE_BUILD)/3_place.odb flow/dpc_lane/scan.tcl flow/common/scan_stitch.tcl \
+	$(LANE_LATE)
+LANE_CTS_INPUTS := $(LANE_BUILD)/3_scan.odb flow/dpc_lane/cts.tcl flow/dpc_lane/clock_report.tcl \
+	$(LANE_LATE)
+LANE_ROUTE_INPUTS := $(LANE_BUILD)/4_cts.odb flow/dpc_lane/route.tcl flow/dpc_lane/clock_report.tcl \
+	$(LANE_LATE)
+LANE_FINAL_INPUTS := $(LANE_BUILD)/5_route.odb flow/dpc_lane/final.tcl flow/dpc_lane/stream.py \
+	$(LANE_LATE)
+LANE_HANDOFF_INPUTS := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/dpc_lane/handoff.tcl \
+	flow/dpc_lane/clock_report.tcl flow/dpc_lane/write_views.tcl $(LANE_LATE)
+LANE_HANDOFF := $(LANE_BUILD)/handoff
+LANE_HANDOFF_FILES := $(LANE_HANDOFF)/dpc_lane.v $(LANE_HANDOFF)/dpc_lane_slow.spef \
+	$(LANE_HANDOFF)/dpc_lane_fast.spef $(LANE_HANDOFF)/dpc_lane.gds $(LANE_HANDOFF)/dpc_lane.lef \
+	$(LANE_HANDOFF)/dpc_lane_slow.lib $(LANE_HANDOFF)/dpc_lane_typical.lib \
+	$(LANE_HANDOFF)/dpc_lane_fast.lib
+
+.PHONY: lane-scan lane-cts lane-route lane-final lane-handoff
+lane-scan: $(LANE_BUILD)/3_scan.odb
+lane-cts: $(LANE_BUILD)/4_cts.odb
+lane-route: $(LANE_BUILD)/5_route.odb
+lane-final: $(LANE_BUILD)/6_final.gds
+lane-handoff: $(LANE_HANDOFF_FILES)
+
+$(LANE_BUILD)/scan.hash: $(LANE_BUILD)/3_place.odb FORCE
+	@{ sha256sum $(LANE_SCAN_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(LANE_BUILD)/cts.hash: $(LANE_BUILD)/3_scan.odb FORCE
+	@{ sha256sum $(LANE_CTS_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(LANE_BUILD)/route.hash: $(LANE_BUILD)/4_cts.odb FORCE
+	@{ sha256sum $(LANE_ROUTE_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(LANE_BUILD)/final.hash: $(LANE_BUILD)/5_route.odb FORCE
+	@{ sha256sum $(LANE_FINAL_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(LANE_BUILD)/handoff.hash: $(LANE_BUILD)/6_final.gds FORCE
+	@{ sha256sum $(LANE_HANDOFF_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+# Scan chains, stitched by location
+$(LANE_BUILD)/3_scan.odb: $(LANE_BUILD)/scan.hash
+	@mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/3_scan.log flow/dpc_lane/scan.tcl
+	test -f $@
+
+# Clock tree and repair against it
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/cts.hash
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_cts.log flow/dpc_lane/cts.tcl
+	test -f $@
+
+# Global and detailed routing
+$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/route.hash
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_route.log flow/dpc_lane/route.tcl
+	test -f $@
+
+# Fill, final database and GDS
+$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds &: $(LANE_BUILD)/final.hash
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/6_final.log flow/dpc_lane/final.tcl
+	klayout -zz -rd design_name=dpc_lane -rd def_file=$(LANE_BUILD)/6_final.def \
+		-rd gds_file=$(LANE_BUILD)/6_final.gds -r flow/dpc_lane/stream.py \
+		>$(LANE_BUILD)/logs/6_stream.log 2>&1 || { cat $(LANE_BUILD)/logs/6_stream.log; exit 1; }
+	cat $(LANE_BUILD)/logs/6_stream.log
+	test -s $(LANE_BUILD)/6_final.gds
+
+# Hand-off views, each timing view in a session of its own
+$(LANE_HANDOFF_FILES) &: $(LANE_BUILD)/handoff.hash
+	@mkdir -p $(LANE_HANDOFF)/logs
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/6_handoff.log flow/dpc_lane/handoff.tcl
+	cp $(LANE_BUILD)/6_final.gds $(LANE_HANDOFF)/dpc_lane.gds
+	for corner in slow typical fast; do \
+		spef=$(LANE_HANDOFF)/dpc_lane_$$([ $$corner = fast ] && echo fast || echo slow).spef; \
+		LANE_DB=$(LANE_BUILD)/6_final.odb LANE_SPEF=$$spef VIEW_CORNER=$$corner VIEW_DIR=$(LANE_HANDOFF) \
+		$(LANE_OPENROAD) -log $(LANE_HANDOFF)/logs/$$corner.log flow/dpc_lane/write_views.tcl || exit 1; \
+	done
+	test -s $(LANE_HANDOFF)/dpc_lane.lef
+
+# Layout picture for the run record, committed with its generator
+.PHONY: lane-picture
+lane-picture: $(LANE_BUILD)/6_final.gds flow/dpc_lane/picture.py
+	klayout -zz -rd gds_file=$(LANE_BUILD)/6_final.gds -rd png_file=runs/dpc_lane.png \
+		-r flow/dpc_lane/picture.py

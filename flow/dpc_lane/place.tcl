@@ -33,6 +33,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Connect the supplies of the new buffers
+global_connect
+
 # Report and save
 source flow/dpc_lane/report.tcl
 write_db build/dpc_lane/3_place.odb

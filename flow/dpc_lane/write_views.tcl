@@ -58,8 +58,14 @@ read_sdc $view_sdc
 puts "write_views: constraints read without drivers from $source_sdc"
 
 # Annotate parasitics
+# A routed lane is extracted here unless its hand-off parasitics are given.
+# The platform has one rule set for every corner.
+set routed [expr {$has_tree && $stage >= 5}]
 if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
     read_spef $::env(LANE_SPEF)
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
