@@ -46,7 +46,8 @@ runs are named by their plusargs (``+test=mute`` is the run ``mute``).
      - serious
      - Every clock gate is held open while its domain's synchronized reset
        is asserted, and the reset values give the mute word at T3.
-     - four-state run ``scripts/xcheck.sh``, bench run ``resets``
+     - four-state run ``scripts/xcheck.sh``, bench runs ``resets_core``
+       and ``resets_both`` (random start)
    * - 4
      - AXI transfers completed while the logic behind them was in reset:
        the slave answered OKAY during a core reset and dropped the
@@ -56,8 +57,9 @@ runs are named by their plusargs (``+test=mute`` is the run ``mute``).
      - The core reset state is synchronized into ``clk_cfg`` and blocks
        acceptance. AXI ready and valid outputs fall as soon as
        ``cfg_rst_n`` asserts.
-     - bench run ``resets`` (each reset alone during a table load and in
-       each cycle of a command transfer, access in the first cycle after)
+     - bench runs ``resets_core``, ``resets_cfg``, ``sweep_core`` and
+       ``sweep_cfg`` (each reset alone during a table load and in each
+       cycle of a command transfer, access in the first cycle after)
    * - 5
      - The kit's memory model ORs each write into the row. Rewriting an
        entry from 8'hFF to 8'h01 leaves 8'hFF.
@@ -112,7 +114,7 @@ runs are named by their plusargs (``+test=mute`` is the run ``mute``).
        it sees the core reset, forces ``CTRL.MUTE`` to 1 and clears the
        command handshake. The target is unspecified and must be written
        again.
-     - bench run ``resets`` (core reset in each cycle of a command)
+     - bench run ``sweep_core`` (core reset in each cycle of a command)
    * - 13
      - The DAC output budget ignored clock insertion. Counted from the
        ``clk_core`` port, T3 launches about 200 ps too late for the
@@ -129,7 +131,8 @@ runs are named by their plusargs (``+test=mute`` is the run ``mute``).
        them as zero.
      - serious
      - Reset opens every term gate and clears every term to 0.
-     - bench run ``terms`` (output after reset with no term written)
+     - bench run ``resets_core`` (output after a core reset with no term
+       written again)
    * - 15
      - The offsets leave T2 at the west end and cross about 200 um to
        ``dpc_pointer`` before its add, then up to 250 um to a lane. The
