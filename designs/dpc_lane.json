@@ -61,7 +61,9 @@
       "+test=resets_cfg",
       "+test=resets_both",
       "+test=sweep_core",
-      "+test=sweep_cfg"
+      "+test=sweep_cfg",
+      "+test=tree_mixed",
+      "+test=tree_static"
     ]
   },
   "spec": "doc/specification.rst",

@@ -309,6 +309,84 @@ class Case:
         print(f"{self.folder}: {len(self.stim)} cycles, {len(self.ops)} transfers")
 
 
+def term_clip(value):
+    return min(max(value, -512), 511)
+
+
+class Planner:
+    """Choose samples whose corrected word stays clear of saturation."""
+
+    def __init__(self, case, terms):
+        self.case = case
+        self.terms = terms
+        self.cell_terms = [[0] * 3 for _ in range(64)]
+        self.tables = {}
+        self.pointer = 0
+        self.last_code = 32
+
+    def correction(self, on, prev, entries):
+        rise = on & ~prev
+        fall = prev & ~on
+        total = 0
+        for cell in range(64):
+            values = self.cell_terms[cell]
+            if rise >> cell & 1:
+                total += values[0]
+            if fall >> cell & 1:
+                total += -values[0] if self.terms == 1 else values[1]
+            if self.terms == 3 and on >> cell & 1:
+                total += values[2]
+        for group in range(16):
+            total += entries[group] * bin(on >> (4 * group) & 0xF).count("1")
+        return total
+
+    def lane_sample(self, pointer, prev_code, codes):
+        """Give the first code of codes that has a row and LSB word inside 1..1022, with its sample."""
+        rng = self.case.rng
+        prev = cell_span(pointer - prev_code, prev_code)
+        for code in codes:
+            on = cell_span(pointer, code)
+            fits = []
+            for row in range(code << 2, code + 1 << 2):
+                if row in self.tables:
+                    correction = self.correction(on, prev, self.tables[row])
+                    low = max(row << 8 & 0x3FF, 1 - correction)
+                    high = min((row << 8 & 0x3FF) + 255, 1022 - correction)
+                    if low <= high:
+                        fits.append((row, low, high))
+            if fits:
+                row, low, high = rng.choice(fits)
+                return code, (row << 8 | rng.randint(low, high) & 0xFF) ^ 0x8000
+        return None
+
+    def vector(self, tries=40):
+        rng = self.case.rng
+        samples = []
+        pointer = self.pointer
+        prev_code = self.last_code
+        for _ in range(LANES):
+            codes = [rng.randrange(64) for _ in range(tries)]
+            drawn = self.lane_sample(pointer, prev_code, codes + list(range(64)))
+            if drawn is None:
+                # Let the word saturate, which only the other TERMS settings need
+                row = rng.choice(sorted(self.tables))
+                drawn = row >> 2, (row << 8 | 0x80) ^ 0x8000
+            code, sample = drawn
+            samples.append(sample)
+            pointer = (pointer + code) % 64
+            prev_code = code
+        self.pointer = pointer
+        self.last_code = prev_code
+        return pack_samples(samples)
+
+    def stream(self, count):
+        for _ in range(count):
+            self.case.push(self.vector(), 1)
+
+
+TREE_SEED = 21
+TREE_VECTORS = 2000
+
 WORK_ROWS = [0x0C, 0x2D, 0x4E, 0x6F, 0x80, 0x91, 0xB2, 0xD3, 0xF0]
 
 
@@ -722,6 +800,66 @@ def sweep(terms, domain):
     case.finish()
 
 
+def tree_values(seed):
+    """Draw large terms and table entries in pairs of cells and groups that cancel."""
+    rng = random.Random(seed)
+    cells = []
+    for _ in range(32):
+        static = rng.randint(200, 511) * rng.choice([-1, 1])
+        fall = rng.randint(200, 511) * rng.choice([-1, 1])
+        for sign in (1, -1):
+            values = [0, 0, 0]
+            values[2] = term_clip(sign * static + rng.randint(-12, 12))
+            values[1] = term_clip(sign * fall + rng.randint(-12, 12))
+            values[0] = term_clip(-values[2] + rng.randint(-12, 12))
+            cells.append(values)
+    tables = []
+    for _ in range(2):
+        entries = []
+        for _ in range(8):
+            entry = rng.randint(64, 127) * rng.choice([-1, 1])
+            entries += [entry, max(-128, -entry + rng.randint(-6, 6))]
+        tables.append(entries)
+    return cells, tables
+
+
+def tree(terms, style, seed):
+    case = Case(f"tree_{style}", terms, seed)
+    planner = Planner(case, terms)
+
+    # Load the drawn terms, or in the static style their complements, so that most bits of a term or entry are
+    # 1 in one of the two runs. Static terms there are kept large and positive, because only those carry the
+    # term rows into the upper columns where they meet the table rows.
+    cells, tables = tree_values(TREE_SEED)
+    for cell, values in enumerate(cells):
+        if style == "static":
+            static = 0x100 | ~values[2] & 0xFF
+            rise = term_clip(values[0] + values[2] - static) if terms == 3 else ~values[0]
+            values = [rise, ~values[1], static]
+        planner.cell_terms[cell] = values
+        for index in range(terms):
+            case.load_term(cell, index, values[index])
+
+    # Load table rows for the middle two LSB quarters of every code
+    stage = None
+    for part, entries in zip((1, 2), tables):
+        if style == "static":
+            entries = [~entry for entry in entries]
+        for code in range(64):
+            row = code << 2 | part
+            stage = case.load_row(row, entries, stage=stage)
+            planner.tables[row] = entries
+    case.read(TERM)
+    case.wait_ops()
+
+    # Stream vectors whose words stay inside the range
+    case.unmute()
+    planner.stream(TREE_VECTORS)
+    edge = case.ctrl(1)
+    planner.stream(edge + 2 - case.now)
+    case.finish()
+
+
 def main():
     terms = design_terms()
     workload(terms)
@@ -735,6 +873,8 @@ def main():
     resets_both(terms)
     sweep(terms, "core")
     sweep(terms, "cfg")
+    tree(terms, "mixed", 22)
+    tree(terms, "static", 23)
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ build=build/bench/verilator
 period_ns=0.8889
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload mute tables terms axi resets_core resets_cfg resets_both sweep_core sweep_cfg)
+    runs=(workload mute tables terms axi resets_core resets_cfg resets_both sweep_core sweep_cfg tree_mixed tree_static)
 fi
 
 # Build the bench
