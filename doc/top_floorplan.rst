@@ -217,3 +217,58 @@ The power grid stage writes the 149 feed points to
 ``build/vidalia_dpc/reports/power_sources.toml`` in the form that the
 sign-off configuration takes as ``power.sources``. The 2% of static drop
 that the specification leaves to the top is counted from these points.
+
+Scan chains
+-----------
+
+The top stitches its own 1,172 scan flops in front of the lane chains, so
+every chain ``n`` from ``scan_in[n]`` to ``scan_out[n]`` passes a share of
+the top flops and then one lane chain. Chain ``4i + k`` takes lane ``i``'s
+chain ``k``. The top flops are cut into four slabs from west to east, one
+for each lane column. The south half of a slab feeds the south lane's
+chains and the north half the north lane's, and each half is cut again from
+west to east into four shares of 36 or 37 flops. Within a share the
+``clk_cfg`` flops come first and the ``clk_core`` flops after them, each
+group taken nearest first.
+
+A chain gets a lockup latch (``DLLx1_ASAP7_75t_L``, transparent while its
+clock is low) wherever it passes from one clock tree to another. The latch
+takes the clock of the flop in front of it. Every chain has one in front of
+its lane, and the chains that start with ``clk_cfg`` flops have a second one
+where they change to ``clk_core``. The latches are named
+``scan_lockup_CHAIN_N`` and ``scan_lockup_CHAIN_lane``. The reset
+synchronizers have no scan twin and stay off the chains, so no chain ends on
+a synchronizer.
+
+The scan stage writes ``build/vidalia_dpc/reports/scan_chains.txt`` with
+each chain's length and polarity for the shift simulation. A lockup latch
+does not invert, so a chain inverts once for each flop that it holds.
+
+Clock tree
+----------
+
+Each root mux stands at the top of the channel between lanes 1 and 2,
+right under the clock pins. The tree builder builds the register trees
+below a root buffer beside the ``clk_core`` mux, the ``clk_cfg`` mux and
+the datapath gate. Started from the mux or the gate itself, the builder
+clones that cell and leaves the clone's registers without a tree. The
+lanes, the table memories and the datapath gate are taken off the tree
+before it is built and are joined again on a trunk of LVT buffers of their
+own:
+
+#. A trunk runs down the channel from the ``clk_core`` mux to a hub at the
+   north lane row and on to a hub at the south lane row.
+#. From each hub a chain runs along the spine to each lane pin of that
+   row, with one buffer every 80 um and one beside the pin.
+#. The datapath gate, which has the deepest tree below it, is fed by a
+   chain of its own from the mux.
+#. Each memory clock branches off the lane driver across the spine from
+   its own lane, since its clock pin is at that end of the memory.
+
+The groups are then balanced at the slow corner by adding buffers at their
+roots, since buffers can only add delay. A lane counts as its clock pin
+plus the lane's own mean insertion, the midpoint of the shortest and
+longest clock path in its timing view. The register trees of ``clk_core``
+and ``clk_cfg``, the datapath gate and the eight lanes are brought to the
+latest of them, and the memories to 100 ps before the balanced latency of
+every ``clk_core`` flop, lanes included.

@@ -168,6 +168,31 @@ if {$high > 0} {
     pass "signal pins and wires on M1 to M7"
 }
 
+# Scan chains, once they are stitched
+# Before stitching every scan flop shifts into itself. Afterwards no flop
+# may, and every lockup latch must pass its chain on.
+set latches 0
+set open_latches 0
+set own_loops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        incr scan_flops
+        if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} { incr own_loops }
+    } elseif {[string match scan_lockup_* [$inst getName]]} {
+        incr latches
+        if {[[$inst findITerm D] getNet] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} { incr open_latches }
+    }
+}
+if {$latches == 0} {
+    pass "chains not stitched yet in $db_file"
+} elseif {$own_loops > 0 || $open_latches > 0} {
+    fail "$own_loops of $scan_flops scan flops shift into themselves, $open_latches of $latches lockup latches open"
+} else {
+    pass "$scan_flops scan flops on chains, $latches lockup latches"
+}
+
 if {$failures > 0} {
     puts "check: $failures failures in $db_file"
     exit 1

@@ -26,8 +26,10 @@ detailed_placement -max_displacement {110 110}
 puts "place: design repaired and legalized"
 
 # Repair setup
+# Gate cloning would also clone the root muxes and the datapath gate,
+# which splits their trees, so it is left out.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 detailed_placement -max_displacement {110 110}
 optimize_mirroring
 check_placement -verbose

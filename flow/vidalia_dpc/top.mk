@@ -21,8 +21,8 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/lane/*.v rtl/common/*.v)) rtl/dpc_p
 TOP_STAGES := flow/vidalia_dpc/libraries.tcl flow/vidalia_dpc/pins.tcl \
 	flow/vidalia_dpc/pdn.tcl constraints/vidalia_dpc.func.sdc
 
-# Lane views, from the lane's floorplan or placement until it is routed
-LANE_VIEW_DB ?= build/dpc_lane/3_place.odb
+# Lane views, from the routed lane
+LANE_VIEW_DB ?= build/dpc_lane/6_final.odb
 LANE_VIEW_DIR := build/dpc_lane/views
 LANE_VIEW_FILES := $(LANE_VIEW_DIR)/dpc_lane.lef $(LANE_VIEW_DIR)/dpc_lane_slow.lib \
 	$(LANE_VIEW_DIR)/dpc_lane_typical.lib $(LANE_VIEW_DIR)/dpc_lane_fast.lib
@@ -67,3 +67,92 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_STAGES) flow/vidali
 .PHONY: top-check
 top-check: $(TOP_BUILD)/3_place.odb
 	CHECK_DB=$< $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
+
+# Stages after placement
+# Each stage depends on a hash of its inputs, which is rewritten only when
+# the hash changes, so a touched or freshly checked out file reruns nothing.
+TOP_LATE := flow/vidalia_dpc/stage_settings.tcl flow/vidalia_dpc/corners.tcl \
+	flow/vidalia_dpc/tree_report.tcl constraints/vidalia_dpc.func.sdc $(LANE_VIEW_FILES)
+TOP_SCAN_INPUTS := $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/scan.tcl flow/vidalia_dpc/libraries.tcl \
+	flow/vidalia_dpc/stage_settings.tcl build/dpc_lane/reports/scan_chains.txt
+TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl $(TOP_LATE)
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl $(TOP_LATE)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/final.tcl flow/vidalia_dpc/stream.py \
+	build/dpc_lane/6_final.gds $(TOP_LATE)
+TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/vidalia_dpc/handoff.tcl \
+	flow/vidalia_dpc/write_views.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_HANDOFF_FILES := $(TOP_HANDOFF)/vidalia_dpc.v $(TOP_HANDOFF)/vidalia_dpc_slow.spef \
+	$(TOP_HANDOFF)/vidalia_dpc_fast.spef $(TOP_HANDOFF)/vidalia_dpc.gds $(TOP_HANDOFF)/vidalia_dpc.lef \
+	$(TOP_HANDOFF)/vidalia_dpc_slow.lib $(TOP_HANDOFF)/vidalia_dpc_typical.lib \
+	$(TOP_HANDOFF)/vidalia_dpc_fast.lib $(TOP_HANDOFF)/vidalia_dpc.func.sdc $(TOP_HANDOFF)/vidalia_dpc.shift.sdc
+
+.PHONY: top-scan top-cts top-route top-final top-handoff handoff
+top-scan: $(TOP_BUILD)/3_scan.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
+top-handoff: $(TOP_HANDOFF_FILES)
+
+$(TOP_BUILD)/scan.hash: $(TOP_BUILD)/3_place.odb FORCE
+	@{ sha256sum $(TOP_SCAN_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_scan.odb FORCE
+	@{ sha256sum $(TOP_CTS_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_cts.odb FORCE
+	@{ sha256sum $(TOP_ROUTE_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_route.odb FORCE
+	@{ sha256sum $(TOP_FINAL_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(TOP_BUILD)/handoff.hash: $(TOP_BUILD)/6_final.gds FORCE
+	@{ sha256sum $(TOP_HANDOFF_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+# Scan chains through the top flops and the lane chains
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/scan.hash
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_scan.log flow/vidalia_dpc/scan.tcl
+	test -f $@
+
+# Clock tree, lane trunk, memory schedule and repair
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.hash
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/vidalia_dpc/cts.tcl
+	test -f $@
+
+# Global and detailed routing
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/vidalia_dpc/route.tcl
+	test -f $@
+
+# Fill, final database and GDS with the lane merged
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.hash
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/vidalia_dpc/final.tcl
+	klayout -zz -rd design_name=vidalia_dpc -rd def_file=$(TOP_BUILD)/6_final.def \
+		-rd gds_file=$(TOP_BUILD)/6_final.gds -rd lane_gds=build/dpc_lane/6_final.gds \
+		-rd lane_lef=$(LANE_VIEW_DIR)/dpc_lane.lef -r flow/vidalia_dpc/stream.py \
+		2>&1 | tee $(TOP_BUILD)/logs/6_stream.log
+	test -s $(TOP_BUILD)/6_final.gds
+
+# Hand-off views, each timing view in a session of its own
+$(TOP_HANDOFF_FILES) &: $(TOP_BUILD)/handoff.hash
+	@mkdir -p $(TOP_HANDOFF)/logs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_handoff.log flow/vidalia_dpc/handoff.tcl
+	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/vidalia_dpc.gds
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_HANDOFF)/logs/$$corner.log \
+			flow/vidalia_dpc/write_views.tcl || exit 1; \
+	done
+	test -s $(TOP_HANDOFF)/vidalia_dpc.lef
+
+# Both levels' views in one folder for chip integration
+handoff: $(TOP_HANDOFF_FILES) lane-handoff
+	@mkdir -p build/handoff
+	cp $(TOP_HANDOFF_FILES) build/handoff/
+	cp build/dpc_lane/handoff/dpc_lane.* build/dpc_lane/handoff/dpc_lane_*.* build/handoff/
+	@echo "handoff: views of both levels in build/handoff"
