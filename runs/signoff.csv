@@ -1,0 +1,19 @@
+name,figure,value
+dpc_lane,bench_latency_cycles,8
+dpc_lane,bench_load_end_ns,3768
+dpc_lane,bench_load_start_ns,3515.6
+dpc_lane,bench_mute_end_ns,3858.7
+dpc_lane,bench_mute_start_ns,3803.6
+dpc_lane,bench_samples_per_cycle,8
+dpc_lane,cell_area_um2,2582.23
+dpc_lane,core_area_um2,4361.13
+dpc_lane,die_area_um2,4668.36
+dpc_lane,excepted_endpoints,0
+dpc_lane,exceptions,2
+dpc_lane,hold_slack_ns,0.004296
+dpc_lane,period_ns,0.888889
+dpc_lane,power_mw,1.81604
+dpc_lane,setup_slack_ns,0.015717
+dpc_lane,synth_cells,12410
+dpc_lane,timed_endpoints,12228
+dpc_lane,wire_length_um,76391.2
