@@ -71,3 +71,9 @@ reason = "outside reset pins, asserted asynchronously and released through two-s
 [[rebuilt]]
 committed = "signoff/vidalia_dpc.sources.toml"
 built = "build/vidalia_dpc/reports/power_sources.toml"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one clock tree to another"
