@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run that reached a stage and decided something, in order. Setup is
+at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with
+5% OCV and the specified uncertainty. Figures before the final row of
+each level are the flow's own estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 10 10 8 16
+
+   * - Run
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+   * - lane trial placement
+     - placement, ideal clocks
+     - +67.6
+     - 0
+     - -0.4
+     - 0
+     - n/a
+     - 2,279 (cells)
+   * - lane first pass (``dpc_lane-first-pass``)
+     - GDS, sign-off
+     - +7.1
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 2,553 (cells), 4,668 die
+   * - lane clean rebuild (``dpc_lane-signoff``)
+     - GDS, SIGNOFF PASS
+     - +15.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 2,582 (cells), 4,668 die
+   * - top placement on the routed lane views (``placement``)
+     - placement, ideal clocks
+     - +1.1
+     - 0
+     - +41.5
+     - 0
+     - n/a
+     - 109,196 die
+   * - top first pass (``vidalia_dpc-first-pass``)
+     - global route
+     - -75.4
+     - -1,211
+     - +4.1
+     - 0
+     - not run
+     - 1,317 (cells), 109,196 die
+
+DRC is the router's violation count after detailed routing. The kit's
+deck also reports markers in rules that stock ASAP7 blocks break, which
+sign-off counts apart (12,462 on the lane).
