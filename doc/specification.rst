@@ -92,8 +92,8 @@ prefix offset is captured by that lane's L1 register. For a tagged vector
 ``dpc_prefix`` zeroes the codes ahead of the prefix adders, so the offsets
 and the vector sum are 0, *P* holds without a select, and every lane
 pointer equals *P*. T1 and T2 have no reset of their own: during a core
-reset the mute copy is 1 and the datapath gate is held open, so both banks
-fill with tagged vectors within three edges.
+reset the mute copy is 1 and the prefix bank's gate is held open, so both
+banks fill with tagged vectors within three edges.
 
 The lane's L1 row register addresses its table memory directly. The
 memory captures the row at the L2 edge, and the lane captures the read data
@@ -300,8 +300,12 @@ so they fall as soon as the pin falls.
 Every tree is gated at its root. Each lane gates its datapath with one
 clock gate enabled by ``run`` from the top, and its term flops with
 write-enable gates hanging off the ungated lane clock, so terms can be
-written while muted. The top gates its T1, T2, pointer and T3 banks in the
-same way.
+written while muted. The top gates its banks in the same way, with one
+gate for each bank (``u_prefix_gate`` for T1 and T2, ``u_pointer_gate``
+for the pointer and ``u_output_gate`` for T3), all enabled by ``run`` or
+the core reset. A gate for each bank keeps each bank's tree inside its own
+fence. With one gate for all three, the tree spanned the spine and took
+about 330 ps below the gate, which put every flop past the 600 ps cap.
 
 Scan
 ----

@@ -26,7 +26,7 @@ detailed_placement -max_displacement {110 110}
 puts "place: design repaired and legalized"
 
 # Repair setup
-# Gate cloning would also clone the root muxes and the datapath gate,
+# Gate cloning would also clone the root muxes and the bank gates,
 # which splits their trees, so it is left out.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_gate_cloning

@@ -40,7 +40,7 @@ if {[dict size $lane_lengths] != $scan(chains_per_lane)} {
 
 # Collect the top scan flops by clock tree
 # The reset synchronizers have no scan twin and stay off the chains.
-set tree_of_net {core_clk core datapath_clk core cfg_clk cfg}
+set tree_of_net {core_clk core prefix_clk core pointer_clk core output_clk core cfg_clk cfg}
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue

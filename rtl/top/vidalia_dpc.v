@@ -45,7 +45,9 @@ module vidalia_dpc (
     // Clock roots
     wire core_clk;
     wire cfg_clk;
-    wire datapath_clk;
+    wire prefix_clk;
+    wire pointer_clk;
+    wire output_clk;
 
     dpc_clock_mux u_core_clock_mux (
         .clk(clk_core),
@@ -176,14 +178,31 @@ module vidalia_dpc (
         .sram_ce(sram_ce)
     );
 
-    // Hold the datapath gate open during reset so that the reset reaches its banks
+    // Hold the bank gates open during reset so that the reset reaches their banks
     wire datapath_enable = run | ~core_rst_sync_n;
 
-    dpc_clock_gate u_datapath_gate (
+    // Gate each datapath bank on its own
+    // One gate per bank lets each bank's tree stay inside its own fence,
+    // where a single gate for all three needs a tree across the die.
+    dpc_clock_gate u_prefix_gate (
         .clk(core_clk),
         .enable(datapath_enable),
         .test_enable(scan_en),
-        .gated_clk(datapath_clk)
+        .gated_clk(prefix_clk)
+    );
+
+    dpc_clock_gate u_pointer_gate (
+        .clk(core_clk),
+        .enable(datapath_enable),
+        .test_enable(scan_en),
+        .gated_clk(pointer_clk)
+    );
+
+    dpc_clock_gate u_output_gate (
+        .clk(core_clk),
+        .enable(datapath_enable),
+        .test_enable(scan_en),
+        .gated_clk(output_clk)
     );
 
     // T1 and T2 banks
@@ -194,7 +213,7 @@ module vidalia_dpc (
     wire         tag;
 
     dpc_prefix u_prefix (
-        .clk(datapath_clk),
+        .clk(prefix_clk),
         .mute(mute),
         .smp_data(smp_data),
         .smp_valid(smp_valid),
@@ -211,7 +230,7 @@ module vidalia_dpc (
     wire [47:0] lane_pointer;
 
     dpc_pointer u_pointer (
-        .clk(datapath_clk),
+        .clk(pointer_clk),
         .rst_n(core_rst_sync_n),
         .offset(offset),
         .sum(sum),
@@ -483,7 +502,7 @@ module vidalia_dpc (
 
     // T3 bank
     dpc_output_bank u_output_bank (
-        .clk(datapath_clk),
+        .clk(output_clk),
         .rst_n(core_rst_sync_n),
         .lane_sel(lane_sel),
         .lane_bin(lane_bin),
