@@ -27,7 +27,8 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top = layout.cell(design_name)  # noqa: F821
 if top is None:
-    sys.exit(f"stream: no cell {design_name} in the DEF")  # noqa: F821
+    print(f"stream: no cell {design_name} in the DEF")  # noqa: F821
+    sys.exit(1)
 
 # Replace the LEF cells by the cells' own layout
 # Every cell read from the LEF is emptied and filled again from the kit's

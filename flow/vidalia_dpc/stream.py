@@ -34,7 +34,8 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top = layout.cell(design_name)  # noqa: F821
 if top is None:
-    sys.exit(f"stream: no cell {design_name} in the DEF")  # noqa: F821
+    print(f"stream: no cell {design_name} in the DEF")  # noqa: F821
+    sys.exit(1)
 
 # Replace the LEF cells by the cells' own layout
 for cell in layout.each_cell():
@@ -52,7 +53,8 @@ lane_layout.read(lane_gds)  # noqa: F821
 lane_source = lane_layout.cell(lane_name)
 lane_target = layout.cell(lane_name)
 if lane_source is None or lane_target is None:
-    sys.exit(f"stream: {lane_name} missing in {lane_gds} or in the DEF")  # noqa: F821
+    print(f"stream: {lane_name} missing in {lane_gds} or in the DEF")  # noqa: F821
+    sys.exit(1)
 for layer in lane_layout.layer_indexes():
     target_layer = layout.layer(lane_layout.get_info(layer))
     lane_target.shapes(target_layer).insert(lane_source.shapes(layer))
