@@ -156,3 +156,13 @@ handoff: $(TOP_HANDOFF_FILES) lane-handoff
 	cp $(TOP_HANDOFF_FILES) build/handoff/
 	cp build/dpc_lane/handoff/dpc_lane.* build/dpc_lane/handoff/dpc_lane_*.* build/handoff/
 	@echo "handoff: views of both levels in build/handoff"
+
+# Layout pictures of the placed and the final top
+.PHONY: top-picture
+top-picture: runs/vidalia_dpc-placed.png
+
+runs/vidalia_dpc-%.png: $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/picture.tcl flow/vidalia_dpc/picture.py
+	@mkdir -p $(TOP_BUILD)/picture
+	PICTURE_DB=$(TOP_BUILD)/$(if $(filter final,$*),6_final,3_place).odb PICTURE_BOXES=$(TOP_BUILD)/picture/$*.boxes \
+		$(TOP_OPENROAD) flow/vidalia_dpc/picture.tcl
+	klayout -b -r flow/vidalia_dpc/picture.py -rd boxes_file=$(TOP_BUILD)/picture/$*.boxes -rd png_file=$@
