@@ -96,8 +96,9 @@ inside their fence, and repair buffers may join them there.
 
 Every fence spans the spine height less 2 um at each lane row. The reset
 synchronizers sit in the middle because their outputs reach all eight
-lanes and both ends of the spine. The clock muxes, the datapath clock gate
-and the repair buffers between the fences are placed freely.
+lanes and both ends of the spine. Repair buffers between the fences are
+placed freely. The bank clock gates belong to no fence, and the clock
+stage moves each of them to the middle of its bank's registers.
 
 Pins
 ----
@@ -248,27 +249,38 @@ Clock tree
 ----------
 
 Each root mux stands at the top of the channel between lanes 1 and 2,
-right under the clock pins. The tree builder builds the register trees
-below a root buffer beside the ``clk_core`` mux, the ``clk_cfg`` mux and
-the datapath gate. Started from the mux or the gate itself, the builder
-clones that cell and leaves the clone's registers without a tree. The
-lanes, the table memories and the datapath gate are taken off the tree
-before it is built and are joined again on a trunk of LVT buffers of their
-own:
+right under the clock pins, and is locked there with its select inverter.
+The ``clk_core`` mux (an AO22) drives one LVT buffer beside it, the
+driver, and every ``clk_core`` branch starts at the driver. The lanes, the
+table memories and the three bank gates are taken off the tree before it
+is built and are joined again on a trunk of LVT buffers of their own.
+Every trunk buffer is locked on the free site nearest its planned point,
+so the legalizer moves the placed logic round it and never moves it into
+the logic.
 
-#. A trunk runs down the channel from the ``clk_core`` mux to a hub at the
-   north lane row and on to a hub at the south lane row.
+#. Two chains run down the channel from the driver, one to a hub at the
+   north lane row and one to a hub at the south lane row.
 #. From each hub a chain runs along the spine to each lane pin of that
-   row, with one buffer every 80 um and one beside the pin.
-#. The datapath gate, which has the deepest tree below it, is fed by a
-   chain of its own from the mux.
+   row, with one buffer every 100 um and one beside the pin.
+#. Each bank gate (``u_prefix_gate``, ``u_pointer_gate``,
+   ``u_output_gate``) is moved to the middle of its own registers and fed
+   by a chain that runs down the channel and then along the spine under
+   the north lanes, because no horizontal layer is free over a lane.
 #. Each memory clock branches off the lane driver across the spine from
    its own lane, since its clock pin is at that end of the memory.
 
-The groups are then balanced at the slow corner by adding buffers at their
-roots, since buffers can only add delay. A lane counts as its clock pin
-plus the lane's own mean insertion, the midpoint of the shortest and
-longest clock path in its timing view. The register trees of ``clk_core``
-and ``clk_cfg``, the datapath gate and the eight lanes are brought to the
-latest of them, and the memories to 100 ps before the balanced latency of
-every ``clk_core`` flop, lanes included.
+The tree builder builds the register trees below a root buffer beside
+each mux and each gate. A bank's registers sit in two clusters, one at
+each lane row, so each root whose registers lie on both sides of the
+spine's centre line with at least eight on each is split into a north and
+a south half buffer, placed at the middle of that half's registers, and
+the builder starts from the halves. Clock nets route on M6 and M7, which
+have about 40% less resistance than M5, and are estimated on M6.
+
+The groups are then balanced at the slow corner by adding locked buffers
+at their roots, since buffers can only add delay. A lane counts as its
+clock pin plus the lane's own mean insertion, the midpoint of the shortest
+and longest clock path in its timing view. The register trees of
+``clk_core`` and ``clk_cfg``, the three banks and the eight lanes are
+brought to the latest of them, and the memories to 100 ps before the
+balanced latency of every ``clk_core`` flop, lanes included.

@@ -38,11 +38,79 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
+# Collect the fixed cells of each row
+# Trunk cells are locked on exact sites, so that the legalizer moves the
+# placed logic round them and not them into the logic. Taps and earlier
+# trunk cells are the only obstacles they must avoid.
+proc row_obstacles {} {
+    set block [ord::get_db_block]
+    set obstacles [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend obstacles [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    return $obstacles
+}
+set ::obstacles [row_obstacles]
+set ::rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ::rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+
+proc site_free {y x_low x_high} {
+    if {![dict exists $::obstacles $y]} { return 1 }
+    foreach span [dict get $::obstacles $y] {
+        if {$x_low < [lindex $span 1] && $x_high > [lindex $span 0]} { return 0 }
+    }
+    return 1
+}
+
+# Lock a cell on the free site nearest to a point
+proc lock_at {inst point} {
+    set x [microns [lindex $point 0]]
+    set y [microns [lindex $point 1]]
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
+    foreach row $::rows {
+        lassign $row x_low y_low x_high y_high orient site
+        if {$x_high - $x_low < $width} continue
+        set distance [expr {abs(($y_low + $y_high) / 2 - $y)}]
+        if {$x < $x_low} {
+            set distance [expr {$distance + $x_low - $x}]
+        } elseif {$x > $x_high} {
+            set distance [expr {$distance + $x - $x_high}]
+        }
+        lappend candidates [list $distance $row]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign [lindex $candidate 1] x_low y_low x_high y_high orient site
+        set start [expr {$x_low + round(double($x - $width / 2 - $x_low) / $site) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+            set left [expr {$start + $shift}]
+            if {$left < $x_low || $left + $width > $x_high} continue
+            if {![site_free $y_low $left [expr {$left + $width}]]} continue
+            $inst setOrient $orient
+            $inst setLocation $left $y_low
+            $inst setPlacementStatus LOCKED
+            dict lappend ::obstacles $y_low [list $left [expr {$left + $width}]]
+            return
+        }
+    }
+    error "cts: no free site for [$inst getName] near $point"
+}
+
 # Insert a buffer in front of the given loads
-proc add_stage {master name loads point} {
+proc add_stage {master name loads point {lock 0}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    place_at $inst $point
+    if {$lock} {
+        lock_at $inst $point
+    } else {
+        place_at $inst $point
+    }
     set source [[lindex $loads 0] getNet]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
@@ -62,7 +130,7 @@ proc add_chain {master prefix source points} {
     set index 0
     foreach point $points {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
-        place_at $inst $point
+        lock_at $inst $point
         [$inst findITerm A] connect $net
         set net [odb::dbNet_create $block ${prefix}_${index}_clk]
         $net setSigType CLOCK
@@ -72,18 +140,21 @@ proc add_chain {master prefix source points} {
     return $net
 }
 
-# Points every step along a path, horizontal leg first
-proc path_points {from to step {first 4.0}} {
-    lassign $from x0 y0
-    lassign $to x1 y1
+# Points every step along a line through the given corners
+proc route_points {corners step {first 4.0}} {
     set points {}
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    for {set walked $first} {$walked < $length} {set walked [expr {$walked + $step}]} {
-        set along [expr {min($walked, abs($x1 - $x0))}]
-        set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
-        set rest [expr {$walked - $along}]
-        set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
-        lappend points [list $x $y]
+    set walked 0.0
+    set next $first
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$next < $walked + $length} {
+            set fraction [expr {($next - $walked) / $length}]
+            lappend points [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+            set next [expr {$next + $step}]
+        }
+        set walked [expr {$walked + $length}]
     }
     return $points
 }
@@ -95,8 +166,9 @@ set channel_x [expr {([ord::dbu_to_microns [$lane_box xMax]] + [ord::dbu_to_micr
 set north_edge [ord::dbu_to_microns [$lane_box yMin]]
 set south_edge [ord::dbu_to_microns [[[$block findInst u_lane5] getBBox] yMax]]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+set spine_middle [expr {($north_edge + $south_edge) / 2}]
 
-# Undo clones of the root muxes and the datapath gate
+# Undo clones of the root muxes and the bank gates
 # Placement repair may clone a clock cell, which splits its tree in two,
 # so every load goes back to the original.
 proc output_net {inst} {
@@ -109,7 +181,7 @@ proc merge_clones {} {
     set block [ord::get_db_block]
     set clones {}
     foreach inst [$block getInsts] {
-        if {[regexp {^clone_[0-9]+_(u_(core|cfg)_clock_mux/u_mux|u_datapath_gate/u_icg)$} [$inst getName] -> original]} {
+        if {[regexp {^clone_[0-9]+_(u_(core|cfg)_clock_mux/u_mux|u_(prefix|pointer|output)_gate/u_icg)$} [$inst getName] -> original]} {
             lappend clones [list $inst $original]
         }
     }
@@ -137,11 +209,14 @@ proc place_muxes {} {
     global channel_x mux_y
     set block [ord::get_db_block]
     foreach mux {u_core_clock_mux u_cfg_clock_mux} offset {0.0 -1.35} {
-        place_at [$block findInst $mux/u_mux] [list [expr {$channel_x - 1.5}] [expr {$mux_y + $offset}]]
-        place_at [$block findInst $mux/u_select] [list [expr {$channel_x + 0.5}] [expr {$mux_y + $offset}]]
+        foreach cell {u_mux u_select} x [list [expr {$channel_x - 1.5}] [expr {$channel_x + 0.5}]] {
+            set inst [$block findInst $mux/$cell]
+            if {[$inst getPlacementStatus] ne "LOCKED"} {
+                lock_at $inst [list $x [expr {$mux_y + $offset}]]
+            }
+        }
     }
 }
-place_muxes
 
 # Remove the buffers between the clock pins and the muxes
 # Repair buffered the long wires to the muxes' earlier places. With the
@@ -176,13 +251,13 @@ proc strip_port_buffers {} {
     return $stripped
 }
 set stripped [strip_port_buffers]
-detailed_placement
-puts [format "cts: root muxes moved to the channel at x %.2f um, %d port buffers removed" $channel_x $stripped]
+place_muxes
+puts [format "cts: root muxes locked in the channel at x %.2f um, %d port buffers removed" $channel_x $stripped]
 
 # Take the lanes and memories off the tree
 # The tree builder would put them on one macro tree with a coarse offset.
 # They are joined again below on a trunk of their own, timed against the
-# built register tree.
+# built register trees.
 set lane_pins {}
 set sram_pins {}
 for {set index 0} {$index < 8} {incr index} {
@@ -196,21 +271,11 @@ for {set index 0} {$index < 8} {incr index} {
 set core_root [[[$block findInst u_core_clock_mux/u_mux] findITerm Y] getNet]
 set cfg_root [[[$block findInst u_cfg_clock_mux/u_mux] findITerm Y] getNet]
 
-# Take the datapath gate off the tree too
-# Its branch is the deepest, so it is fed early from the trunk and its
-# registers are balanced at the gate's clock pin. Without a clock at the
-# gate the builder also leaves the gate whole, where it would otherwise
-# clone it and leave the clone's registers without a tree.
-set gate [$block findInst u_datapath_gate/u_icg]
-set gated_root [[$gate findITerm GCLK] getNet]
-set gate_clock [$gate findITerm CLK]
-$gate_clock disconnect
-
-# Buffer the register roots beside the muxes and the gate
-# The builder starts from these buffers. Started from a mux or the gate,
-# it clones that cell and leaves the clone's registers without a tree. It
-# also puts its own root buffer at the middle of the sinks, so the mux
-# would drive a long wire and slow the trunk too.
+# Take the bank gates off the tree too
+# Each gate moves to the middle of its own registers inside its fence and
+# is fed by a trunk chain of its own. Without a clock at a gate the builder
+# also leaves it whole, where it would otherwise clone it and leave the
+# clone's registers without a tree.
 proc root_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -218,20 +283,81 @@ proc root_loads {net} {
     }
     return $loads
 }
-set core_register_root [[add_stage $cts(trunk_buffer) clock_root_core [root_loads $core_root] \
-    [list [expr {$channel_x - 1.5}] [expr {$mux_y - 2.0}]]] findITerm Y]
+proc loads_centre {loads} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [pin_point $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+set gates [dict create]
+foreach bank {prefix pointer output} {
+    set gate [$block findInst u_${bank}_gate/u_icg]
+    set root [[$gate findITerm GCLK] getNet]
+    set loads [root_loads $root]
+    lassign [loads_centre $loads] x y
+    lock_at $gate [list $x $y]
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    set root_buffer [add_stage $cts(trunk_buffer) clock_root_$bank $loads \
+        [list [expr {$x + 2.0}] $y] 1]
+    dict set gates $bank [dict create gate $gate clock $clock_pin root [[$root_buffer findITerm Y] getNet]]
+    puts [format "cts: %s gate at %.1f %.1f um with %d registers" $bank $x $y [llength $loads]]
+}
+
+# Drive the clk_core trunk from a buffer beside the mux
+# The mux is an AO22, too weak to drive the trunk and the register root
+# over the channel wires.
+set driver [add_stage $cts(trunk_buffer) clock_driver_core [root_loads $core_root] \
+    [list [expr {$channel_x - 1.5}] [expr {$mux_y - 1.35 * 2}]] 1]
+set core_trunk [[$driver findITerm Y] getNet]
+
+# Buffer the register roots beside the muxes
+# The builder starts from these buffers. Started from a mux, it clones the
+# mux and leaves the clone's registers without a tree.
+set core_register_root [[add_stage $cts(trunk_buffer) clock_root_core [root_loads $core_trunk] \
+    [list [expr {$channel_x + 1.5}] [expr {$mux_y - 1.35 * 2}]] 1] findITerm Y]
 set cfg_register_root [[add_stage $cts(trunk_buffer) clock_root_cfg [root_loads $cfg_root] \
-    [list [expr {$channel_x - 1.5}] [expr {$mux_y - 3.5}]]] findITerm Y]
-set gated_register_root [[add_stage $cts(trunk_buffer) clock_root_gated [root_loads $gated_root] \
-    [pin_point [$gate findITerm GCLK]]] findITerm Y]
+    [list [expr {$channel_x + 1.5}] [expr {$mux_y - 1.35}]] 1] findITerm Y]
+
+# Split each register root into a north and a south half
+# The banks sit in two clusters, one at each lane row, so a single tree
+# from the middle of the spine took two long, slow levels to reach them.
+# Each half gets a buffer of its own at the middle of its registers, and
+# the builder starts from there.
+proc split_root {name net} {
+    global cts spine_middle
+    set halves [dict create north {} south {}]
+    foreach iterm [root_loads $net] {
+        set half [expr {[lindex [pin_point $iterm] 1] > $spine_middle ? "north" : "south"}]
+        dict lappend halves $half $iterm
+    }
+    if {[llength [dict get $halves north]] < $cts(half_minimum) || [llength [dict get $halves south]] < $cts(half_minimum)} {
+        return [list [$net getName]]
+    }
+    set nets {}
+    dict for {half loads} $halves {
+        set buffer [add_stage $cts(trunk_buffer) clock_${name}_$half $loads [loads_centre $loads] 1]
+        lappend nets [[[$buffer findITerm Y] getNet] getName]
+    }
+    return $nets
+}
 
 # Build the register trees
 # LVT buffers only, with small clusters that keep every leaf net short.
-# The trees start at the root muxes and the datapath gate. Without the
-# list the builder would also buffer the clock port ahead of the muxes.
+# Without the list of roots the builder would also buffer the clock port
+# ahead of the muxes.
+set register_roots [concat [split_root core [$core_register_root getNet]] [split_root cfg [$cfg_register_root getNet]]]
+dict for {bank gate} $gates {
+    lappend register_roots {*}[split_root $bank [dict get $gate root]]
+}
+puts "cts: register trees start at [llength $register_roots] roots"
+detailed_placement -max_displacement {110 110}
 clock_tree_synthesis \
-    -clk_nets [list [[$core_register_root getNet] getName] [[$gated_register_root getNet] getName] \
-        [[$cfg_register_root getNet] getName]] \
+    -clk_nets $register_roots \
     -root_buf $cts(root_buffer) \
     -buf_list $cts(buffers) \
     -sink_clustering_enable \
@@ -242,31 +368,38 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 puts "cts: [merge_clones] clock cell clones merged after the tree"
-
 puts "cts: [strip_port_buffers] port buffers removed after the tree"
-place_muxes
 
 # Record the register tree roots
 set core_register_loads [root_loads [$core_register_root getNet]]
 set cfg_register_loads [root_loads [$cfg_register_root getNet]]
 
 # Build the lane trunk
-# The trunk runs down the channel from the mux to a hub at the north lane
-# row and on to a hub at the south lane row. From each hub one chain runs
-# along the spine to each lane pin of that row, with a buffer every step
-# and one beside the pin. The datapath gate has the deepest tree below it,
-# so its chain starts at the mux itself.
+# Two chains run down the channel from the driver, one to a hub at the
+# north lane row and one to a hub at the south lane row. From each hub one
+# chain runs along the spine to each lane pin of that row, with a buffer
+# every step and one beside the pin.
 set step $cts(trunk_step)
-set mux_point [list $channel_x $mux_y]
+set driver_point [pin_point [$driver findITerm Y]]
 set north_point [list $channel_x [expr {$north_edge - 3.0}]]
 set south_point [list $channel_x [expr {$south_edge + 3.0}]]
-set north_net [add_chain $cts(trunk_buffer) clock_trunk_north $core_root [list $north_point]]
-set south_net [add_chain $cts(trunk_buffer) clock_trunk_south $north_net \
-    [concat [path_points $north_point $south_point $step $step] [list $south_point]]]
-set gate_point [pin_point $gate_clock]
-set gate_end [list [lindex $gate_point 0] [expr {[lindex $gate_point 1] + 1.0}]]
-$gate_clock connect [add_chain $cts(trunk_buffer) clock_gate $core_root \
-    [concat [path_points $mux_point $gate_end $step] [list $gate_end]]]
+set north_net [add_chain $cts(trunk_buffer) clock_trunk_north $core_trunk \
+    [concat [route_points [list $driver_point $north_point] $step $step] [list $north_point]]]
+set south_net [add_chain $cts(trunk_buffer) clock_trunk_south $core_trunk \
+    [concat [route_points [list $driver_point $south_point] $step $step] [list $south_point]]]
+
+# Feed each bank gate along the spine
+# The chain goes down the channel first and then along the spine under
+# the north lanes, because no horizontal layer is free over a lane.
+dict for {bank gate} $gates {
+    set clock_pin [dict get $gate clock]
+    set gate_point [pin_point [[dict get $gate gate] findITerm CLK]]
+    set gate_end [list [expr {[lindex $gate_point 0] - 2.0}] [lindex $gate_point 1]]
+    set corners [list $driver_point $north_point \
+        [list [lindex $gate_end 0] [lindex $north_point 1]] $gate_end]
+    $clock_pin connect [add_chain $cts(trunk_buffer) clock_gate_$bank $core_trunk \
+        [concat [route_points $corners $step] [list $gate_end]]]
+}
 
 set lane_nets {}
 dict for {index pin} $lane_pins {
@@ -274,14 +407,14 @@ dict for {index pin} $lane_pins {
     if {$index < 4} {
         set branch $north_point
         set branch_net $north_net
-        set end [list [lindex $point 0] [expr {[lindex $point 1] - 2.0}]]
+        set end [list [lindex $point 0] [expr {[lindex $point 1] - 2.5}]]
     } else {
         set branch $south_point
         set branch_net $south_net
-        set end [list [lindex $point 0] [expr {[lindex $point 1] + 2.0}]]
+        set end [list [lindex $point 0] [expr {[lindex $point 1] + 2.5}]]
     }
     set net [add_chain $cts(trunk_buffer) clock_lane$index $branch_net \
-        [concat [path_points $branch $end $step $step] [list $end]]]
+        [concat [route_points [list $branch $end] $step $step] [list $end]]]
     $pin connect $net
     dict set lane_nets $index $net
 }
@@ -294,17 +427,16 @@ dict for {index pin} $sram_pins {
     set point [pin_point $pin]
     set sram_box [[$block findInst u_sram$index/u_ram] getBBox]
     set sram_centre [ord::dbu_to_microns [expr {([$sram_box xMin] + [$sram_box xMax]) / 2}]]
-    set x [expr {[lindex $point 0] + ([lindex $point 0] < $sram_centre ? -2.0 : 2.0)}]
+    set x [expr {[lindex $point 0] + ([lindex $point 0] < $sram_centre ? -2.5 : 2.5)}]
     set end [list $x [lindex $point 1]]
     set source_lane [expr {($index + 4) % 8}]
     set source_net [dict get $lane_nets $source_lane]
-    set source_point [pin_point [dict get $lane_pins $source_lane]]
     set net [add_chain $cts(stage_buffer) clock_sram$index $source_net [list $end]]
     $pin connect $net
 }
 detailed_placement -max_displacement {110 110}
 estimate_parasitics -placement
-puts "cts: lane and memory trunk built"
+puts "cts: lane, memory and gate trunk built"
 
 # Balance the lanes, the registers and clk_cfg
 # Each lane's flops sit at its pin plus the lane's own mean insertion.
@@ -314,20 +446,8 @@ puts "cts: lane and memory trunk built"
 set insertion [lane_insertion $lane_views/dpc_lane_slow.lib]
 set lane_mean [expr {([dict get $insertion min] + [dict get $insertion max]) / 2}]
 set stage_count 0
-proc group_mean {clock {gated ""}} {
-    set values {}
-    foreach pin [dict get [clock_sinks $clock] flops] {
-        if {$gated ne ""} {
-            set net [get_full_name [get_nets -of_objects $pin]]
-            set behind [expr {[lsearch -exact $::gated_nets $net] >= 0}]
-            if {$behind != $gated} continue
-        }
-        lappend values [late_arrival $pin]
-    }
-    return [mean $values]
-}
 
-# Collect the nets behind the datapath gate
+# Collect the nets of a register tree
 proc tree_nets {net} {
     set nets [list [$net getName]]
     foreach iterm [$net getITerms] {
@@ -338,7 +458,28 @@ proc tree_nets {net} {
     }
     return $nets
 }
-set gated_nets [tree_nets $gated_root]
+set bank_of_net [dict create]
+dict for {bank gate} $gates {
+    foreach net [tree_nets [dict get $gate root]] { dict set bank_of_net $net $bank }
+}
+
+# Mean latency of each register group
+# A clk_core register behind a bank gate counts for its bank, and every
+# other one for the ungated group.
+proc group_means {} {
+    set values [dict create]
+    foreach pin [dict get [clock_sinks clk_core] flops] {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set group [expr {[dict exists $::bank_of_net $net] ? [dict get $::bank_of_net $net] : "core"}]
+        dict lappend values $group [late_arrival $pin]
+    }
+    foreach pin [dict get [clock_sinks clk_cfg] flops] {
+        dict lappend values cfg [late_arrival $pin]
+    }
+    set means [dict create]
+    dict for {group list} $values { dict set means $group [mean $list] }
+    return $means
+}
 
 # Count the stages that fit a gap without overshooting it
 # A stage is added alone once less than two fit, and only when more than
@@ -352,7 +493,7 @@ proc stage_count {gap} {
 
 set target 0.0
 for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
-    set estimates [dict create core [group_mean clk_core 0] gated [group_mean clk_core 1] cfg [group_mean clk_cfg]]
+    set estimates [group_means]
     dict for {index pin} $lane_pins {
         dict set estimates lane$index [expr {[late_arrival [get_pins u_lane$index/clk]] + $lane_mean}]
     }
@@ -366,14 +507,14 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         set point ""
         switch -glob $group {
             core { set loads $core_register_loads }
-            gated { set loads [list $gate_clock] }
+            prefix - pointer - output { set loads [list [dict get $gates $group clock]] }
             cfg { set loads $cfg_register_loads }
             lane* { set loads [list [dict get $lane_pins [string range $group 4 end]]] }
         }
         if {$point eq ""} { set point [pin_point [lindex $loads 0]] }
         for {set stage 0} {$stage < $stages} {incr stage} {
             incr stage_count
-            add_stage $cts(stage_buffer) clock_balance_${group}_$stage_count $loads $point
+            add_stage $cts(stage_buffer) clock_balance_${group}_$stage_count $loads $point 1
             incr added
         }
     }
@@ -404,7 +545,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         set stages [stage_count [expr {$sram_target - $arrival}]]
         for {set stage 0} {$stage < $stages} {incr stage} {
             incr stage_count
-            add_stage $cts(stage_buffer) clock_balance_sram${index}_$stage_count [list $pin] [pin_point $pin]
+            add_stage $cts(stage_buffer) clock_balance_sram${index}_$stage_count [list $pin] [pin_point $pin] 1
             incr added
         }
     }
@@ -434,6 +575,11 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+
+# Repair setup again
+# Hold buffers on the sample inputs can break setup on the same paths,
+# where sizing up the drivers ahead of them wins it back.
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 
 # Legalize
 detailed_placement -max_displacement {110 110}

@@ -34,6 +34,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 detailed_placement -max_displacement {110 110}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -45,9 +46,8 @@ tree_report $report_dir/5_global_route.rpt $lane_views/dpc_lane_slow.lib $lane_f
 check_antennas -report_file $report_dir/5_antenna.rpt
 
 # Save the global routes
-# Detailed routing runs with fewer threads than the other stages, because
-# its memory grows with each thread (17 GB at four), so it can restart
-# from here.
+# Detailed routing runs with its own thread count, because its memory
+# grows with each thread (17 GB at four), so it can restart from here.
 write_db $top_build/5_global_route.odb
 puts "route: wrote $top_build/5_global_route.odb"
 

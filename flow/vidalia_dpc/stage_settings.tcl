@@ -15,15 +15,20 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(leaf_buffer) BUFx12f_ASAP7_75t_L
 set cts(cluster_size) 16
 set cts(cluster_diameter) 20
-set cts(wire_layer) M5
-set cts(clock_layers) M4-M7
+set cts(half_minimum) 8
+
+# Clock wires on M6 and M7
+# The trunk crosses most of the die, and M6 and M7 have about 40% less
+# resistance than M5. The trees are estimated on M6, the worse of the two.
+set cts(wire_layer) M6
+set cts(clock_layers) M6-M7
 
 # Lane and memory trunk
-# LVT buffers every 80 um keep the clock pin slew low. Groups are balanced
+# LVT buffers every 100 um keep the clock pin slew low. Groups are balanced
 # by adding one stage at a time, until each is within half a stage of its
 # target.
 set cts(trunk_buffer) BUFx16f_ASAP7_75t_L
-set cts(trunk_step) 80.0
+set cts(trunk_step) 100.0
 set cts(stage_buffer) BUFx4_ASAP7_75t_L
 set cts(stage_delay) 30.0
 set cts(balance_rounds) 30
@@ -46,7 +51,7 @@ set route(layer_adjustment) 0.25
 set route(setup_margin) 5
 set route(repair_tns) 20
 set route(end_iteration) 64
-set route(threads) 2
+set route(threads) 8
 
 # Fill
 set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
