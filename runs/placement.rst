@@ -5,12 +5,13 @@ Both levels were placed at 888.9 ps with scan flops, clock gates, 5% OCV
 and 27 ps setup uncertainty in, and ideal clocks. The goal was a setup
 WNS no worse than -44 ps at the slow corner. The lane placed with
 +67.6 ps (``build/dpc_lane/reports/3_place.rpt``) and the top with
-+1.1 ps on the routed lane's views
-(``build/vidalia_dpc/reports/3_place_stages.txt``). The lanes and the
-memories stand in their final positions. The lane's routed picture is
-``dpc_lane.png``. A picture of the top waits for its routed GDS, because
-a drawing of the placed DEF in KLayout showed only the supply and pin
-shapes.
+-10.9 ps on the routed lane's views
+(``build/vidalia_dpc/reports/3_place_stages.txt``, after each datapath bank
+got its own clock gate). The lanes and the memories stand in their final
+positions. The lane's routed picture is ``dpc_lane.png`` and the top's
+placement picture is ``vidalia_dpc-placed.png`` (``make top-picture``).
+
+.. image:: vidalia_dpc-placed.png
 
 Worst setup slack by stage, lane
 --------------------------------
@@ -54,35 +55,38 @@ Worst setup slack by stage, top
    * - Group
      - Slack ps
    * - ``smp_*`` to T1
-     - 76.4
+     - 53.3
    * - T1 to T2
-     - 87.4
+     - 79.6
    * - T2 to ``dpc_pointer``
-     - 398.3
+     - 392.9
    * - T2 to the lanes
-     - 248.1
+     - 229.6
    * - ``dpc_pointer`` to the lanes' ``smp_ptr``
-     - 160.1
+     - 175.6
    * - lanes to memory address
-     - 574.9
+     - 560.6
    * - memory read data to the lanes
      - 358.8
    * - lanes to T3
-     - 400.5
+     - 419.5
    * - T3 to ``dac_*``
-     - 185.0
+     - 180.3
    * - control to the lanes
-     - 141.6
+     - -10.9
    * - resets
-     - 152.6
+     - 543.5
    * - AXI inputs and outputs
-     - 495.3 and 583.6
+     - 490.2 and 543.5
    * - configuration
-     - 141.0
+     - 490.2
 
 The path from T2 through ``dpc_pointer`` to a lane's L1 closes in one
-cycle at both levels: 160 ps at the top within the lane's 550 ps input
+cycle at both levels: 176 ps at the top within the lane's 550 ps input
 budget, and 193 ps inside the lane. No spare stage is needed for it.
-The worst path of the whole top, 1.1 ps, is the core reset synchronizer
-to the 592 synchronously reset flops of T3. Both figures rest on ideal
-clocks and on the memory's typical-only view, so they are estimates.
+The worst path of the whole top, -10.9 ps, runs from a ``clk_cfg``
+configuration register (``u_config/ram_row``) to the far south-west lane's
+``ram_row`` pin. In the earlier placement with one datapath gate the top
+placed at +1.1 ps and its worst path was the core reset synchronizer to
+T3. Both figures rest on ideal clocks and on the memory's typical-only
+view, so they are estimates.

@@ -29,11 +29,11 @@ report_worst_slack -min
 
 # Repair against the global routes
 # Cells that repair adds or resizes are legalized and their nets routed
-# again incrementally.
+# again incrementally. Hold is left to the clock tree stage and to the
+# routed database: in incremental mode hold repair ran for over half an
+# hour on 66 endpoints without finishing a pass.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 detailed_placement -max_displacement {110 110}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt

@@ -1,0 +1,98 @@
+Vidalia-DPC top, second pass
+============================
+
+This pass took the top from a new synthesis through floorplan, placement,
+scan and a rebuilt clock tree. It answers the first pass, whose tree put
+every flop 150 ps past the 600 ps insertion cap. Two changes came first:
+each datapath bank got its own clock gate in the RTL, and the clock stage
+was rewritten round locked trunk buffers. Figures are flow estimates at
+the slow corner (SS, 0.63 V, 100 C) with placement parasitics unless a
+row says otherwise.
+
+Causes found in the first pass
+------------------------------
+
+The path reports of the first tree showed three causes:
+
+* The ``clk_core`` mux, an AO22x2, drove the trunk directly. Its output
+  slew was 170 ps and the first trunk buffer arrived at 192 ps.
+* The single datapath gate had 938 registers in two fences at opposite
+  ends of the spine. The tree builder centred its H-tree between them and
+  took 245 ps below the gate's root buffer, with 73 ps slew at the middle
+  levels.
+* Trunk buffers added after placement were legalized up to 30 um away
+  from their planned points, and balancing buffers up to 50 um.
+
+What changed
+------------
+
+* RTL: ``u_prefix_gate`` (T1 and T2), ``u_pointer_gate`` and
+  ``u_output_gate`` (T3) replace the single gate. The bench, the mutants
+  and coverage pass as before.
+* The mux drives one BUFx16f beside it. Every trunk and balancing buffer
+  is locked on the free site nearest its planned point.
+* Each gate moves to the middle of its own registers. Roots whose
+  registers lie at both lane rows get a north and a south half buffer, and
+  the builder starts from the halves.
+* Gate feeds run down the channel and along the spine, since no
+  horizontal layer is free over a lane. Clock nets route on M6 and M7.
+
+Results at the clock tree stage
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow, estimated)
+     - First pass
+     - This pass
+     - Target
+   * - insertion, worst flop
+     - 769 ps
+     - 565 ps
+     - 600 ps
+   * - balanced clk_core latency
+     - 716 ps
+     - 509 ps
+     -
+   * - lane clock pins
+     - 528 to 550 ps
+     - 316 to 346 ps
+     - 300 ps
+   * - skew, top and lane flops
+     - 102 ps
+     - 110 ps
+     - 100 ps
+   * - memory offset
+     - -98 to -114 ps
+     - -89 to -115 ps
+     - -100 within 20 ps
+   * - hold buffers, share of cell area
+     - 5.4%
+     - 1.1%
+     - under 10%
+   * - SLVT, share of cells
+     - 13.9%
+     - 16.8%
+     - at most 28%
+   * - setup WNS after repair
+     - -117 ps
+     - -136 ps
+     -
+
+The skew figure adds the lane view's own spread, 139 to 219 ps from the
+lane pin, to the spread of the lane pins. The lane's sign-off run read a
+spread of 50 ps inside the lane, so the flat figure is expected lower, but
+it has not been measured.
+
+Open after the clock tree
+-------------------------
+
+* The worst setup paths run from ``smp_valid`` to T1 (-136 ps). After
+  repair they carry two or three hold buffers (about 130 ps at the slow
+  corner) behind an AND3x1, while the fast-corner hold slack at the same
+  flop is 122 ps, so the buffers are not needed by the final tree.
+* ``scan_out[0]`` to ``scan_out[3]`` miss their functional-mode budget of
+  490 ps by about 50 ps. The chains end in lane 0, far from the south
+  edge.
+* The far south lanes' pins are 10 to 45 ps past the 300 ps trunk budget.
