@@ -323,7 +323,8 @@ Size
 ----
 
 The first full synthesis with ``TERMS`` = 3 gives 12,410 cells for a lane
-and 5,101 for the top's own logic, so eight lanes and the top come to
+and 5,101 for the top's own logic (5,119 once each datapath bank has its
+own clock gate), so eight lanes and the top come to
 about 104,000 cells before placement, against the 178,000 of the
 requirements (21,000 a lane, 10,000 for the top). ``TERMS`` is the only
 size setting the requirements accept, and 3 is the largest, so it is

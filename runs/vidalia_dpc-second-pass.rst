@@ -96,3 +96,41 @@ Open after the clock tree
   490 ps by about 50 ps. The chains end in lane 0, far from the south
   edge.
 * The far south lanes' pins are 10 to 45 ps past the 300 ps trunk budget.
+
+Global route
+------------
+
+Global routing of the same database gave 451,085 um of wire and no
+overflow left after the extra iterations. Setup and hold were repaired
+against the routes, except that hold repair was taken out of this stage:
+in incremental mode it ran for over half an hour on 66 endpoints without
+finishing a pass, and the run was stopped and restarted without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow, global-route parasitics)
+     - Clock tree stage
+     - Global route
+   * - insertion, worst flop
+     - 565 ps
+     - 575 ps
+   * - lane clock pins
+     - 316 to 346 ps
+     - 319 to 356 ps
+   * - skew, top and lane flops
+     - 110 ps
+     - 117 ps
+   * - memory offset
+     - -89 to -115 ps
+     - -85 to -111 ps
+   * - setup WNS, slow
+     - -136 ps
+     - -89 ps (``scan_out[3]``)
+   * - hold WNS, fast
+     - +6 ps
+     - -21 ps (scan inputs of T3)
+
+The hold misses are on shift paths into T3's scan inputs, which the
+clock tree stage had met with its 8 ps margin. They are left to a timing
+ECO on the routed database (``flow/vidalia_dpc/eco.tcl``, not yet run).

@@ -12,37 +12,49 @@ configuration slave.
 
 ![Routed lane partition](runs/dpc_lane.png)
 
+![Placed top, lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-placed.png)
+
 **Status: not signed off.** The lane partition passes `signoff` (SIGNOFF PASS, run record
-`runs/dpc_lane-signoff.rst`). The top is placed and globally routed but not
-detail-routed, because its clock tree misses the insertion and skew
-targets, so it has no GDS and no sign-off run yet. Every open item is in
-`signoff/pending`. The RTL is not frozen.
+`runs/dpc_lane-signoff.rst`). The top's second pass (`runs/vidalia_dpc-second-pass.rst`)
+gives each datapath bank its own clock gate and rebuilds the clock tree:
+the worst insertion falls to 575 ps at global route (cap 600 ps), but
+skew (117 ps, estimated) and the lane clock pins (319 to 356 ps against a
+300 ps budget) still miss, and setup misses by 89 ps on the functional
+budget of `scan_out` and on the sample inputs. Every open item is in
+`signoff/pending`.
+
+The RTL is frozen at commit 3c12ff5 ("Give each top datapath bank its own
+clock gate"). A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures name the run record in runs/ that made them. Top figures are
-flow estimates at global route, not sign-off results.
+Figures name the run record in runs/ that made them. Lane figures come
+from the flow at commit 5c986b5, top figures from the flow at commit
+cdffeb5 (RTL of 3c12ff5). Top figures are flow estimates at global route
+of the second pass, not sign-off results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 26 checks | dpc_lane-signoff |
 | Top sign-off | SIGNOFF PASS | not run | vidalia_dpc-first-pass |
 | Lane setup / hold WNS | >= 0 | +15.7 / +4.3 ps | dpc_lane-signoff |
-| Top setup WNS at placement | >= -44 ps | +1.1 ps | placement |
+| Top setup WNS at placement | >= -44 ps | -10.9 ps | placement, vidalia_dpc-second-pass |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup WNS at global route | >= 0 | -75.4 ps | vidalia_dpc-first-pass |
+| Top setup / hold WNS at global route | >= 0 | -89.3 / -20.6 ps | vidalia_dpc-second-pass |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | lane 256 ps from its pin; top 754 ps (estimate) | dpc_lane-signoff, vidalia_dpc-first-pass |
-| Skew on clk_core | <= 100 ps | lane 50 ps; flat 130 ps (estimate) | same |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 88 to 114 ps early (estimate) | vidalia_dpc-first-pass |
-| Hold buffers | < 10% of cell area | lane 1.8%; top 5.4% (estimate) | same |
-| SLVT share | <= 28% of cells | lane 16.2%; top 19.1% | same |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | lane 256 ps from its pin; top 575 ps (estimate) | dpc_lane-signoff, vidalia_dpc-second-pass |
+| Port to lane clock pin | <= 300 ps | 319 to 356 ps (estimate) | vidalia_dpc-second-pass |
+| Skew on clk_core | <= 100 ps | lane 50 ps; flat 117 ps (estimate) | same |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 85 to 111 ps early (estimate) | vidalia_dpc-second-pass |
+| Hold buffers | < 10% of cell area | lane 1.8%; top 1.1% (estimate) | same |
+| SLVT share | <= 28% of cells | lane 16.2%; top 17.9% | same |
 | Muted standard-cell power | <= 15% of full load | 12.2% on placed netlists, unchecked | own_checks |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | lane 0.16%; top not run | dpc_lane-signoff |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,410 a lane and 5,101 top at synthesis; about 118,000 placed over all levels | placement |
+| Cells | 178,000 estimated | 12,410 a lane and 5,119 top at synthesis; about 118,000 placed over all levels | placement |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
 
 
