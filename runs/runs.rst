@@ -58,6 +58,22 @@ each level are the flow's own estimates.
      - 0
      - not run
      - 1,317 (cells), 109,196 die
+   * - top second placement, a gate per bank (``placement``)
+     - placement, ideal clocks
+     - -10.9
+     - -18.6
+     - +41.1
+     - 0
+     - n/a
+     - 109,196 die
+   * - top second pass (``vidalia_dpc-second-pass``)
+     - global route
+     - -89.3
+     - -466
+     - -20.6
+     - 0
+     - not run
+     - 1,182 (cells), 109,196 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

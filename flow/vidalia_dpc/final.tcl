@@ -8,8 +8,13 @@ source flow/vidalia_dpc/stage_settings.tcl
 
 # Fill every row
 # Plain filler cells only, because decap cells carry M1 shapes that can
-# break spacing to the routed wires. Taps stay where they are.
-filler_placement $final(fill_cells)
+# break spacing to the routed wires. Each flavour has its own implant, so
+# every flavour's fillers are offered. Taps stay where they are.
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 report_design_area

@@ -39,7 +39,7 @@ legend_names = {
     "clock": "clock cells (enlarged)",
     "repair": "repair buffers",
     "other": "other cells",
-    "tap_fill": "taps, end caps",
+    "tap_fill": "taps, end caps, fill",
     "lane": "dpc_lane",
     "sram": "fakeram_256x128",
     "block": "other macros",

@@ -159,10 +159,14 @@ handoff: $(TOP_HANDOFF_FILES) lane-handoff
 
 # Layout pictures of the placed and the final top
 .PHONY: top-picture
-top-picture: runs/vidalia_dpc-placed.png
+top-picture: runs/vidalia_dpc-placed.png runs/vidalia_dpc-final.png
 
-runs/vidalia_dpc-%.png: $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/picture.tcl flow/vidalia_dpc/picture.py
-	@mkdir -p $(TOP_BUILD)/picture
-	PICTURE_DB=$(TOP_BUILD)/$(if $(filter final,$*),6_final,3_place).odb PICTURE_BOXES=$(TOP_BUILD)/picture/$*.boxes \
-		$(TOP_OPENROAD) flow/vidalia_dpc/picture.tcl
-	klayout -b -r flow/vidalia_dpc/picture.py -rd boxes_file=$(TOP_BUILD)/picture/$*.boxes -rd png_file=$@
+runs/vidalia_dpc-placed.png: $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/picture.tcl flow/vidalia_dpc/picture.py
+	$(call top_picture,$<,$@)
+
+runs/vidalia_dpc-final.png: $(TOP_BUILD)/6_final.odb flow/vidalia_dpc/picture.tcl flow/vidalia_dpc/picture.py
+	$(call top_picture,$<,$@)
+
+top_picture = mkdir -p $(TOP_BUILD)/picture && \
+	PICTURE_DB=$(1) PICTURE_BOXES=$(TOP_BUILD)/picture/$(notdir $(1)).boxes $(TOP_OPENROAD) flow/vidalia_dpc/picture.tcl && \
+	klayout -b -r flow/vidalia_dpc/picture.py -rd boxes_file=$(TOP_BUILD)/picture/$(notdir $(1)).boxes -rd png_file=$(2)
