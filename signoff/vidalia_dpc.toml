@@ -56,10 +56,10 @@ output_ns = [0.0, 0.490]
 
 # Scan chains are stitched after placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "dpc_lane/scan_in[0]" = 0, "dpc_lane/scan_in[1]" = 0, "dpc_lane/scan_in[2]" = 0, "dpc_lane/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by the flow; scan_en at 0 is functional mode"
+reason = "scan flops are swapped in and chained by the flow; scan_en at 0 is functional mode, where a lane reads scan_in only at the scan inputs of its flops, so the lane pins that the stitching rewires through lockup latches are held too"
 
 # Reset pins
 [[crossing]]
@@ -77,3 +77,13 @@ built = "build/vidalia_dpc/reports/power_sources.toml"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a whole 32-bit word, so address bits 1:0 are ignored as the interface specifies"
