@@ -52,9 +52,12 @@ proc net_pins {} {
 set before [net_pins]
 
 # Repair hold, then setup
+# The database is taken before fill, so new cells find room next to their
+# loads.
 set eco(hold_margin) 5
 set eco(setup_margin) 0
-remove_fillers
+set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
