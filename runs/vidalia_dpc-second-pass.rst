@@ -134,3 +134,46 @@ finishing a pass, and the run was stopped and restarted without it.
 The hold misses are on shift paths into T3's scan inputs, which the
 clock tree stage had met with its 8 ps margin. They are left to a timing
 ECO on the routed database (``flow/vidalia_dpc/eco.tcl``, not yet run).
+
+Detailed route, GDS and sign-off
+--------------------------------
+
+Detailed routing converged to 0 violations in 51 minutes at 8 threads
+(about 22 GB). Fill and the GDS merge with the routed lane followed, and
+``vidalia_dpc-final.png`` is drawn from the filled database.
+
+``signoff run signoff/vidalia_dpc.toml`` was run on this GDS with every
+check except drc, mutants and coverage (those two passed on the same RTL
+in the CI function run), and drc in a run of its own. The checks that
+passed: lock, design, bench, size, structure, equiv, rtl (after the AXI
+bits and the lanes' scan inputs were listed, see below), gatesim,
+crossings, rebuilt, lvs, grid, placement, corners, parasitics, power,
+constrained, exceptions and sdc. The checks that fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -11.3 ps on ``scan_out[3]`` and one more chain output against
+       the functional 490 ps budget; hold -7.2 ps (func, slow) on a scan
+       input, up to -25.1 ps in shift mode on AXI and scan inputs
+   * - clocks
+     - 18 lockup latch clock pins at 97.7 ps slew at typical (limit 60)
+   * - electrical
+     - 37 pins over the 320 ps slew limit (worst 479 ps, on placement
+       repair buffers in T3), and 108 ports with no port buffer
+
+With the routed wires, setup reads -14 ps where global route read -89 ps.
+The structure check first failed on ``axi_bresp[0]`` and ``axi_rresp[0]``
+(constant, since only OKAY and SLVERR are answered) and on address bits
+1:0 (ignored, as the interface specifies). Equivalence first failed on the
+lanes' ``scan_in`` pins, which the stitching rewires through lockup
+latches and which a lane reads only in shift. Both are now listed in the
+configuration with their reasons.
+
+The timing ECO stage (``flow/vidalia_dpc/eco.tcl``) fixed hold with 8
+buffers and left setup at -14.4 ps on ``scan_out[3]``, but its detailed
+routing rerouted the whole design (312,000 violations at 60% of the first
+pass) and was stopped. It is not part of the flow yet.
