@@ -177,3 +177,44 @@ The timing ECO stage (``flow/vidalia_dpc/eco.tcl``) fixed hold with 8
 buffers and left setup at -14.4 ps on ``scan_out[3]``, but its detailed
 routing rerouted the whole design (312,000 violations at 60% of the first
 pass) and was stopped. It is not part of the flow yet.
+
+Own checks on the final netlists
+--------------------------------
+
+The project's scripts ran on the netlists and parasitics that sign-off
+exported for both levels (``make flat-timing clock-insertion
+skew-schedule cell-mix scan-shift ir-total muted-power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func, slow
+     - setup -60.2 ps (``smp_data[60]`` to T1, then ``scan_out[3]``
+       -35.3 ps), hold +5.9 ps
+   * - flat timing, func, fast
+     - setup +98.8 ps, hold -7.2 ps
+   * - flat timing, shift
+     - setup passes at both corners, hold +9.7 ps slow and -2.6 ps fast
+   * - insertion
+     - 593.9 ps worst, at a lane 4 flop (cap 600 ps)
+   * - skew over 24,307 ``clk_core`` flops
+     - 146.6 ps (limit 100), from 447.3 ps at ``u_prefix/offset[12]``
+   * - memory schedule
+     - -147 to -171 ps against -100 ps within 20 (all eight miss)
+   * - hold buffers, SLVT, cells
+     - 2.77% of cell area, 15.9% SLVT, 123,710 placed cells (69.5% of
+       the 178,000 estimate)
+   * - static drop, lane plus top
+     - 1.11% on VDD and 0.97% on VSS (limit 3%)
+
+The flat balanced latency is 551 ps, where the clock stage estimated
+509 ps, and the memories are clocked about 15 ps earlier than estimated.
+The stage counts a lane as its pin plus the midpoint of the view's
+shortest and longest clock paths (179 ps), while the lane's own sign-off
+run read 206 to 256 ps inside the lane. The lane flops are therefore
+likely about 50 ps later than the stage assumed, which would explain most
+of the skew miss and the memory schedule miss. This was read from the
+figures and not yet measured flop by flop. The next pass should take the
+lane's mean flop latency from its routed clock report, not from the view.
