@@ -15,13 +15,14 @@ configuration slave.
 ![Placed top, lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-placed.png)
 
 **Status: not signed off.** The lane partition passes `signoff` (SIGNOFF PASS, run record
-`runs/dpc_lane-signoff.rst`). The top's second pass (`runs/vidalia_dpc-second-pass.rst`)
-gives each datapath bank its own clock gate and rebuilds the clock tree:
-the worst insertion falls to 575 ps at global route (cap 600 ps), but
-skew (117 ps, estimated) and the lane clock pins (319 to 356 ps against a
-300 ps budget) still miss, and setup misses by 89 ps on the functional
-budget of `scan_out` and on the sample inputs. Every open item is in
-`signoff/pending`.
+`runs/dpc_lane-signoff.rst`). The top is routed to GDS in its second pass
+(`runs/vidalia_dpc-second-pass.rst`) and its sign-off run fails only on
+items that stand open in `signoff/pending`: setup -11.3 ps on two
+`scan_out` paths, hold up to -25 ps in shift mode, clock slew on 18 scan
+lockup latches, 37 slew misses and missing port buffers, and the record
+row that only a passing run may write. The own checks add flat skew
+(146.6 ps against 100), the memory clock schedule and flat setup on the
+sample inputs (-60.2 ps).
 
 The RTL is frozen at commit 3c12ff5 ("Give each top datapath bank its own
 clock gate"). A later RTL change needs a reason from a report, a review or
@@ -30,31 +31,33 @@ a failing test, named in its commit message.
 ## Targets and results
 
 Figures name the run record in runs/ that made them. Lane figures come
-from the flow at commit 5c986b5, top figures from the flow at commit
-cdffeb5 (RTL of 3c12ff5). Top figures are flow estimates at global route
-of the second pass, not sign-off results.
+from the flow at commit 5c986b5, top figures from the second pass of the
+top (RTL of 3c12ff5, routed with the flow at commit cdffeb5, filled and
+streamed at commit 250f383). Top sign-off and own-check figures are read
+on the routed top; the rest are flow estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 26 checks | dpc_lane-signoff |
-| Top sign-off | SIGNOFF PASS | not run | vidalia_dpc-first-pass |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | dpc_lane-signoff |
+| Top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical and record open; 27 checks pass and 3 are N/A | vidalia_dpc-second-pass |
 | Lane setup / hold WNS | >= 0 | +15.7 / +4.3 ps | dpc_lane-signoff |
 | Top setup WNS at placement | >= -44 ps | -10.9 ps | placement, vidalia_dpc-second-pass |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS at global route | >= 0 | -89.3 / -20.6 ps | vidalia_dpc-second-pass |
+| Top setup / hold WNS, sign-off | >= 0 | -11.3 / -25.1 ps | vidalia_dpc-second-pass |
+| Flat setup / hold WNS, both levels | >= 0 | -60.2 / -7.2 ps | vidalia_dpc-second-pass |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | lane 256 ps from its pin; top 575 ps (estimate) | dpc_lane-signoff, vidalia_dpc-second-pass |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 593.9 ps flat | vidalia_dpc-second-pass |
 | Port to lane clock pin | <= 300 ps | 319 to 356 ps (estimate) | vidalia_dpc-second-pass |
-| Skew on clk_core | <= 100 ps | lane 50 ps; flat 117 ps (estimate) | same |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 85 to 111 ps early (estimate) | vidalia_dpc-second-pass |
-| Hold buffers | < 10% of cell area | lane 1.8%; top 1.1% (estimate) | same |
-| SLVT share | <= 28% of cells | lane 16.2%; top 17.9% | same |
+| Skew on clk_core | <= 100 ps | lane 50 ps; flat 146.6 ps | dpc_lane-signoff, vidalia_dpc-second-pass |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 147 to 171 ps early, flat | vidalia_dpc-second-pass |
+| Hold buffers | < 10% of cell area | 2.77% over all levels | vidalia_dpc-second-pass |
+| SLVT share | <= 28% of cells | lane 15.8%; top 17.9%; all 15.9% | vidalia_dpc-second-pass |
 | Muted standard-cell power | <= 15% of full load | 12.2% on placed netlists, unchecked | own_checks |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | lane 0.16%; top not run | dpc_lane-signoff |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.11% (lane 0.15 + top 0.96), VSS 0.97% | vidalia_dpc-second-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,410 a lane and 5,119 top at synthesis; about 118,000 placed over all levels | placement |
+| Cells | 178,000 estimated | 12,410 a lane and 5,119 top at synthesis; 123,710 placed over all levels | vidalia_dpc-second-pass |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
 
 
