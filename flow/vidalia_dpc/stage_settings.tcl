@@ -53,5 +53,3 @@ set route(repair_tns) 20
 set route(end_iteration) 64
 set route(threads) 8
 
-# Fill
-set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
