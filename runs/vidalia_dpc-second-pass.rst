@@ -208,6 +208,9 @@ skew-schedule cell-mix scan-shift ir-total muted-power``).
        the 178,000 estimate)
    * - static drop, lane plus top
      - 1.11% on VDD and 0.97% on VSS (limit 3%)
+   * - scan shift, final netlists
+     - every chain shifts: 32 top chains through 24,508 scan flops, 4
+       lane chains through 2,917
 
 The flat balanced latency is 551 ps, where the clock stage estimated
 509 ps, and the memories are clocked about 15 ps earlier than estimated.
