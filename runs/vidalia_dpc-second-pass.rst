@@ -208,6 +208,8 @@ skew-schedule cell-mix scan-shift ir-total muted-power``).
        the 178,000 estimate)
    * - static drop, lane plus top
      - 1.11% on VDD and 0.97% on VSS (limit 3%)
+   * - muted standard-cell power, final netlists
+     - 11.48 mW muted against 67.86 mW full load, 16.92% (limit 15%)
    * - scan shift, final netlists
      - every chain shifts: 32 top chains through 24,508 scan flops, 4
        lane chains through 2,917

@@ -21,8 +21,8 @@ items that stand open in `signoff/pending`: setup -11.3 ps on two
 `scan_out` paths, hold up to -25 ps in shift mode, clock slew on 18 scan
 lockup latches, 37 slew misses and missing port buffers, and the record
 row that only a passing run may write. The own checks add flat skew
-(146.6 ps against 100), the memory clock schedule and flat setup on the
-sample inputs (-60.2 ps).
+(146.6 ps against 100), the memory clock schedule, flat setup on the
+sample inputs (-60.2 ps) and muted power (16.9% against 15%).
 
 The RTL is frozen at commit 3c12ff5 ("Give each top datapath bank its own
 clock gate"). A later RTL change needs a reason from a report, a review or
@@ -53,7 +53,7 @@ on the routed top; the rest are flow estimates.
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 147 to 171 ps early, flat | vidalia_dpc-second-pass |
 | Hold buffers | < 10% of cell area | 2.77% over all levels | vidalia_dpc-second-pass |
 | SLVT share | <= 28% of cells | lane 15.8%; top 17.9%; all 15.9% | vidalia_dpc-second-pass |
-| Muted standard-cell power | <= 15% of full load | 12.2% on placed netlists, unchecked | own_checks |
+| Muted standard-cell power | <= 15% of full load | 16.92% on the final netlists (11.48 of 67.86 mW) | vidalia_dpc-second-pass |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.11% (lane 0.15 + top 0.96), VSS 0.97% | vidalia_dpc-second-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
