@@ -133,7 +133,7 @@ finishing a pass, and the run was stopped and restarted without it.
 
 The hold misses are on shift paths into T3's scan inputs, which the
 clock tree stage had met with its 8 ps margin. They are left to a timing
-ECO on the routed database (``flow/vidalia_dpc/eco.tcl``, not yet run).
+ECO on the routed database (``flow/vidalia_dpc/eco.tcl``, see below).
 
 Detailed route, GDS and sign-off
 --------------------------------
