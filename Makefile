@@ -57,8 +57,20 @@ signoff-lane: lane-final lane-handoff
 signoff-top: signoff-lane top-final top-handoff
 	signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc
 
-signoff: signoff-top
-	$(MAKE) own-checks
+# Everything from a clean checkout. The lane's sign-off runs beside the top's
+# flow, which needs only the lane's views. Every part runs even when an earlier
+# one misses, so that one run gives every figure; the exit status fails if any
+# part failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory lane-final lane-handoff || exit 1; \
+	$(MAKE) --no-print-directory -j2 signoff-lane top-final top-handoff || status=1; \
+	if [ -f build/vidalia_dpc/6_final.gds ]; then \
+		signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; \
+	else status=1; echo "signoff: the top has no GDS; its sign-off and the own checks did not run"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL (see the lines above)"; fi; \
+	exit $$status
 
 # What CI runs on every landing
 ci:
