@@ -234,8 +234,9 @@ group taken nearest first.
 
 A chain gets a lockup latch (``DLLx1_ASAP7_75t_L``, transparent while its
 clock is low) wherever it passes from one clock tree to another. The latch
-takes the clock of the flop in front of it. Every chain has one in front of
-its lane, and the chains that start with ``clk_cfg`` flops have a second one
+takes the clock of the flop in front of it and is placed beside that flop,
+so that the tree builder puts it in the flop's leaf cluster. Every chain
+has one in front of its lane, and the chains that start with ``clk_cfg`` flops have a second one
 where they change to ``clk_core``. The latches are named
 ``scan_lockup_CHAIN_N`` and ``scan_lockup_CHAIN_lane``. The reset
 synchronizers have no scan twin and stay off the chains, so no chain ends on
@@ -247,6 +248,10 @@ does not invert, so a chain inverts once for each flop that it holds.
 
 Clock tree
 ----------
+
+Every data and control port meets a buffer at its pin before the tree is
+built (``port_buffer_*``), where repair had left it on a logic cell. The
+clock ports go straight to their root muxes.
 
 Each root mux stands at the top of the channel between lanes 1 and 2,
 right under the clock pins, and is locked there with its select inverter.
@@ -261,7 +266,10 @@ the logic.
 #. Two chains run down the channel from the driver, one to a hub at the
    north lane row and one to a hub at the south lane row.
 #. From each hub a chain runs along the spine to each lane pin of that
-   row, with one buffer every 100 um and one beside the pin.
+   row, with one buffer every 100 um and one beside the pin. A step
+   point within 50 um of a chain's end is dropped, since the end gets a
+   buffer of its own (two buffers a micron apart cost the south lanes
+   30 ps in the second pass).
 #. Each bank gate (``u_prefix_gate``, ``u_pointer_gate``,
    ``u_output_gate``) is moved to the middle of its own registers and fed
    by a chain that runs down the channel and then along the spine under
@@ -279,8 +287,28 @@ have about 40% less resistance than M5, and are estimated on M6.
 
 The groups are then balanced at the slow corner by adding locked buffers
 at their roots, since buffers can only add delay. A lane counts as its
-clock pin plus the lane's own mean insertion, the midpoint of the shortest
-and longest clock path in its timing view. The register trees of
+clock pin plus the lane's own mean insertion, measured on the routed lane
+with its hand-off parasitics behind the same port buffer as the trunk's
+last stage (``make`` writes it to ``dpc_lane_slow.latency`` beside the
+lane views). The midpoint of the shortest and longest clock path in the
+timing view, used before, lay 50 ps under the flops' mean in flat timing.
+The register trees of
 ``clk_core`` and ``clk_cfg``, the three banks and the eight lanes are
 brought to the latest of them, and the memories to 100 ps before the
 balanced latency of every ``clk_core`` flop, lanes included.
+
+Repair margins
+--------------
+
+After the tree, repair works against the functional constraints with
+``scan_en`` left free, so that shift paths into the scan inputs get hold
+repair too. Two margins cover what the flow does not see:
+
+* Slew and capacitance are repaired 30% and 20% inside Liberty's limits.
+  Long nets between placement repair buffers came out of extraction up to
+  50% slower than their estimate in the second pass.
+* The AXI and scan inputs carry a 35 ps minimum delay in the flow only.
+  Sign-off also times them in shift mode, against the mean arrival of
+  ``clk_scan`` over both trees, which lies up to 30 ps ahead of their
+  registers' clock. The flow loads one mode, so hold repair leaves that
+  margin there instead.

@@ -59,13 +59,16 @@ puts "write_views: constraints read without drivers from $source_sdc"
 
 # Annotate parasitics
 # A routed lane is extracted here unless its hand-off parasitics are given.
-# The platform has one rule set for every corner.
+# The platform has one rule set for every corner. Extraction alone leaves
+# the timer without the wires, so the result is read back from SPEF.
 set routed [expr {$has_tree && $stage >= 5}]
 if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
     read_spef $::env(LANE_SPEF)
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $view_dir/dpc_lane_$corner.extracted.spef
+    read_spef $view_dir/dpc_lane_$corner.extracted.spef
 } else {
     estimate_parasitics -placement
 }

@@ -9,6 +9,7 @@ source flow/vidalia_dpc/corners.tcl
 source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc/tree_report.tcl
 read_sdc constraints/vidalia_dpc.func.sdc
+input_hold_margin
 source $platform/setRC.tcl
 set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
 
@@ -141,6 +142,8 @@ proc add_chain {master prefix source points} {
 }
 
 # Points every step along a line through the given corners
+# A point within half a step of the last corner is left out, because the
+# chains put a buffer at the end anyway.
 proc route_points {corners step {first 4.0}} {
     set points {}
     set walked 0.0
@@ -155,6 +158,11 @@ proc route_points {corners step {first 4.0}} {
             set next [expr {$next + $step}]
         }
         set walked [expr {$walked + $length}]
+    }
+    if {[llength $points]} {
+        lassign [lindex $points end] x0 y0
+        lassign [lindex $corners end] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) < $step / 2} { set points [lrange $points 0 end-1] }
     }
     return $points
 }
@@ -253,6 +261,49 @@ proc strip_port_buffers {} {
 set stripped [strip_port_buffers]
 place_muxes
 puts [format "cts: root muxes locked in the channel at x %.2f um, %d port buffers removed" $channel_x $stripped]
+
+# Buffer the bare ports
+# Placement repair left some ports on logic cells directly. Each gets a
+# buffer at its pin, so that the outside driver and load end there. The
+# clock ports stay on their root muxes.
+set core_box [$block getCoreArea]
+proc port_point {bterm} {
+    global core_box
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - 2000)}]
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set bare {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk_core clk_cfg clk_scan}} continue
+    set iterms [$net getITerms]
+    set buffered 1
+    foreach iterm $iterms {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {!$buffered} { lappend bare $bterm }
+}
+foreach bterm $bare {
+    set net [$bterm getNet]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan(port_buffer)] port_buffer_$name]
+    place_at $buffer [port_point $bterm]
+    set inner [odb::dbNet_create $block port_net_$name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+}
+puts "cts: [llength $bare] bare ports buffered"
 
 # Take the lanes and memories off the tree
 # The tree builder would put them on one macro tree with a coarse offset.
@@ -443,8 +494,8 @@ puts "cts: lane, memory and gate trunk built"
 # Every group is brought to the latest of them by adding buffers at its
 # root, since buffers can only add delay. Each round adds as many stages
 # as the remaining gap holds, and measures again once they are legal.
-set insertion [lane_insertion $lane_views/dpc_lane_slow.lib]
-set lane_mean [expr {([dict get $insertion min] + [dict get $insertion max]) / 2}]
+set insertion [lane_insertion $lane_views/dpc_lane_slow.latency]
+set lane_mean [dict get $insertion mean]
 set stage_count 0
 
 # Collect the nets of a register tree
@@ -560,11 +611,12 @@ puts "cts: $stage_count balancing stages"
 # Legalize the tree
 detailed_placement -max_displacement {110 110}
 estimate_parasitics -placement
-tree_report $report_dir/4_cts_tree.rpt $lane_views/dpc_lane_slow.lib $lane_flops $cts(sram_offset)
+tree_report $report_dir/4_cts_tree.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)
 
 # Retime the port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/vidalia_dpc.func.sdc
+input_hold_margin
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -572,7 +624,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup at the slow corner and hold at the fast corner
-repair_design
+# The slew margin covers long nets that extraction found slower than the
+# placement estimate.
+repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
@@ -588,7 +642,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Report and save
-tree_report $report_dir/4_cts.rpt $lane_views/dpc_lane_slow.lib $lane_flops $cts(sram_offset)
+tree_report $report_dir/4_cts.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_paths.txt
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >> $report_dir/4_cts_paths.txt
 write_db $top_build/4_cts.odb

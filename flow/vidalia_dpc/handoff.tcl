@@ -43,6 +43,6 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $handoff/vidalia_dpc_$corner.spef
 }
-tree_report $report_dir/6_final.rpt $lane_views/dpc_lane_slow.lib $lane_flops $cts(sram_offset)
+tree_report $report_dir/6_final.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/6_final_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/6_final_paths.txt

@@ -11,6 +11,7 @@ source flow/vidalia_dpc/tree_report.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/vidalia_dpc.func.sdc
+input_hold_margin
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts(wire_layer)
@@ -33,12 +34,12 @@ report_worst_slack -min
 # routed database: in incremental mode hold repair ran for over half an
 # hour on 66 endpoints without finishing a pass.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 detailed_placement -max_displacement {110 110}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt
 estimate_parasitics -global_routing
-tree_report $report_dir/5_global_route.rpt $lane_views/dpc_lane_slow.lib $lane_flops $cts(sram_offset)
+tree_report $report_dir/5_global_route.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)
 
 # Check antennas
 # The platform's technology LEF has no antenna rules, so this finds

@@ -44,6 +44,20 @@ set cts(sram_offset) -100.0
 set cts(setup_margin) 10
 set cts(hold_margin) 8
 set cts(hold_buffer_percent) 30
+set cts(slew_margin) 30
+set cts(cap_margin) 20
+
+# Hold margin at the AXI and scan inputs
+# Sign-off also times these ports in shift mode, against the mean arrival
+# of clk_scan over both trees, which lies up to 30 ps ahead of their
+# registers' clock. The flow loads the functional mode only, so a minimum
+# delay from each of these ports makes hold repair leave that margin. It
+# leaves setup as it is.
+set cts(input_hold_margin) 35
+proc input_hold_margin {} {
+    global cts
+    set_min_delay $cts(input_hold_margin) -from [get_ports -filter "direction == input" {axi_* scan_in*}]
+}
 
 # Routing
 set route(signal_layers) M2-M7

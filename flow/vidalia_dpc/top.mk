@@ -26,6 +26,7 @@ LANE_VIEW_DB ?= build/dpc_lane/6_final.odb
 LANE_VIEW_DIR := build/dpc_lane/views
 LANE_VIEW_FILES := $(LANE_VIEW_DIR)/dpc_lane.lef $(LANE_VIEW_DIR)/dpc_lane_slow.lib \
 	$(LANE_VIEW_DIR)/dpc_lane_typical.lib $(LANE_VIEW_DIR)/dpc_lane_fast.lib
+LANE_LATENCY := $(LANE_VIEW_DIR)/dpc_lane_slow.latency
 
 .PHONY: top-synth top-floorplan top-place lane-views
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -34,13 +35,24 @@ top-place: $(TOP_BUILD)/3_place.odb
 lane-views: $(LANE_VIEW_FILES)
 
 # Lane views, each corner in a session of its own
-$(LANE_VIEW_FILES) &: $(LANE_VIEW_DB) flow/dpc_lane/write_views.tcl constraints/dpc_lane.func.sdc
+# Each view reads the lane's hand-off parasitics, the typical one the slow
+# corner's, as the lane's own hand-off does.
+LANE_VIEW_SPEF := build/dpc_lane/handoff/dpc_lane_slow.spef build/dpc_lane/handoff/dpc_lane_fast.spef
+$(LANE_VIEW_FILES) &: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) flow/dpc_lane/write_views.tcl constraints/dpc_lane.func.sdc
 	@mkdir -p $(LANE_VIEW_DIR)/logs
 	for corner in slow typical fast; do \
-		LANE_DB=$(LANE_VIEW_DB) VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEW_DIR) \
+		spef=build/dpc_lane/handoff/dpc_lane_$$([ $$corner = fast ] && echo fast || echo slow).spef; \
+		LANE_DB=$(LANE_VIEW_DB) LANE_SPEF=$$spef VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEW_DIR) \
 		$(TOP_OPENROAD) -log $(LANE_VIEW_DIR)/logs/$$corner.log flow/dpc_lane/write_views.tcl || exit 1; \
 	done
 	test -s $(LANE_VIEW_DIR)/dpc_lane.lef
+
+# Lane clock latency from the routed lane, for the top's tree
+$(LANE_LATENCY): $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) constraints/dpc_lane.func.sdc flow/vidalia_dpc/lane_latency.tcl
+	LANE_DB=$(LANE_VIEW_DB) LANE_SPEF=build/dpc_lane/handoff/dpc_lane_slow.spef \
+		LANE_SDC=constraints/dpc_lane.func.sdc LATENCY_FILE=$@ \
+		$(TOP_OPENROAD) -log $(LANE_VIEW_DIR)/logs/latency.log flow/vidalia_dpc/lane_latency.tcl
+	test -s $@
 
 # Synthesis, with the lane as a black box
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/vidalia_dpc/config.mk constraints/vidalia_dpc.func.sdc
@@ -72,7 +84,7 @@ top-check: $(TOP_BUILD)/3_place.odb
 # Each stage depends on a hash of its inputs, which is rewritten only when
 # the hash changes, so a touched or freshly checked out file reruns nothing.
 TOP_LATE := flow/vidalia_dpc/stage_settings.tcl flow/vidalia_dpc/corners.tcl \
-	flow/vidalia_dpc/tree_report.tcl constraints/vidalia_dpc.func.sdc $(LANE_VIEW_FILES)
+	flow/vidalia_dpc/tree_report.tcl constraints/vidalia_dpc.func.sdc $(LANE_VIEW_FILES) $(LANE_LATENCY)
 TOP_SCAN_INPUTS := $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/scan.tcl flow/vidalia_dpc/libraries.tcl \
 	flow/vidalia_dpc/stage_settings.tcl build/dpc_lane/reports/scan_chains.txt
 TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl $(TOP_LATE)
@@ -98,7 +110,7 @@ $(TOP_BUILD)/scan.hash: $(TOP_BUILD)/3_place.odb FORCE
 	@{ sha256sum $(TOP_SCAN_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_scan.odb FORCE
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_scan.odb $(LANE_LATENCY) FORCE
 	@{ sha256sum $(TOP_CTS_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 

@@ -1,17 +1,16 @@
 # Top tree, timing and cell report
 
-# Read the lane's own insertion delay from its slow view
-# The view gives the shortest and longest path from the lane clock pin to
-# a lane flop. Their midpoint stands for the lane's mean.
-proc lane_insertion {view} {
-    set input [open $view r]
+# Read the lane's own insertion delay
+# The figures come from the routed lane, measured from its clock pin to
+# every flop at the slow corner.
+proc lane_insertion {file_name} {
+    set input [open $file_name r]
     set text [read $input]
     close $input
     set found {}
-    foreach side {min max} {
-        set pattern "timing_type : ${side}_clock_tree_path;\[^\"\]*values\\(\"(\[0-9.\]+)\""
-        if {![regexp $pattern $text -> value]} {
-            error "tree_report: $view gives no ${side}_clock_tree_path"
+    foreach side {min mean max} {
+        if {![regexp -line "^$side (\[0-9.\]+)$" $text -> value]} {
+            error "tree_report: $file_name gives no $side latency"
         }
         dict set found $side $value
     }
@@ -67,7 +66,7 @@ proc balanced_latency {lane_mean lane_flops} {
     return [expr {$total / $count}]
 }
 
-proc tree_report {file_name lane_view lane_flops sram_offset} {
+proc tree_report {file_name lane_latency lane_flops sram_offset} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     file mkdir [file dirname $file_name]
@@ -101,12 +100,12 @@ proc tree_report {file_name lane_view lane_flops sram_offset} {
     puts $out "clock tree cells $tree_cells"
 
     # Latency by group at the slow corner
-    set insertion [lane_insertion $lane_view]
-    set lane_mean [expr {([dict get $insertion min] + [dict get $insertion max]) / 2}]
+    set insertion [lane_insertion $lane_latency]
+    set lane_mean [dict get $insertion mean]
     set balanced [balanced_latency $lane_mean $lane_flops]
     puts $out ""
-    puts $out [format "lane view: %.1f to %.1f ps from the lane clock pin to its flops" \
-        [dict get $insertion min] [dict get $insertion max]]
+    puts $out [format "lane: %.1f to %.1f ps from the lane clock pin to its flops, mean %.1f ps" \
+        [dict get $insertion min] [dict get $insertion max] $lane_mean]
     puts $out [format "balanced clk_core latency %.1f ps over every flop, lanes included" $balanced]
     puts $out [format "%-8s %-10s %6s %9s %9s %9s" clock group pins "min ps" "max ps" "mean ps"]
     set worst 0.0
