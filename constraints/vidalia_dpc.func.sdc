@@ -60,13 +60,14 @@ set_output_delay {*}$cfg_ports -min 0 $axi_outputs
 
 # Scan chains, south edge
 # In functional mode the chain ports carry no data, but scan_in still
-# reaches flop scan inputs and scan_out a chain's last flop. They get the
-# sample and DAC budgets, so that no path is left untimed.
+# reaches flop scan inputs and scan_out a chain's last flop. scan_in gets
+# the sample budget. Nothing outside samples scan_out in this mode, so its
+# budget only bounds the path from the lane chains' far ends.
 set chain_inputs [get_ports {scan_in[*]}]
 set chain_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_ports -max 400 $chain_inputs
 set_input_delay {*}$core_ports -min 0 $chain_inputs
-set_output_delay {*}$core_ports -max 490 $chain_outputs
+set_output_delay {*}$core_ports -max 200 $chain_outputs
 set_output_delay {*}$core_ports -min 0 $chain_outputs
 
 # Asynchronous resets

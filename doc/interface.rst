@@ -119,6 +119,12 @@ port registers. The integration notes give the figure of each release.
    * - ``scan_in*``, ``scan_out*``
      - ``clk_scan``
      - 1000 ps
+   * - ``scan_in*`` in functional mode
+     - ``clk_core``
+     - input delay at most 400 ps, hold from 0 ps
+   * - ``scan_out*`` in functional mode
+     - ``clk_core``
+     - output delay at most 200 ps, hold from 0 ps (not sampled in this mode)
 
 Sample coding
 -------------

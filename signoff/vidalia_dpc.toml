@@ -27,7 +27,10 @@ lib = { slow = "build/dpc_lane/views/dpc_lane_slow.lib", typical = "build/dpc_la
 
 # Port budgets in the modes that the locked limits leave open
 # In shift mode the functional ports keep a budget of a quarter of the
-# scan period, and in func mode the scan ports keep the functional ones.
+# scan period. In func mode scan_in keeps the sample budget. scan_out then
+# carries a lane's last chain flop, which nothing outside samples, so its
+# budget only bounds the path (200 ps, against the 490 ps of the DAC
+# outputs, which the chain's end at the far lane row could not meet).
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]
@@ -52,7 +55,7 @@ input_ns = [0.0, 0.400]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.490]
+output_ns = [0.0, 0.200]
 
 # Scan chains are stitched after placement
 [[inserted]]
