@@ -234,8 +234,14 @@ group taken nearest first.
 
 A chain gets a lockup latch (``DLLx1_ASAP7_75t_L``, transparent while its
 clock is low) wherever it passes from one clock tree to another. The latch
-takes the clock of the flop in front of it and is placed beside that flop,
-so that the tree builder puts it in the flop's leaf cluster. Every chain
+takes the clock of the flop in front of it, except in front of a lane. A
+lane latch stands at the lane's scan input and is clocked from the lane's
+trunk net, which ends beside it. It then opens half a cycle after the
+lane's flops capture and closes as they capture the next bit. Left on the
+tree of the flop in front of it, the builder hung it on an upper branch
+with a slow edge (97.7 ps at the typical corner in the second pass), and
+placed beside that flop, its half-cycle path to the lane pin missed setup
+by 180 ps. Every chain
 has one in front of its lane, and the chains that start with ``clk_cfg`` flops have a second one
 where they change to ``clk_core``. The latches are named
 ``scan_lockup_CHAIN_N`` and ``scan_lockup_CHAIN_lane``. The reset

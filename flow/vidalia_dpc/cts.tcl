@@ -319,6 +319,27 @@ for {set index 0} {$index < 8} {incr index} {
     dict set lane_pins $index $lane_pin
     dict set sram_pins $index $sram_pin
 }
+
+# Take the lane lockup latches off the tree too
+# Each stands at its lane's scan input, away from the flop whose clock it
+# took, and the builder hung such lone sinks on upper branches with slow
+# edges. Clocked from the lane's own trunk net instead, the latch opens half
+# a cycle after the lane's flops capture and closes as they capture the
+# next bit, so shift keeps its hold margin on both sides.
+set lane_latches [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^scan_lockup_\d+_lane$} [$inst getName]]} continue
+    set lane ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[regexp {^u_lane(\d)$} [[$iterm getInst] getName] -> index]} { set lane $index }
+    }
+    if {$lane eq ""} {
+        error "cts: [$inst getName] drives no lane"
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    dict lappend lane_latches $lane $clock_pin
+}
 set core_root [[[$block findInst u_core_clock_mux/u_mux] findITerm Y] getNet]
 set cfg_root [[[$block findInst u_cfg_clock_mux/u_mux] findITerm Y] getNet]
 
@@ -421,6 +442,7 @@ set_propagated_clock [all_clocks]
 puts "cts: [merge_clones] clock cell clones merged after the tree"
 puts "cts: [strip_port_buffers] port buffers removed after the tree"
 
+
 # Record the register tree roots
 set core_register_loads [root_loads [$core_register_root getNet]]
 set cfg_register_loads [root_loads [$cfg_register_root getNet]]
@@ -467,6 +489,7 @@ dict for {index pin} $lane_pins {
     set net [add_chain $cts(trunk_buffer) clock_lane$index $branch_net \
         [concat [route_points [list $branch $end] $step $step] [list $end]]]
     $pin connect $net
+    foreach clock_pin [dict get $lane_latches $index] { $clock_pin connect $net }
     dict set lane_nets $index $net
 }
 

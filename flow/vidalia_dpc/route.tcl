@@ -30,11 +30,13 @@ report_worst_slack -min
 
 # Repair against the global routes
 # Cells that repair adds or resizes are legalized and their nets routed
-# again incrementally. Hold is left to the clock tree stage and to the
-# routed database: in incremental mode hold repair ran for over half an
-# hour on 66 endpoints without finishing a pass.
-global_route -start_incremental
+# again incrementally. Each hold buffer reroutes its nets, and with the
+# default congestion iterations that took over half an hour for 66
+# endpoints, so the incremental router gets one iteration here.
+global_route -start_incremental -allow_congestion -congestion_iterations 1
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
+repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 detailed_placement -max_displacement {110 110}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt

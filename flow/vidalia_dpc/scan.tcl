@@ -209,12 +209,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Cross into the lane through a latch on the last flop's clock
-    # The latch stands beside that flop, so that the tree builder puts it
-    # in the flop's cluster. At the lane pin it hung alone on an upper
-    # branch with a slow clock edge.
     set name "scan_lockup_${chain}_lane"
-    set previous [lockup_latch $name $previous [[$previous_flop findITerm CLK] getNet] \
-        [list [[$previous_flop getBBox] xMin] [[$previous_flop getBBox] yMin]]]
+    set lane_point [centre $lane_in]
+    set previous [lockup_latch $name $previous [[$previous_flop findITerm CLK] getNet] $lane_point]
     lappend chain_latches $name
     $lane_in connect $previous
 

@@ -63,6 +63,7 @@ proc input_hold_margin {} {
 set route(signal_layers) M2-M7
 set route(layer_adjustment) 0.25
 set route(setup_margin) 5
+set route(hold_margin) 5
 set route(repair_tns) 20
 set route(end_iteration) 64
 set route(threads) 8
