@@ -74,6 +74,22 @@ each level are the flow's own estimates.
      - 0
      - not run
      - 1,182 (cells), 109,196 die
+   * - lane from a clean checkout (``vidalia_dpc-third-pass``)
+     - GDS, SIGNOFF PASS
+     - +17.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,668 die
+   * - top third pass (``vidalia_dpc-third-pass``)
+     - GDS, sign-off
+     - -8.7
+     - -10.3
+     - -15.0 (shift)
+     - 0
+     - 0
+     - 1,241 (cells), 109,196 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

@@ -12,52 +12,59 @@ configuration slave.
 
 ![Routed lane partition](runs/dpc_lane.png)
 
-![Placed top, lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-placed.png)
+![Routed top (third pass), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
 
-**Status: not signed off.** The lane partition passes `signoff` (SIGNOFF PASS, run record
-`runs/dpc_lane-signoff.rst`). The top is routed to GDS in its second pass
-(`runs/vidalia_dpc-second-pass.rst`) and its sign-off run fails only on
-items that stand open in `signoff/pending`: setup -11.3 ps on two
-`scan_out` paths, hold up to -25 ps in shift mode, clock slew on 18 scan
-lockup latches, 37 slew misses and missing port buffers, and the record
-row that only a passing run may write. The own checks add flat skew
-(146.6 ps against 100), the memory clock schedule, flat setup on the
-sample inputs (-60.2 ps) and muted power (16.9% against 15%).
+**Status: not signed off.** The lane partition passes `signoff` (SIGNOFF
+PASS, run record `runs/dpc_lane-signoff.rst`), and passed it again from a
+clean checkout. The top is routed to GDS in its third pass
+(`runs/vidalia_dpc-third-pass.rst`) and its sign-off run fails only on
+items that stand open in `signoff/pending`: setup -8.7 ps on two reset
+paths into the output bank, shift-mode hold down to -15.0 ps on the sample
+inputs, clock slew of 62.3 ps (limit 60) on four lane lockup latches,
+slew on the `scan_mode` net, and the record row that only a passing run
+may write. The own checks pass on insertion, skew, the memory clock
+schedule, cell mix and scan shift, and miss on flat setup (-13.7 ps) and
+muted power (second pass: 16.92% against 15%).
+
+A whole `make signoff` from a clean checkout has not yet completed: the
+one at commit 9dadfab took the lane to SIGNOFF PASS and was stopped in the
+top's detailed route (see the third-pass record).
 
 The RTL is frozen at commit 3c12ff5 ("Give each top datapath bank its own
 clock gate"). A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit message.
+a failing test, named in its commit message. The muted-power analysis
+gives such a reason for a clock gate on the lane's term-write branch,
+which is not made yet.
 
 ## Targets and results
 
 Figures name the run record in runs/ that made them. Lane figures come
-from the flow at commit 5c986b5, top figures from the second pass of the
-top (RTL of 3c12ff5, routed with the flow at commit cdffeb5, filled and
-streamed at commit 250f383). Top sign-off and own-check figures are read
-on the routed top; the rest are flow estimates.
+from the flow at commit 5c986b5, top figures from the third pass of the
+top (RTL of 3c12ff5, flow at commit f8e92c0). Top sign-off and own-check
+figures are read on the routed top; the rest are flow estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | dpc_lane-signoff |
-| Top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical and record open; 27 checks pass and 3 are N/A | vidalia_dpc-second-pass |
+| Top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical and record open | vidalia_dpc-third-pass |
 | Lane setup / hold WNS | >= 0 | +15.7 / +4.3 ps | dpc_lane-signoff |
 | Top setup WNS at placement | >= -44 ps | -10.9 ps | placement, vidalia_dpc-second-pass |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS, sign-off | >= 0 | -11.3 / -25.1 ps | vidalia_dpc-second-pass |
-| Flat setup / hold WNS, both levels | >= 0 | -60.2 / -7.2 ps | vidalia_dpc-second-pass |
+| Top setup / hold WNS, sign-off | >= 0 | -8.7 / -15.0 ps | vidalia_dpc-third-pass |
+| Flat setup / hold WNS, both levels | >= 0 | -13.7 / +3.0 ps | vidalia_dpc-third-pass |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 593.9 ps flat | vidalia_dpc-second-pass |
-| Port to lane clock pin | <= 300 ps | 319 to 356 ps (estimate) | vidalia_dpc-second-pass |
-| Skew on clk_core | <= 100 ps | lane 50 ps; flat 146.6 ps | dpc_lane-signoff, vidalia_dpc-second-pass |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 147 to 171 ps early, flat | vidalia_dpc-second-pass |
-| Hold buffers | < 10% of cell area | 2.77% over all levels | vidalia_dpc-second-pass |
-| SLVT share | <= 28% of cells | lane 15.8%; top 17.9%; all 15.9% | vidalia_dpc-second-pass |
-| Muted standard-cell power | <= 15% of full load | 16.92% on the final netlists (11.48 of 67.86 mW) | vidalia_dpc-second-pass |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.11% (lane 0.15 + top 0.96), VSS 0.97% | vidalia_dpc-second-pass |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 547.7 ps flat | vidalia_dpc-third-pass |
+| Port to lane clock pin | <= 300 ps | 270 to 290 ps (flow, routed) | vidalia_dpc-third-pass |
+| Skew on clk_core | <= 100 ps | lane 50 ps; flat 70.5 ps | dpc_lane-signoff, vidalia_dpc-third-pass |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 97.5 to 117.9 ps early, flat | vidalia_dpc-third-pass |
+| Hold buffers | < 10% of cell area | 2.79% over all levels | vidalia_dpc-third-pass |
+| SLVT share | <= 28% of cells | lane 15.76%; top 16.90%; all 15.84% | vidalia_dpc-third-pass |
+| Muted standard-cell power | <= 15% of full load | 16.92% on the second-pass final netlists (11.48 of 67.86 mW) | vidalia_dpc-second-pass, muted-power-analysis |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.11% (lane 0.15 + top 0.96), VSS 1.01% | vidalia_dpc-third-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,410 a lane and 5,119 top at synthesis; 123,710 placed over all levels | vidalia_dpc-second-pass |
+| Cells | 178,000 estimated | 12,410 a lane and 5,119 top at synthesis; 124,059 placed over all levels | vidalia_dpc-third-pass |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
 
 
