@@ -72,6 +72,10 @@ Results
      - -147 to -171 ps
      - -97.5 to -117.9 ps
      - -100 within 20 ps
+   * - setup WNS at placement, ideal clocks
+     - -10.9 ps
+     - +4.6 ps
+     -
    * - setup WNS at global route
      - -89.3 ps
      - -44.1 ps

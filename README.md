@@ -48,7 +48,7 @@ figures are read on the routed top; the rest are flow estimates.
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | dpc_lane-signoff |
 | Top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical and record open | vidalia_dpc-third-pass |
 | Lane setup / hold WNS | >= 0 | +15.7 / +4.3 ps | dpc_lane-signoff |
-| Top setup WNS at placement | >= -44 ps | -10.9 ps | placement, vidalia_dpc-second-pass |
+| Top setup WNS at placement | >= -44 ps | +4.6 ps | vidalia_dpc-third-pass |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
 | Top setup / hold WNS, sign-off | >= 0 | -8.7 / -15.0 ps | vidalia_dpc-third-pass |
 | Flat setup / hold WNS, both levels | >= 0 | -13.7 / +3.0 ps | vidalia_dpc-third-pass |
