@@ -120,6 +120,10 @@ Results
      - 1.11 / 0.97%
      - 1.11 / 1.01%
      - 3%
+   * - muted standard-cell power, share of full load
+     - 16.92%
+     - 17.06%
+     - 15%
    * - placed cells, all levels
      - 123,710
      - 124,059

@@ -24,7 +24,7 @@ inputs, clock slew of 62.3 ps (limit 60) on four lane lockup latches,
 slew on the `scan_mode` net, and the record row that only a passing run
 may write. The own checks pass on insertion, skew, the memory clock
 schedule, cell mix and scan shift, and miss on flat setup (-13.7 ps) and
-muted power (second pass: 16.92% against 15%).
+muted power (17.06% against 15%).
 
 A whole `make signoff` from a clean checkout has not yet completed: the
 one at commit 9dadfab took the lane to SIGNOFF PASS and was stopped in the
@@ -60,7 +60,7 @@ figures are read on the routed top; the rest are flow estimates.
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 97.5 to 117.9 ps early, flat | vidalia_dpc-third-pass |
 | Hold buffers | < 10% of cell area | 2.79% over all levels | vidalia_dpc-third-pass |
 | SLVT share | <= 28% of cells | lane 15.76%; top 16.90%; all 15.84% | vidalia_dpc-third-pass |
-| Muted standard-cell power | <= 15% of full load | 16.92% on the second-pass final netlists (11.48 of 67.86 mW) | vidalia_dpc-second-pass, muted-power-analysis |
+| Muted standard-cell power | <= 15% of full load | 17.06% on the third-pass final netlists (11.58 of 67.88 mW) | vidalia_dpc-third-pass, muted-power-analysis |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.11% (lane 0.15 + top 0.96), VSS 1.01% | vidalia_dpc-third-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
