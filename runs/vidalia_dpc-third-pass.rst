@@ -154,6 +154,16 @@ open: slack, clocks, electrical, record):
 
 The full check list is in ``vidalia_dpc-signoff-excerpt.txt``.
 
+Own checks
+----------
+
+The own checks ran target by target with ``make`` on the exported
+netlists and parasitics of that run: clock insertion, skew schedule, flat
+timing, cell mix, scan shift and muted power as soon as the parasitics
+were written, and the IR total once the run had ended. All pass except
+flat setup (-13.7 ps in functional mode at the slow corner) and muted
+power (17.06%).
+
 What stays open, and why
 ------------------------
 
