@@ -177,8 +177,11 @@ What stays open, and why
   the AXI and scan inputs was left off the sample inputs, because their
   functional setup has no room for more hold buffers. They need an ECO
   at the fast corner in shift mode, and the ECO stage does not converge
-  yet (its detailed route jumps from 0 to 104,468 violations between 10%
-  and 20% of the first pass on this database).
+  yet. On the second-pass database its detailed route jumped from 0 to
+  104,468 violations between 10% and 20% of the first pass. A plain
+  detailed route of the unchanged third-pass database, with no ECO, read
+  0, 9 and 18 violations at 10%, 20% and 30% (stopped there), so the jump
+  comes from what the ECO does to the database, not from the router alone.
 * The ``scan_mode`` net: the functional constraints hold it at 0, so
   repair left its long wire to the clock mux selects alone. The flow
   must free it for repair, as it frees ``scan_en``.
