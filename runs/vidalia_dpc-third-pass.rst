@@ -183,8 +183,10 @@ What stays open, and why
   0, 9 and 18 violations at 10%, 20% and 30% (stopped there), so the jump
   comes from what the ECO does to the database, not from the router alone.
 * The ``scan_mode`` net: the functional constraints hold it at 0, so
-  repair left its long wire to the clock mux selects alone. The flow
-  must free it for repair, as it frees ``scan_en``.
+  repair left its long wire to the clock muxes alone (4 pins at up to
+  365 ps). The flow must free it for repair, as it frees ``scan_en``. One
+  repair buffer input in the output bank reads 329 ps, inside the flow's
+  30% margin at its own estimate.
 * Four lane latch clock pins at 62.3 ps: the latch shares the trunk
   net in front of its lane's balancing stages.
 * Muted power: see ``muted-power-analysis.rst``.

@@ -21,7 +21,7 @@ clean checkout. The top is routed to GDS in its third pass
 items that stand open in `signoff/pending`: setup -8.7 ps on two reset
 paths into the output bank, shift-mode hold down to -15.0 ps on the sample
 inputs, clock slew of 62.3 ps (limit 60) on four lane lockup latches,
-slew on the `scan_mode` net, and the record row that only a passing run
+slew on the `scan_mode` net and one repair buffer, and the record row that only a passing run
 may write. The own checks pass on insertion, skew, the memory clock
 schedule, cell mix and scan shift, and miss on flat setup (-13.7 ps) and
 muted power (17.06% against 15%).
