@@ -185,8 +185,8 @@ What stays open, and why
 * The ``scan_mode`` net: the functional constraints hold it at 0, so
   repair left its long wire to the clock muxes alone (4 pins at up to
   365 ps). The flow must free it for repair, as it frees ``scan_en``. One
-  repair buffer input in the output bank reads 329 ps, inside the flow's
-  30% margin at its own estimate.
+  repair buffer input in the output bank (``place6295``) reads 329 ps;
+  its net was not looked at yet.
 * Four lane latch clock pins at 62.3 ps: the latch shares the trunk
   net in front of its lane's balancing stages.
 * Muted power: see ``muted-power-analysis.rst``.
