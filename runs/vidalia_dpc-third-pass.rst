@@ -201,7 +201,8 @@ passed ``signoff`` (SIGNOFF PASS, 27 checks, record within 2% of
 (2,582.2 um2), but its slack does not: setup +17.0 ps and hold +3.8 ps
 against +15.7 and +4.3 ps, so the lane's routing is not bit-identical
 between the two builds at eight threads. The top reached 40% of its detailed route and was then
-stopped by a termination signal, so the top's sign-off and the own checks
-of that run did not run. It was not restarted, because a whole run takes
+stopped by a termination signal sent to it in error, as a development
+routing process with the same command line was being stopped, so the
+top's sign-off and the own checks of that run did not run. It was not restarted, because a whole run takes
 about four and a half hours. That run also used the view writer with the
 missing lane wires.
