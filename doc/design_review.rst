@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements, in three passes: ordinary operation, limits and mode
-changes, and the budgets. A second reading later added cases 12 to 16.
+changes, and the budgets. A second reading later added cases 12 to 16,
+and case 17 came from the power analysis of the second-pass layout.
 Each row gives the failing case, its severity, the fix made in the
 specification, and the bench run or flow run that shows the fix. Bench
 runs are named by their plusargs (``+test=mute`` is the run ``mute``).
@@ -151,3 +152,15 @@ runs are named by their plusargs (``+test=mute`` is the run ``mute``).
        every lane pointer is *P*, and the lane's mute word is cells
        ``smp_ptr`` - 32 to ``smp_ptr`` - 1.
      - bench run ``mute`` (mute word of every lane for *P* other than 0)
+   * - 17
+     - The term write-enable gates hang off the ungated lane clock, so the
+       192 gates of each lane and the tree buffers that feed them switch
+       at full rate while muted. On the second-pass netlists that branch
+       took 4.53 mW, about 40% of the muted power, and muted power was
+       16.92% of full load against a limit of 15%. Found after layout,
+       not in the review of the plan.
+     - serious
+     - A branch gate on the ungated lane clock feeds the term gates and
+       opens only for a registered write or during reset.
+     - bench run ``terms`` and ``resets_core``; the muted power check on
+       the fourth-pass netlists

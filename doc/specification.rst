@@ -245,8 +245,8 @@ forms the mute word by inverting its ``on`` mask, which is cells
 ``smp_ptr`` - 32 to ``smp_ptr`` - 1 only for that code. The lane has no
 ``scan_mode`` input, because its clock gates open on ``scan_en`` alone.
 
-Reset of the lane opens every clock gate of the lane and clears every term
-flop. L1 takes code 32, pointer 0 and the tag, and L5 takes the mute word
+Reset of the lane opens every clock gate of the lane, the term branch gate
+included, and clears every term flop. L1 takes code 32, pointer 0 and the tag, and L5 takes the mute word
 for pointer 0, so ``dac_sel`` shows cells 32 to 63 and ``dac_bin`` is 0
 from the first reset edge. L2 to L4 are not reset and fill from L1 within
 four edges, well inside the minimum reset length.
@@ -299,13 +299,21 @@ so they fall as soon as the pin falls.
 
 Every tree is gated at its root. Each lane gates its datapath with one
 clock gate enabled by ``run`` from the top, and its term flops with
-write-enable gates hanging off the ungated lane clock, so terms can be
-written while muted. The top gates its banks in the same way, with one
-gate for each bank (``u_prefix_gate`` for T1 and T2, ``u_pointer_gate``
-for the pointer and ``u_output_gate`` for T3), all enabled by ``run`` or
-the core reset. A gate for each bank keeps each bank's tree inside its own
-fence. With one gate for all three, the tree spanned the spine and took
-about 330 ps below the gate, which put every flop past the 600 ps cap.
+write-enable gates, so terms can be written while muted. The write-enable
+gates hang off a branch gate (``u_term_bank/u_branch_gate``) on the
+ungated lane clock, which opens for a registered write (``cfg_we`` one
+edge earlier) or during reset. The plan hung them off the ungated clock
+directly, which kept the branch's 192 gates and the tree buffers that feed
+them switching at full rate while muted: about 40% of the muted power on
+the second-pass netlists (Muted power: where it goes), against the
+requirement that muted power be no more than 15% of full load.
+
+The top gates its banks in the same way, with one gate for each bank
+(``u_prefix_gate`` for T1 and T2, ``u_pointer_gate`` for the pointer and
+``u_output_gate`` for T3), all enabled by ``run`` or the core reset. A
+gate for each bank keeps each bank's tree inside its own fence. With one
+gate for all three, the tree spanned the spine and took about 330 ps below
+the gate, which put every flop past the 600 ps cap.
 
 Scan
 ----

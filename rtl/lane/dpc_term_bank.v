@@ -33,6 +33,24 @@ module dpc_term_bank #(
     // Clear every term during reset
     assign term_next = write_data & {10{rst_n}};
 
+    // Gate the whole term branch
+    // The term gates hang off the ungated lane clock so that terms can be
+    // written while muted. This gate stops their clock pins and the tree
+    // that feeds them in every cycle without a pending write, and opens for
+    // a registered write or during reset, a superset of every term gate's
+    // own enable.
+    wire branch_enable;
+    wire branch_clk;
+
+    assign branch_enable = ~rst_n | write_enable;
+
+    dpc_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (branch_enable),
+        .test_enable (scan_en),
+        .gated_clk   (branch_clk)
+    );
+
     // Open the gate of the addressed term, or of every term during reset
     generate
         for (cell_index = 0; cell_index < 64; cell_index = cell_index + 1) begin : cell_terms
@@ -47,7 +65,7 @@ module dpc_term_bank #(
                 assign term_enable = ~rst_n | (write_enable & (write_cell == CELL_INDEX) & (write_term == TERM_INDEX));
 
                 dpc_clock_gate u_gate (
-                    .clk         (clk),
+                    .clk         (branch_clk),
                     .enable      (term_enable),
                     .test_enable (scan_en),
                     .gated_clk   (term_clk)
