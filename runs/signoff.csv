@@ -10,10 +10,10 @@ dpc_lane,core_area_um2,4361.13
 dpc_lane,die_area_um2,4668.36
 dpc_lane,excepted_endpoints,0
 dpc_lane,exceptions,2
-dpc_lane,hold_slack_ns,0.004296
+dpc_lane,hold_slack_ns,0.00521
 dpc_lane,period_ns,0.888889
-dpc_lane,power_mw,1.81604
-dpc_lane,setup_slack_ns,0.015717
+dpc_lane,power_mw,1.14351
+dpc_lane,setup_slack_ns,0.034985
 dpc_lane,synth_cells,12410
 dpc_lane,timed_endpoints,12228
-dpc_lane,wire_length_um,76391.2
+dpc_lane,wire_length_um,73692.4
