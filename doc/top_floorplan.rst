@@ -123,13 +123,22 @@ because the lanes own M1 to M6.
      - 592
      - spine height
    * - north
-     - ``axi_*``, ``clk_core``, ``clk_cfg``, ``core_rst_n``, ``cfg_rst_n``
-     - 118
+     - ``axi_*``, ``clk_core``, ``clk_cfg``, ``clk_scan``, ``scan_mode``,
+       ``core_rst_n``, ``cfg_rst_n``
+     - 120
      - 120 um round the middle
    * - south
-     - ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 67
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 65
      - 80 um round the middle
+
+``clk_scan`` and ``scan_mode`` stand beside the other clocks, because all
+of them go to the root clock muxes under the north edge. Until the third
+pass they were on the south edge: ``clk_scan`` then crossed the die and
+reached the muxes about 75 ps after ``clk_core``, and the on-chip variation
+of that longer path cost 17 ps of shift-mode hold at the sample inputs
+(-15.0 ps at the fast corner), while the ``scan_mode`` wire reached the
+muxes with 365 ps of slew at the slow corner.
 
 The east edge is the densest. Its 592 pins along 151 um need a slot every
 0.26 um, against a track every 0.048 um on M4 and 0.064 um on M6, so pins
@@ -236,8 +245,12 @@ A chain gets a lockup latch (``DLLx1_ASAP7_75t_L``, transparent while its
 clock is low) wherever it passes from one clock tree to another. The latch
 takes the clock of the flop in front of it, except in front of a lane. A
 lane latch stands at the lane's scan input and is clocked from the lane's
-trunk net, which ends beside it. It then opens half a cycle after the
-lane's flops capture and closes as they capture the next bit. Left on the
+trunk net, which ends beside it, through one buffer of its own at the
+middle of that lane's latches (``clock_lockup_laneN``). It then opens half
+a cycle after the lane's flops capture and closes as they capture the next
+bit. Hung on the trunk net without that buffer, the farthest latch of a
+lane had 62.3 ps of clock slew at the typical corner in the third pass,
+over the 60 ps limit. Left on the
 tree of the flop in front of it, the builder hung it on an upper branch
 with a slow edge (97.7 ps at the typical corner in the second pass), and
 placed beside that flop, its half-cycle path to the lane pin missed setup
@@ -308,11 +321,29 @@ Repair margins
 
 After the tree, repair works against the functional constraints with
 ``scan_en`` left free, so that shift paths into the scan inputs get hold
-repair too. Two margins cover what the flow does not see:
+repair too. These rules cover what the flow does not see:
 
 * Slew and capacitance are repaired 30% and 20% inside Liberty's limits.
   Long nets between placement repair buffers came out of extraction up to
   50% slower than their estimate in the second pass.
+* Every pin, lane pins included, has a slew limit of 200 ps in the flow
+  only (inside the same 30% margin). The lane views give their input pins
+  no limit, so repair left the long broadcast nets from the configuration
+  bank to the lanes alone: in the third pass one reached its lane pin with
+  917 ps of slew and 307 ps of wire delay at the slow corner. The lane
+  view's setup table clamps such a slew, so the top passed that path by
+  145 ps while flat timing failed it by 13.7 ps inside the lane.
+* Hold from the sample inputs is repaired one register at a time.
+  ``smp_valid`` fans out to all 129 sample registers, whose setup and
+  hold windows are narrow, and the general hold repair put one buffer at
+  the root of its tree for 2.5 ps on three registers, which cost every
+  sample path 70 ps of setup at the slow corner. A sample register that
+  misses hold gets a buffer beside its data pin where its setup slack at
+  the slow corner is at least 20 ps, and the nets of the sample inputs'
+  cone are kept out of the general hold repair. A register that fits
+  neither way stays a flow miss. The clock stage ends with one more setup
+  repair on the legal placement, since legalizing the new buffers moved
+  them off the places that repair had timed.
 * The AXI and scan inputs carry a 35 ps minimum delay in the flow only.
   Sign-off also times them in shift mode, against the mean arrival of
   ``clk_scan`` over both trees, which lies up to 30 ps ahead of their

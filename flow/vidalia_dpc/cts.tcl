@@ -10,6 +10,7 @@ source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc/tree_report.tcl
 read_sdc constraints/vidalia_dpc.func.sdc
 input_hold_margin
+design_slew_limit
 source $platform/setRC.tcl
 set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
 
@@ -489,7 +490,16 @@ dict for {index pin} $lane_pins {
     set net [add_chain $cts(trunk_buffer) clock_lane$index $branch_net \
         [concat [route_points [list $branch $end] $step $step] [list $end]]]
     $pin connect $net
-    foreach clock_pin [dict get $lane_latches $index] { $clock_pin connect $net }
+    # The latches get a stage of their own at their middle. Hung on the
+    # trunk net itself, the wire from the lane pin to the farthest latch
+    # left 62 ps of slew at its clock pin at the typical corner (limit 60)
+    # in the third pass. The stage delays the latches by about 15 ps, far
+    # inside the half cycle that a lockup latch has on either side.
+    if {[dict exists $lane_latches $index]} {
+        set latch_pins [dict get $lane_latches $index]
+        foreach clock_pin $latch_pins { $clock_pin connect $net }
+        add_stage $cts(stage_buffer) clock_lockup_lane$index $latch_pins [loads_centre $latch_pins] 1
+    }
     dict set lane_nets $index $net
 }
 
@@ -640,6 +650,7 @@ tree_report $report_dir/4_cts_tree.rpt $lane_views/dpc_lane_slow.latency $lane_f
 set ::clock_tree_built 1
 read_sdc constraints/vidalia_dpc.func.sdc
 input_hold_margin
+design_slew_limit
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -651,7 +662,8 @@ report_worst_slack -min
 # placement estimate.
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+hold_at_leaves {smp_*} $cts(hold_margin)
+hold_repair_outside {smp_*} -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
 # Repair setup again
 # Hold buffers on the sample inputs can break setup on the same paths,
@@ -661,6 +673,16 @@ repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 # Legalize
 detailed_placement -max_displacement {110 110}
 optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Repair setup once more on the legal placement
+# Legalizing the repair and hold buffers moves them off the places that
+# repair timed. In the fourth pass that cost the sample paths up to 97 ps
+# of setup at the slow corner, which this round on the legal placement
+# wins back before the tree report.
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+detailed_placement -max_displacement {110 110}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -25,12 +25,17 @@ set_io_pin_constraint -region right:$spine_low-$spine_high \
     -pin_names [port_names {dac_sel[*] dac_bin[*]}]
 
 # AXI, clocks and resets near the middle of the north edge
+# clk_scan and scan_mode go to the root clock muxes, which stand at the
+# north edge. From the south edge, clk_scan crossed the die to them and
+# took about 75 ps more insertion than clk_core, whose on-chip variation
+# cost shift-mode hold at the sample inputs 17 ps against functional mode,
+# and the scan_mode wire broke the slew limit at the muxes.
 set_io_pin_constraint -region top:[expr {$middle - 60}]-[expr {$middle + 60}] \
-    -pin_names [port_names {axi_* clk_core clk_cfg core_rst_n cfg_rst_n}]
+    -pin_names [port_names {axi_* clk_core clk_cfg clk_scan scan_mode core_rst_n cfg_rst_n}]
 
-# Test pins near the middle of the south edge
+# Scan enable and chain pins near the middle of the south edge
 set_io_pin_constraint -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}] \
-    -pin_names [port_names {clk_scan scan_mode scan_en scan_in[*] scan_out[*]}]
+    -pin_names [port_names {scan_en scan_in[*] scan_out[*]}]
 
 # North and south pins are on M7, which crosses the lanes.
 place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance 2 -min_distance_in_tracks

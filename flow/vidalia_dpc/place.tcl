@@ -8,6 +8,8 @@ source flow/vidalia_dpc/libraries.tcl
 # Load the floorplan
 read_db $top_build/2_floorplan.odb
 read_sdc constraints/vidalia_dpc.func.sdc
+source flow/vidalia_dpc/stage_settings.tcl
+design_slew_limit
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 

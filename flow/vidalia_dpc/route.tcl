@@ -12,6 +12,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/vidalia_dpc.func.sdc
 input_hold_margin
+design_slew_limit
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts(wire_layer)
@@ -36,7 +37,8 @@ report_worst_slack -min
 global_route -start_incremental -allow_congestion -congestion_iterations 1
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
-repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+hold_at_leaves {smp_*} $route(hold_margin) global_routing
+hold_repair_outside {smp_*} -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 detailed_placement -max_displacement {110 110}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt

@@ -59,6 +59,95 @@ proc input_hold_margin {} {
     set_min_delay $cts(input_hold_margin) -from [get_ports -filter "direction == input" {axi_* scan_in*}]
 }
 
+# Slew limit on every pin, lane pins included
+# The lane views give their input pins no slew limit, so repair left the
+# long broadcast nets from the configuration bank to the lanes alone: in
+# the third pass one reached its lane pin with 917 ps of slew and 307 ps of
+# wire delay at the slow corner, which the lane view's setup table clamps,
+# and flat timing failed inside the lane. A design-wide limit, in the flow
+# only, makes repair buffer those nets like any other.
+set cts(max_transition) 200
+proc design_slew_limit {} {
+    global cts
+    set_max_transition $cts(max_transition) [current_design]
+}
+
+# Hold at the sample inputs
+# smp_valid fans out to all 129 sample registers, and their setup and hold
+# windows are narrow. At the clock stage of the fourth pass, hold repair
+# put one buffer at the root of that tree for 2.5 ps on three registers,
+# which cost every sample path 70 ps of setup at the slow corner; its setup
+# guard does not see these paths. Here a register that misses hold from the
+# sample ports gets a buffer of its own beside its data pin, only where its
+# setup slack at the slow corner keeps the setup guard after it, and the
+# nets of the sample ports' cone are then kept from the general hold
+# repair. A register that fits neither way stays a flow miss.
+set cts(leaf_hold_buffer) BUFx2_ASAP7_75t_L
+set cts(leaf_setup_guard) 20
+proc sample_cone_nets {ports} {
+    set block [ord::get_db_block]
+    set seen [dict create]
+    set queue {}
+    foreach port [get_ports $ports] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        if {$net ne "NULL"} { lappend queue $net }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    return [dict keys $seen]
+}
+proc hold_at_leaves {ports margin {parasitics placement}} {
+    global cts
+    # Collect first: inserting a buffer invalidates the paths found.
+    set setup [dict create]
+    foreach path [find_timing_paths -from [get_ports $ports] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        dict set setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set targets {}
+    set skipped 0
+    foreach path [find_timing_paths -from [get_ports $ports] -path_delay min \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {![dict exists $setup $name] || [dict get $setup $name] < $cts(leaf_setup_guard)} {
+            incr skipped
+            continue
+        }
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        lappend targets $name \
+            [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+    set added 0
+    foreach {name location} $targets {
+        insert_buffer -buffer_cell $cts(leaf_hold_buffer) -load_pins [get_pins $name] \
+            -buffer_name hold_leaf -net_name hold_leaf_net -location $location
+        incr added
+    }
+    estimate_parasitics -$parasitics
+    puts "hold_at_leaves: $added buffers in front of registers fed from $ports, $skipped left for lack of setup slack"
+    return $added
+}
+proc hold_repair_outside {ports args} {
+    set nets [get_nets [sample_cone_nets $ports]]
+    set_dont_touch $nets
+    repair_timing -hold {*}$args
+    unset_dont_touch $nets
+    puts "hold_repair_outside: [llength $nets] nets of the cone of $ports kept out of hold repair"
+}
+
 # Routing
 set route(signal_layers) M2-M7
 set route(layer_adjustment) 0.25

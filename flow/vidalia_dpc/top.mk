@@ -70,7 +70,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(LANE_VIEW_FILES) $(TOP_ST
 	test -f $@
 
 # Placement, repair and timing by stage
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_STAGES) flow/vidalia_dpc/place.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_STAGES) flow/vidalia_dpc/place.tcl \
+		flow/vidalia_dpc/stage_settings.tcl
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/vidalia_dpc/place.tcl
 	test -f $@
