@@ -333,13 +333,20 @@ repair too. These rules cover what the flow does not see:
   917 ps of slew and 307 ps of wire delay at the slow corner. The lane
   view's setup table clamps such a slew, so the top passed that path by
   145 ps while flat timing failed it by 13.7 ps inside the lane.
+* New cells join the fence they stand in before every legalization. The
+  legalizer moves a cell of no group out of every fence, inclusive or not,
+  so in the first three passes repair and hold buffers left the bank that
+  they serve, by up to 110 um. Timed where repair put them and measured
+  after legalization, the sample paths lost up to 97 ps of setup at the
+  clock stage of the fourth pass; with the cells kept in their fences the
+  clock stage ended with no setup miss.
 * Hold from the sample inputs is repaired one register at a time.
   ``smp_valid`` fans out to all 129 sample registers, whose setup and
   hold windows are narrow, and the general hold repair put one buffer at
   the root of its tree for 2.5 ps on three registers, which cost every
   sample path 70 ps of setup at the slow corner. A sample register that
-  misses hold gets a buffer beside its data pin where its setup slack at
-  the slow corner is at least 20 ps, and the nets of the sample inputs'
+  misses hold gets a buffer beside its data pin, up to three in turn,
+  where its setup slack at the slow corner is at least 20 ps, and the nets of the sample inputs'
   cone are kept out of the general hold repair. A register that fits
   neither way stays a flow miss. The clock stage ends with one more setup
   repair on the legal placement, since legalizing the new buffers moved

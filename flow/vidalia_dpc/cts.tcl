@@ -428,7 +428,7 @@ dict for {bank gate} $gates {
     lappend register_roots {*}[split_root $bank [dict get $gate root]]
 }
 puts "cts: register trees start at [llength $register_roots] roots"
-detailed_placement -max_displacement {110 110}
+legalize
 clock_tree_synthesis \
     -clk_nets $register_roots \
     -root_buf $cts(root_buffer) \
@@ -518,7 +518,7 @@ dict for {index pin} $sram_pins {
     set net [add_chain $cts(stage_buffer) clock_sram$index $source_net [list $end]]
     $pin connect $net
 }
-detailed_placement -max_displacement {110 110}
+legalize
 estimate_parasitics -placement
 puts "cts: lane, memory and gate trunk built"
 
@@ -602,7 +602,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
             incr added
         }
     }
-    detailed_placement -max_displacement {110 110}
+    legalize
     estimate_parasitics -placement
     puts [format "cts: round %d, %d stages added, %s" $round $added \
         [join [lmap {group estimate} $estimates {format "%s %.0f" $group $estimate}] ", "]]
@@ -633,7 +633,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
             incr added
         }
     }
-    detailed_placement -max_displacement {110 110}
+    legalize
     estimate_parasitics -placement
     puts [format "cts: memory round %d, balanced %.1f ps, offsets %s, %d stages added" \
         $round $balanced [join $offsets " "] $added]
@@ -642,7 +642,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
 puts "cts: $stage_count balancing stages"
 
 # Legalize the tree
-detailed_placement -max_displacement {110 110}
+legalize
 estimate_parasitics -placement
 tree_report $report_dir/4_cts_tree.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)
 
@@ -671,7 +671,7 @@ hold_repair_outside {smp_*} -hold_margin $cts(hold_margin) -max_buffer_percent $
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 
 # Legalize
-detailed_placement -max_displacement {110 110}
+legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -682,7 +682,7 @@ estimate_parasitics -placement
 # of setup at the slow corner, which this round on the legal placement
 # wins back before the tree report.
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-detailed_placement -max_displacement {110 110}
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 

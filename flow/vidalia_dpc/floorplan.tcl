@@ -116,7 +116,9 @@ foreach inst [concat [dict values $lanes] [dict values $srams]] {
 # T1, T2 and the prefix sum sit at the west end of the spine, the pointer
 # and the configuration logic in the middle, and T3 at the east end. Each
 # fence leaves 2 um to the memories and the lane rows. The fences are
-# inclusive, so repair buffers on the nets inside them can stay there.
+# inclusive, but the legalizer still moves a cell of no group out of them,
+# so later stages add each new cell that stands in a fence to its group
+# before they legalize (join_fences in the stage settings).
 # The reset synchronizers join the middle fence, because their outputs
 # reach all eight lanes and both ends of the spine.
 set keepout 2.0

@@ -24,7 +24,7 @@ puts "place: global placement done"
 # within the default search, so the legalizer may move cells up to 110 um.
 estimate_parasitics -placement
 repair_design
-detailed_placement -max_displacement {110 110}
+legalize
 puts "place: design repaired and legalized"
 
 # Repair setup
@@ -32,7 +32,7 @@ puts "place: design repaired and legalized"
 # which splits their trees, so it is left out.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
-detailed_placement -max_displacement {110 110}
+legalize
 optimize_mirroring
 check_placement -verbose
 puts "place: setup repaired and legalized"

@@ -40,7 +40,7 @@ repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repai
 hold_at_leaves {smp_*} $route(hold_margin) global_routing
 hold_repair_outside {smp_*} -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
-detailed_placement -max_displacement {110 110}
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 tree_report $report_dir/5_global_route.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)

@@ -292,7 +292,7 @@ puts "scan: wrote $report_dir/scan_chains.txt"
 # Buffer the long chain nets and legalize
 estimate_parasitics -placement
 repair_design
-detailed_placement -max_displacement {110 110}
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -72,6 +72,47 @@ proc design_slew_limit {} {
     set_max_transition $cts(max_transition) [current_design]
 }
 
+# Keep new cells in the fence where they were put
+# The legalizer moves a cell that belongs to no group out of every fence,
+# although the fences are inclusive. Repair and hold buffers, which join no
+# group, were therefore pushed out of the bank that they serve, up to
+# 110 um: in the fourth pass a hold buffer in front of a sample register
+# left its fence and added 80 ps to the path. Before each legalization,
+# every core cell without a group that stands inside a fence joins that
+# fence's group.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        # Locked trunk cells stay where the clock stage put them.
+        if {[$inst getPlacementStatus] in {LOCKED FIRM}} continue
+        lassign [$inst getLocation] x y
+        foreach fence $fences {
+            lassign $fence group x_low y_low x_high y_high
+            if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    return $joined
+}
+proc legalize {} {
+    puts "legalize: [join_fences] cells joined the fence they stand in"
+    detailed_placement -max_displacement {110 110}
+}
+
 # Hold at the sample inputs
 # smp_valid fans out to all 129 sample registers, and their setup and hold
 # windows are narrow. At the clock stage of the fourth pass, hold repair
@@ -110,33 +151,38 @@ proc sample_cone_nets {ports} {
 }
 proc hold_at_leaves {ports margin {parasitics placement}} {
     global cts
-    # Collect first: inserting a buffer invalidates the paths found.
-    set setup [dict create]
-    foreach path [find_timing_paths -from [get_ports $ports] -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1] {
-        dict set setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
-    }
-    set targets {}
-    set skipped 0
-    foreach path [find_timing_paths -from [get_ports $ports] -path_delay min \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-        set pin [get_property $path endpoint]
-        set name [get_full_name $pin]
-        if {![dict exists $setup $name] || [dict get $setup $name] < $cts(leaf_setup_guard)} {
-            incr skipped
-            continue
-        }
-        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-        lappend targets $name \
-            [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    }
     set added 0
-    foreach {name location} $targets {
-        insert_buffer -buffer_cell $cts(leaf_hold_buffer) -load_pins [get_pins $name] \
-            -buffer_name hold_leaf -net_name hold_leaf_net -location $location
-        incr added
+    set skipped 0
+    # Up to three rounds, each buffer adding about 12 ps at the fast corner.
+    # Paths are collected first, since an inserted buffer invalidates them.
+    for {set round 0} {$round < 3} {incr round} {
+        set setup [dict create]
+        foreach path [find_timing_paths -from [get_ports $ports] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            dict set setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        }
+        set targets {}
+        set skipped 0
+        foreach path [find_timing_paths -from [get_ports $ports] -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {![dict exists $setup $name] || [dict get $setup $name] < $cts(leaf_setup_guard)} {
+                incr skipped
+                continue
+            }
+            set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+            lappend targets $name \
+                [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        }
+        if {![llength $targets]} break
+        foreach {name location} $targets {
+            insert_buffer -buffer_cell $cts(leaf_hold_buffer) -load_pins [get_pins $name] \
+                -buffer_name hold_leaf -net_name hold_leaf_net -location $location
+            incr added
+        }
+        estimate_parasitics -$parasitics
     }
-    estimate_parasitics -$parasitics
     puts "hold_at_leaves: $added buffers in front of registers fed from $ports, $skipped left for lack of setup slack"
     return $added
 }
