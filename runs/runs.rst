@@ -90,6 +90,30 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,241 (cells), 109,196 die
+   * - clean-checkout ``make signoff`` at 3f81866 (``release-3f81866-excerpt.txt``)
+     - GDS, sign-off at both levels
+     - lane +17.0; top met
+     - 0
+     - lane +3.8; top -14.8 (shift)
+     - 0
+     - 0
+     - 1,228 (top cells), 109,196 die
+   * - lane with the term branch gate (``vidalia_dpc-fourth-pass``)
+     - GDS, SIGNOFF PASS
+     - +35.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 2,567 (cells), 4,666 die
+   * - top fourth pass (``vidalia_dpc-fourth-pass``)
+     - GDS, sign-off
+     - met
+     - 0
+     - -3.0
+     - 0
+     - 0
+     - 1,345 (cells), 109,196 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

@@ -12,61 +12,62 @@ configuration slave.
 
 ![Routed lane partition](runs/dpc_lane.png)
 
-![Routed top (third pass), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
+![Routed top (fourth pass), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
 
 **Status: not signed off.** The lane partition passes `signoff` (SIGNOFF
-PASS, run record `runs/dpc_lane-signoff.rst`), and passed it again from a
-clean checkout. The top is routed to GDS in its third pass
-(`runs/vidalia_dpc-third-pass.rst`) and its sign-off run fails only on
-items that stand open in `signoff/pending`: setup -8.7 ps on two reset
-paths into the output bank, shift-mode hold down to -15.0 ps on the sample
-inputs, clock slew of 62.3 ps (limit 60) on four lane lockup latches,
-slew on the `scan_mode` net and one repair buffer, and the record row that only a passing run
-may write. The own checks pass on insertion, skew, the memory clock
-schedule, cell mix and scan shift, and miss on flat setup (-13.7 ps) and
-muted power (17.06% against 15%).
+PASS, 27 checks) with the RTL of commit a52b725, which gates its
+term-write clock branch (run record `runs/vidalia_dpc-fourth-pass.rst`).
+The top is routed to GDS in its fourth pass and its sign-off run fails
+only on items that stand open in `signoff/pending`: hold at the fast
+corner of -3.0 ps on 14 sample registers in functional mode and -0.5 ps on
+3 in shift mode, no buffer at the `clk_scan` port, and the record row that
+only a passing run may write. Setup, slew and every other check pass;
+`clocks` passed every item and failed only on its stale pending row, since
+removed. The own checks pass on flat timing in both modes at both corners,
+insertion, skew, the memory clock schedule, cell mix, muted power (11.32%
+of full load, from 17.06%), IR drop and scan shift.
 
-A whole `make signoff` from a clean checkout has not yet completed: the
-one at commit 9dadfab took the lane to SIGNOFF PASS and was stopped in the
-top's detailed route (see the third-pass record).
+One whole `make signoff` from a clean checkout has completed, at commit
+3f81866 (third-pass flow and RTL, 23:16 to 03:59, 4 h 43 min): the lane
+gave SIGNOFF PASS, the top SIGNOFF FAIL (`runs/release-3f81866-excerpt.txt`).
+The fourth pass has not yet been run from a clean checkout.
 
-The RTL is frozen at commit 3c12ff5 ("Give each top datapath bank its own
-clock gate"). A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit message. The muted-power analysis
-gives such a reason for a clock gate on the lane's term-write branch,
-which is not made yet.
+The RTL was frozen at commit 3c12ff5 and changed once since, at commit
+a52b725, for the reason that its message names: the muted-power analysis
+(Muted power: where it goes) found 40% of muted power in the lane's
+ungated term-write branch. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures name the run record in runs/ that made them. Lane figures come
-from the flow at commit 5c986b5, top figures from the third pass of the
-top (RTL of 3c12ff5, flow at commit f8e92c0). Top sign-off and own-check
-figures are read on the routed top; the rest are flow estimates.
+Figures name the run record in runs/ that made them. Lane and top figures
+come from the fourth pass (lane RTL of a52b725, top flow at commit
+1c22f2a). Top sign-off and own-check figures are read on the routed top;
+the rest are flow estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | dpc_lane-signoff |
-| Top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical and record open | vidalia_dpc-third-pass |
-| Lane setup / hold WNS | >= 0 | +15.7 / +4.3 ps | dpc_lane-signoff |
-| Top setup WNS at placement | >= -44 ps | +4.6 ps | vidalia_dpc-third-pass |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-fourth-pass |
+| Top sign-off | SIGNOFF PASS | not passed: slack, electrical and record open | vidalia_dpc-fourth-pass |
+| Lane setup / hold WNS | >= 0 | +35.0 / +5.2 ps | vidalia_dpc-fourth-pass |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS, sign-off | >= 0 | -8.7 / -15.0 ps | vidalia_dpc-third-pass |
-| Flat setup / hold WNS, both levels | >= 0 | -13.7 / +3.0 ps | vidalia_dpc-third-pass |
+| Top setup / hold WNS, sign-off | >= 0 | met / -3.0 ps | vidalia_dpc-fourth-pass |
+| Flat setup / hold WNS, both levels | >= 0 | met / +4.5 ps | vidalia_dpc-fourth-pass |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 547.7 ps flat | vidalia_dpc-third-pass |
-| Port to lane clock pin | <= 300 ps | 270 to 290 ps (flow, routed) | vidalia_dpc-third-pass |
-| Skew on clk_core | <= 100 ps | lane 50 ps; flat 70.5 ps | dpc_lane-signoff, vidalia_dpc-third-pass |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 97.5 to 117.9 ps early, flat | vidalia_dpc-third-pass |
-| Hold buffers | < 10% of cell area | 2.79% over all levels | vidalia_dpc-third-pass |
-| SLVT share | <= 28% of cells | lane 15.76%; top 16.90%; all 15.84% | vidalia_dpc-third-pass |
-| Muted standard-cell power | <= 15% of full load | 17.06% on the third-pass final netlists (11.58 of 67.88 mW) | vidalia_dpc-third-pass, muted-power-analysis |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.11% (lane 0.15 + top 0.96), VSS 1.01% | vidalia_dpc-third-pass |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 542.8 ps flat | vidalia_dpc-fourth-pass |
+| Port to lane clock pin | <= 300 ps | 261.9 to 287.2 ps (flow, routed) | vidalia_dpc-fourth-pass |
+| Lane clock pin to lane flop | <= 270 ps | 219.6 to 254.4 ps (flow, routed) | vidalia_dpc-fourth-pass |
+| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow); flat 64.1 ps | vidalia_dpc-fourth-pass |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 96.3 to 109.3 ps early, flat | vidalia_dpc-fourth-pass |
+| Hold buffers | < 10% of cell area | 2.32% over all levels | vidalia_dpc-fourth-pass |
+| SLVT share | <= 28% of cells | lane 18.09%; top 14.47%; all 17.79% | vidalia_dpc-fourth-pass |
+| Muted standard-cell power | <= 15% of full load | 11.32% on the fourth-pass final netlists (7.29 of 64.37 mW) | vidalia_dpc-fourth-pass |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.066% (lane 0.109 + top 0.957), VSS 0.987% | vidalia_dpc-fourth-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,410 a lane and 5,119 top at synthesis; 124,059 placed over all levels | vidalia_dpc-third-pass |
+| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,752 placed over all levels | vidalia_dpc-fourth-pass |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
-
 
 ## Documents
 
