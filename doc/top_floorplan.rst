@@ -269,8 +269,9 @@ Clock tree
 ----------
 
 Every data and control port meets a buffer at its pin before the tree is
-built (``port_buffer_*``), where repair had left it on a logic cell. The
-clock ports go straight to their root muxes.
+built (``port_buffer_*``), where repair had left it on a logic cell.
+``clk_core`` and ``clk_cfg`` go straight to their root muxes; ``clk_scan``,
+which feeds both, gets an LVT buffer at its pin.
 
 Each root mux stands at the top of the channel between lanes 1 and 2,
 right under the clock pins, and is locked there with its select inverter.
@@ -348,7 +349,9 @@ repair too. These rules cover what the flow does not see:
   misses hold gets a buffer beside its data pin, up to three in turn,
   where its setup slack at the slow corner is at least 20 ps, and the nets of the sample inputs'
   cone are kept out of the general hold repair. A register that fits
-  neither way stays a flow miss. The clock stage ends with one more setup
+  neither way stays a flow miss. At routing the sample registers keep
+  15 ps of hold: the fourth pass met 5 ps at global route and sign-off
+  read -3.0 ps. The clock stage ends with one more setup
   repair on the legal placement, since legalizing the new buffers moved
   them off the places that repair had timed.
 * The AXI and scan inputs carry a 35 ps minimum delay in the flow only.

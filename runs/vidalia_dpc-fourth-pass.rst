@@ -222,6 +222,16 @@ sign-off parasitics of both levels. Every check passes:
 Open after this pass
 --------------------
 
+Flow changes for the two top items were made after the sign-off run
+(commit after 85050ce) and taken only to global route in the development
+build: ``clk_scan`` gets an LVT buffer at its port (206 ports buffered at
+the clock stage), and the sample registers keep 15 ps of hold at routing.
+At global route after repair, read on the global routes, the sample
+registers' worst hold at fast was +15.1 ps and their worst setup at slow
++10.1 ps; the worst setup, -60.8 ps, ended at the scan input of
+``u_output_bank/dac_sel[34]``, timed only because the flow frees
+``scan_en``. Neither change has been routed or signed off.
+
 * Hold at the fast corner on 14 sample registers, -3.0 ps at worst. The
   flow met its 5 ps margin at global route and read -2.5 ps after detailed
   routing, so these registers need more margin in the flow or a working
@@ -230,10 +240,11 @@ Open after this pass
 * ``clk_scan`` has no buffer at its port. The flow buffers no clock port,
   and on the south edge its long route had carried wire buffers.
 * The record row of the top waits for a passing run.
-* At global route the flow's worst setup paths (-52.1 ps after repair)
-  end at scan inputs of output-bank registers in functional mode, which the
-  flow times with ``scan_en`` free and sign-off does not; this was read on
-  placement estimates of the global-route database, not on its routes.
+* At global route the flow's worst setup paths (-52.1 ps after repair in
+  the signed-off build) end at scan inputs of output-bank registers in
+  functional mode, which the flow times with ``scan_en`` free and sign-off
+  does not; in that build this was read on placement estimates of the
+  global-route database, and in the later global-route check on its routes.
 * The fourth pass ran once, in the development build; it has not been run
   from a clean checkout. The clean-checkout run at 3f81866 reproduced the
   lane of the third pass exactly (+17.0 / +3.8 ps) and its top differed

@@ -266,7 +266,10 @@ puts [format "cts: root muxes locked in the channel at x %.2f um, %d port buffer
 # Buffer the bare ports
 # Placement repair left some ports on logic cells directly. Each gets a
 # buffer at its pin, so that the outside driver and load end there. The
-# clock ports stay on their root muxes.
+# clk_core and clk_cfg ports stay on their one root mux each. clk_scan
+# feeds both muxes and gets an LVT buffer of the trunk's stage size: since
+# it moved beside the muxes, no wire buffer stands on it, and sign-off
+# wants a buffer at every port that switches.
 set core_box [$block getCoreArea]
 proc port_point {bterm} {
     global core_box
@@ -278,7 +281,7 @@ proc port_point {bterm} {
 set bare {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk_core clk_cfg clk_scan}} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk_core clk_cfg}} continue
     set iterms [$net getITerms]
     set buffered 1
     foreach iterm $iterms {
@@ -289,7 +292,8 @@ foreach bterm [$block getBTerms] {
 foreach bterm $bare {
     set net [$bterm getNet]
     set name [string map {[ _ ] _} [$bterm getName]]
-    set buffer [odb::dbInst_create $block [$db findMaster $scan(port_buffer)] port_buffer_$name]
+    set master [expr {$name eq "clk_scan" ? $cts(stage_buffer) : $scan(port_buffer)}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] port_buffer_$name]
     place_at $buffer [port_point $bterm]
     set inner [odb::dbNet_create $block port_net_$name]
     foreach iterm [$net getITerms] {

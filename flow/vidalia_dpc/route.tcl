@@ -37,7 +37,7 @@ report_worst_slack -min
 global_route -start_incremental -allow_congestion -congestion_iterations 1
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
-hold_at_leaves {smp_*} $route(hold_margin) global_routing
+hold_at_leaves {smp_*} $route(sample_hold_margin) global_routing
 hold_repair_outside {smp_*} -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 legalize

@@ -125,6 +125,9 @@ proc legalize {} {
 # repair. A register that fits neither way stays a flow miss.
 set cts(leaf_hold_buffer) BUFx2_ASAP7_75t_L
 set cts(leaf_setup_guard) 20
+# At routing, the sample registers keep 15 ps of hold: in the fourth pass
+# the flow met 5 ps at global route and sign-off read -3.0 ps.
+set route(sample_hold_margin) 15
 proc sample_cone_nets {ports} {
     set block [ord::get_db_block]
     set seen [dict create]
