@@ -38,7 +38,20 @@ lane-views: $(LANE_VIEW_FILES)
 # Each view reads the lane's hand-off parasitics, the typical one the slow
 # corner's, as the lane's own hand-off does.
 LANE_VIEW_SPEF := build/dpc_lane/handoff/dpc_lane_slow.spef build/dpc_lane/handoff/dpc_lane_fast.spef
-$(LANE_VIEW_FILES) &: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) flow/dpc_lane/write_views.tcl constraints/dpc_lane.func.sdc
+LANE_VIEWS_INPUTS := $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) flow/dpc_lane/write_views.tcl constraints/dpc_lane.func.sdc
+LANE_LATENCY_INPUTS := $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) constraints/dpc_lane.func.sdc flow/vidalia_dpc/lane_latency.tcl
+
+$(LANE_VIEW_DIR)/views.hash: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(LANE_VIEWS_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(LANE_VIEW_DIR)/latency.hash: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(LANE_LATENCY_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(LANE_VIEW_FILES) &: $(LANE_VIEW_DIR)/views.hash
 	@mkdir -p $(LANE_VIEW_DIR)/logs
 	for corner in slow typical fast; do \
 		spef=build/dpc_lane/handoff/dpc_lane_$$([ $$corner = fast ] && echo fast || echo slow).spef; \
@@ -48,30 +61,49 @@ $(LANE_VIEW_FILES) &: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) flow/dpc_lane/write_view
 	test -s $(LANE_VIEW_DIR)/dpc_lane.lef
 
 # Lane clock latency from the routed lane, for the top's tree
-$(LANE_LATENCY): $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) constraints/dpc_lane.func.sdc flow/vidalia_dpc/lane_latency.tcl
+$(LANE_LATENCY): $(LANE_VIEW_DIR)/latency.hash
 	LANE_DB=$(LANE_VIEW_DB) LANE_SPEF=build/dpc_lane/handoff/dpc_lane_slow.spef \
 		LANE_SDC=constraints/dpc_lane.func.sdc LATENCY_FILE=$@ \
 		$(TOP_OPENROAD) -log $(LANE_VIEW_DIR)/logs/latency.log flow/vidalia_dpc/lane_latency.tcl
 	test -s $@
 
+# Synthesis, floorplan and placement
+# Each stage depends on a hash of its inputs, which is rewritten only when
+# the hash changes, so a touched or freshly checked out file reruns nothing.
+TOP_SYNTH_INPUTS := $(TOP_RTL) flow/vidalia_dpc/config.mk constraints/vidalia_dpc.func.sdc
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/1_synth.v $(LANE_VIEW_FILES) $(TOP_STAGES) \
+	flow/vidalia_dpc/floorplan.tcl flow/common/scan_replace.tcl
+TOP_PLACE_INPUTS := $(TOP_BUILD)/2_floorplan.odb $(TOP_STAGES) flow/vidalia_dpc/place.tcl \
+	flow/vidalia_dpc/stage_settings.tcl
+
+$(TOP_BUILD)/synth.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(TOP_SYNTH_INPUTS); echo '$(TOP_DONT_USE) $(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/1_synth.v $(LANE_VIEW_FILES) FORCE
+	@{ sha256sum $(TOP_FLOORPLAN_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/2_floorplan.odb FORCE
+	@{ sha256sum $(TOP_PLACE_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
 # Synthesis, with the lane as a black box
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/vidalia_dpc/config.mk constraints/vidalia_dpc.func.sdc
-	@mkdir -p $(TOP_BUILD)
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.hash
 	@echo "top-synth: yosys through ORFS, log in $(TOP_BUILD)/orfs/logs"
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/vidalia_dpc/base/1_2_yosys.v
 	cp $(TOP_BUILD)/orfs/results/asap7/vidalia_dpc/base/1_2_yosys.v $@
 
 # Floorplan, pins, taps, scan flops and power grid
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(LANE_VIEW_FILES) $(TOP_STAGES) \
-		flow/vidalia_dpc/floorplan.tcl flow/common/scan_replace.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/vidalia_dpc/floorplan.tcl
 	test -f $@
 
 # Placement, repair and timing by stage
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_STAGES) flow/vidalia_dpc/place.tcl \
-		flow/vidalia_dpc/stage_settings.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.hash
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/vidalia_dpc/place.tcl
 	test -f $@

@@ -114,7 +114,6 @@ sign-off of both levels and the four-state run after reset. It prints
 | `make handoff` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the skew schedule |
 
 Make `build/` a link to a folder outside the checkout before a long run,
-because the databases are large. The lane's stages and the top's stages
-from scan insertion on rerun only when the content of their inputs
-changes; the top's synthesis, floorplan and placement rerun when an input
-file is newer than their result.
+because the databases are large. Every stage of both levels, and the
+lane's views for the top, reruns only when the content of its inputs
+changes: a touched or freshly checked out file reruns nothing.
