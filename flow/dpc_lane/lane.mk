@@ -74,7 +74,7 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/3_scan.odb flow/dpc_lane/cts.tcl flow/dpc_lane/
 	$(LANE_LATE)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/4_cts.odb flow/dpc_lane/route.tcl flow/dpc_lane/clock_report.tcl \
 	$(LANE_LATE)
-LANE_FINAL_INPUTS := $(LANE_BUILD)/5_route.odb flow/dpc_lane/final.tcl flow/dpc_lane/stream.py \
+LANE_FINAL_INPUTS := $(LANE_BUILD)/5_route.odb flow/dpc_lane/final.tcl flow/common/stream.py \
 	$(LANE_LATE)
 LANE_HANDOFF_INPUTS := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/dpc_lane/handoff.tcl \
 	flow/dpc_lane/clock_report.tcl flow/dpc_lane/write_views.tcl $(LANE_LATE)
@@ -131,7 +131,7 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/route.hash
 $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds &: $(LANE_BUILD)/final.hash
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/6_final.log flow/dpc_lane/final.tcl
 	klayout -zz -rd design_name=dpc_lane -rd def_file=$(LANE_BUILD)/6_final.def \
-		-rd gds_file=$(LANE_BUILD)/6_final.gds -r flow/dpc_lane/stream.py \
+		-rd gds_file=$(LANE_BUILD)/6_final.gds -r flow/common/stream.py \
 		>$(LANE_BUILD)/logs/6_stream.log 2>&1 || { cat $(LANE_BUILD)/logs/6_stream.log; exit 1; }
 	cat $(LANE_BUILD)/logs/6_stream.log
 	test -s $(LANE_BUILD)/6_final.gds

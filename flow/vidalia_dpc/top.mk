@@ -122,7 +122,7 @@ TOP_SCAN_INPUTS := $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/scan.tcl flow/vidal
 	flow/vidalia_dpc/stage_settings.tcl build/dpc_lane/reports/scan_chains.txt
 TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl $(TOP_LATE)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl $(TOP_LATE)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/final.tcl flow/vidalia_dpc/stream.py \
+TOP_FINAL_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/final.tcl flow/common/stream.py \
 	build/dpc_lane/6_final.gds $(TOP_LATE)
 TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/vidalia_dpc/handoff.tcl \
 	flow/vidalia_dpc/write_views.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
@@ -180,7 +180,7 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.hash
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/vidalia_dpc/final.tcl
 	klayout -zz -rd design_name=vidalia_dpc -rd def_file=$(TOP_BUILD)/6_final.def \
 		-rd gds_file=$(TOP_BUILD)/6_final.gds -rd lane_gds=build/dpc_lane/6_final.gds \
-		-rd lane_lef=$(LANE_VIEW_DIR)/dpc_lane.lef -r flow/vidalia_dpc/stream.py \
+		-rd lane_lef=$(LANE_VIEW_DIR)/dpc_lane.lef -r flow/common/stream.py \
 		2>&1 | tee $(TOP_BUILD)/logs/6_stream.log
 	test -s $(TOP_BUILD)/6_final.gds
 
