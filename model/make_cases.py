@@ -29,6 +29,10 @@ ACCEPT_EDGES = 4
 SIMPLE_COST = 6
 COMMAND_COST = 12
 DRAIN_COST = 24
+# clk_core edges from the last cycle of a core reset to the first edge at
+# which the slave takes an AXI transfer (the interface allows it up to three
+# clk_cfg cycles after the pin rises); the bench fails an earlier plan
+FIRST_ACCESS_EDGES = 6
 
 
 def even_ceil(edge):
@@ -683,6 +687,15 @@ def resets_core(terms):
     case.load_row(0x40, [-9] * 16, stage=[0x09090909] * 4)
     case.wait_ops()
     case.unmute()
+    case.stream(40, RESET_ROWS)
+
+    # Core reset in mid-traffic, then unmuted by a transfer at the first
+    # edge at which the slave takes one, with traffic from the release on:
+    # the first vectors after the unmute must not carry state from before
+    # the reset
+    case.core_reset(8)
+    release = case.now - 1
+    case.unmute(at=even_ceil(release + FIRST_ACCESS_EDGES))
     case.stream(40, RESET_ROWS)
     case.mute(RESET_ROWS)
     case.finish()

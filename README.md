@@ -80,6 +80,7 @@ the rest are flow estimates.
 | doc/integration.rst | integration notes |
 | doc/design_review.rst | the review of the plan and the run that covers each finding |
 | doc/own_checks.rst | the project's own sign-off scripts |
+| doc/verification.rst | the bench, its model and cases, and the mutants that survive the bench |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Tools
