@@ -354,6 +354,33 @@ repair too. These rules cover what the flow does not see:
   read -3.0 ps. The clock stage ends with one more setup
   repair on the legal placement, since legalizing the new buffers moved
   them off the places that repair had timed.
+* The routed top goes through a timing ECO before fill (``make
+  top-eco``, ``flow/vidalia_dpc/eco.tcl``). A cell on a path that misses
+  hold at any corner, in either mode, by less than a 4 ps margin takes
+  the next slower flavour of the same cell (SLVT to LVT, LVT to RVT) if
+  its recorded setup slack at the slow corner keeps 10 ps after a charge
+  of 10 ps a step; a last session undoes any swap on a path that then
+  misses setup. The flavours share outline, pins and metal, so no cell
+  moves and no wire changes, and the stage always ends (about five
+  minutes, eight sessions). Each session loads one mode and one corner,
+  as sign-off does, and reads the constraints after the extracted
+  parasitics: the port budgets follow the mean clock arrival, measured
+  when the constraints are read, and the earlier stages read them before
+  any wire exists. On the fourth pass's routed database the ECO read hold
+  of -3.04 ps at ``u_prefix/sample[54]`` in functional mode at the fast
+  corner, as sign-off did (-3.038 ps); with the constraints read first the
+  reference register moved and the same path read +7.9 ps. The sequential
+  cells are read from a run-time copy without the clock gate's enable
+  condition on its clock arc, because OpenSTA passes no edge through a gate
+  whose ``SE`` is held at 1: with the condition, shift mode at the fast
+  corner read +9.5 ps, without it -0.53 ps, as sign-off did (-0.5 ps). On
+  that database the ECO swapped 70 ``BUFx2`` cells from LVT to RVT in four
+  rounds (functional mode, fast corner) and left hold at +4.0 ps there and
+  +4.5 ps in shift mode, with setup unchanged (run record
+  ``vidalia_dpc-eco-trial``, not signed off). The earlier stages still
+  read the constraints first, and the flow's hold repair still leaves the
+  registers behind a gate untimed in shift mode; changing either reruns
+  the top from placement.
 * The AXI and scan inputs carry a 35 ps minimum delay in the flow only.
   Sign-off also times them in shift mode, against the mean arrival of
   ``clk_scan`` over both trees, which lies up to 30 ps ahead of their

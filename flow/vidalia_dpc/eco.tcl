@@ -1,202 +1,274 @@
-# Vidalia-DPC top timing ECO
+# Vidalia-DPC top timing ECO: threshold-voltage swaps on the routed top
+#
+# Mends the last hold misses of the routed top without a new wire. A cell
+# on a failing hold path that has setup slack to give takes the next slower
+# flavour of the same cell (SLVT to LVT, LVT to RVT). The flavours share
+# outline, pins and metal, so the routing and every other cell stay as they
+# are, and the stage needs no placement or routing step: it always ends.
+#
+# Each session loads one mode and one corner, as sign-off does: the port
+# budgets follow the mean clock arrival, whose reference register depends
+# on the corners loaded and on the parasitics read.
+# The routed wires are extracted once. The steps, in order:
+#
+#   ECO_STEP=record  functional mode, slow corner: extract, and record each
+#                    cell's setup slack as the budget that swaps may spend
+#   ECO_STEP=hold    ECO_MODE and ECO_CORNER: mend hold at that corner,
+#                    swapping only cells whose budget keeps the guard, and
+#                    charge each swap to its cell's budget
+#   ECO_STEP=check   functional mode, slow corner: undo any swap on a path
+#                    that misses setup, and report
+#
+# A miss that no swap mends stays, and the stage reports it; sign-off
+# judges the result.
 
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/vidalia_dpc/5_route.odb"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/vidalia_dpc/5_eco.odb"}]
-set report_dir [file dirname $eco_output]
-set stage [file rootname [file tail $eco_output]]
-file mkdir $report_dir
+# Hold is mended to a margin of 4 ps, which covers the 0.5 ps between the
+# flow's extraction and sign-off's seen in the fourth pass. A swap needs
+# 10 ps of setup left at the slow corner after it, and one flavour step
+# is charged 10 ps.
+set eco(hold_margin) 4
+set eco(setup_guard) 10
+set eco(swap_cost) 10
+set eco(rounds) 6
 
-read_db $eco_input
-source flow/vidalia_dpc/corners.tcl
-source flow/vidalia_dpc/stage_settings.tcl
-source $platform/setRC.tcl
+foreach name {ECO_STEP ECO_INPUT ECO_OUTPUT} {
+    if {![info exists ::env($name)]} { error "eco: set $name (see top.mk)" }
+}
+set step $::env(ECO_STEP)
+if {$step eq "hold"} {
+    foreach name {ECO_MODE ECO_CORNER} {
+        if {![info exists ::env($name)]} { error "eco: the hold step needs $name" }
+    }
+    set mode $::env(ECO_MODE)
+    set corner $::env(ECO_CORNER)
+} else {
+    set mode func
+    set corner SS
+}
+if {$mode ni {func shift} || $corner ni {SS TT FF}} { error "eco: no mode $mode or corner $corner" }
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/vidalia_dpc/eco"}]
+file mkdir $eco_dir
+set spef $eco_dir/5_eco.spef
+set budget_file $eco_dir/setup_budget.txt
+set swap_file $eco_dir/swaps.txt
+
+read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-puts "eco: read $eco_input"
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/dpc_lane/views"}]
+puts "eco: $step in $mode mode at $corner on $::env(ECO_INPUT)"
 
-# Time against the routed tree
-# scan_en stays free, so that shift paths into the scan inputs are repaired
-# for hold as well.
+# Read the corner
+# The table memory has one typical view, which serves every corner under
+# its own derate. The clock gate's arcs from CLK to GCLK hold only when
+# ENA or SE is 1, and OpenSTA passes no edge through a gate whose SE is
+# held at 1, so in shift mode every gated register would go untimed. The
+# sequential cells are read from a run-time copy without that condition.
+suppress_message STA 1212
+file mkdir $eco_dir/lib
+foreach vt {LVT RVT SLVT} {
+    set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    set channel [open $platform/lib/NLDM/$name]
+    set text [read $channel]
+    close $channel
+    set kept [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text ""]
+    if {$kept eq $text} { error "eco: no clock gate condition found in $name" }
+    set channel [open $eco_dir/lib/$name w]
+    puts -nonewline $channel $kept
+    close $channel
+    read_liberty $eco_dir/lib/$name
+    foreach lib [list \
+        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+        read_liberty $platform/lib/NLDM/$lib
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $lane_views/dpc_lane_[dict get {SS slow TT typical FF fast} $corner].lib
+source $platform/setRC.tcl
+
+# Parasitics of the routed wires, extracted in the first session
+# A swap changes no wire, so the later sessions read the same file.
+if {$step eq "record"} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
+
+# Constraints of the mode, on the built tree
+# They are read after the parasitics, as sign-off reads them: the port
+# budgets follow the mean clock arrival, measured when the constraints are
+# read, and without wires another register stood nearest the mean (11 ps
+# later at the fast corner in the fourth pass).
 set ::clock_tree_built 1
-read_sdc constraints/vidalia_dpc.func.sdc
-unset_case_analysis [get_ports scan_en]
+read_sdc constraints/vidalia_dpc.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires for both corners
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+# find_timing_paths gives the worst path of each path group, so the
+# figures take the least over the groups.
+proc worst {side} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
     }
+    if {$worst == 1e9} { error "eco: no $side path timed" }
+    return $worst
 }
-define_process_corner -ext_model_index 0 nominal
-extract_and_read $report_dir/${stage}_before.spef
+proc report_worst {label} {
+    puts [format "eco: %s, %s mode at %s: setup %.1f ps, hold %.1f ps" $label $::mode $::corner \
+        [worst max] [worst min]]
+}
+report_worst "before"
 
-# Report the worst slack of each corner
-proc report_slack {label} {
-    set line "eco: $label"
-    foreach {scene min_max} {slow max fast min slow min} {
-        set slack [sta::worst_slack_scene [sta::find_scene $scene] $min_max]
-        append line " $scene $min_max [sta::format_time $slack 2]"
+# The next slower flavour of a cell, or nothing
+# Barred cells are never taken, as in every other stage.
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL*}
+proc slower {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} { return "" }
+    if {$flavour eq "R"} { return "" }
+    set target ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+    foreach pattern $::barred {
+        if {[string match $pattern $target]} { return "" }
     }
-    puts $line
+    if {![llength [get_lib_cells -quiet */$target]]} { return "" }
+    return $target
 }
-report_slack "worst slack before repair (ps):"
 
-# Record each net's pins and each cell's master
-# A net whose pins change or move loses its wires, and only those nets
-# are routed again.
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set signature {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend signature [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+# The worst setup slack at an instance's outputs
+proc setup_at {inst} {
+    set worst 1e9
+    set iterator [$inst pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[get_property $pin direction] ne "output"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    $iterator finish
+    return $worst
+}
+
+# Budgets and swaps so far
+proc read_pairs {file} {
+    set pairs [dict create]
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] "\n"] {
+            if {[llength $line] == 2} { dict set pairs {*}$line }
         }
-        dict set pins [$net getName] [lsort $signature]
+        close $channel
     }
-    return $pins
+    return $pairs
 }
-set pins_before [net_pins]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Lock every placed cell
-# Repair legalizes after each pass, and every cell that it moves loses the
-# wires of its nets. Locked cells stay where they are, so only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-puts "eco: locked [llength $locked] cells"
-
-# Repair hold, then setup
-# Repair routes each new net globally to estimate it. The routed top
-# reports overflow, and with the router's default congestion passes every
-# hold buffer took 1.5 minutes, so the passes are cut to one. Congestion is
-# allowed, so that only the changed nets are routed again.
-set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
-set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
-global_route -start_incremental -allow_congestion -congestion_iterations 1
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns) -skip_pin_swap
-
-# Free new and resized cells for legalization
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        lappend touched $inst
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-        lappend touched $inst
-    }
-}
-puts "eco: [llength $touched] cells added or resized"
-detailed_placement -max_displacement {40 40}
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
-
-# Route the changed nets globally
-global_route -end_incremental -allow_congestion -congestion_iterations 1 \
-    -congestion_report_file $report_dir/${stage}_congestion.rpt
-
-# Drop the wires of any other net that changed
-set pins_after [net_pins]
-set changed 0
-dict for {name signature} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $signature} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        puts "eco: net $name changed outside the global route"
-    }
-    incr changed
-}
-puts "eco: $changed nets changed"
-
-# Count the nets left to route
-proc unrouted_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        lappend nets [$net getName]
-    }
-    return $nets
-}
-set reroute [unrouted_nets]
-puts "eco: [llength $reroute] nets to route: [lrange $reroute 0 19]"
-# Stop before the router takes on most of the top, which takes longer
-# than routing it from the start.
-set reroute_limit 500
-if {[llength $reroute] > $reroute_limit} {
-    error "eco: [llength $reroute] nets lost their wires, more than $reroute_limit, so the top would be routed again"
-}
-
-# Save the global routes
-# Detailed routing can restart from here without repeating the repair.
-write_db $report_dir/${stage}_global_route.odb
-puts "eco: wrote $report_dir/${stage}_global_route.odb"
-
-# Route the changed nets in detail
-# An untouched net can stop the router with DRT-1231, when its pin has no
-# access point left next to a new cell. Its wires are dropped and the
-# router runs again, at most three times.
-set attempt 0
-while 1 {
-    incr attempt
-    set route_log $report_dir/${stage}_route_$attempt.log
-    if {![catch {
-        tee -file $route_log [list detailed_route \
-            -output_drc $report_dir/${stage}_drc.rpt \
-            -droute_end_iter $route(end_iteration) \
-            -verbose 1]
-    } message]} {
-        break
-    }
-    set channel [open $route_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+proc write_pairs {file pairs} {
+    set channel [open $file w]
+    dict for {key value} $pairs { puts $channel [list $key $value] }
     close $channel
-    if {$attempt >= 3 || $pins eq ""} {
-        error "eco: detailed routing failed: $message"
-    }
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-        if {$net eq "NULL"} {
-            error "eco: no net found for pin $pin"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "eco: DRT-1231 on $pin, net [$net getName] to be routed again"
-    }
-}
-set violations [detailed_route_num_drvs]
-puts "eco: detailed routing ended with $violations violations"
-if {$violations > 0} {
-    error "eco: $violations routing violations are left, see $report_dir/${stage}_drc.rpt"
 }
 
-# Check timing on the new extraction
-extract_and_read $report_dir/${stage}.spef
-report_slack "worst slack after repair (ps):"
-report_checks -path_delay max -scenes slow -format full_clock_expanded > $report_dir/${stage}_setup.rpt
-report_checks -path_delay min -scenes fast -format full_clock_expanded > $report_dir/${stage}_hold.rpt
+# Record each cell's functional setup slack at the slow corner
+if {$step eq "record"} {
+    set budget [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$master isFiller]} continue
+        set sta_inst [sta::find_instance [$inst getName]]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} { error "eco: [$inst getName] not found by the timer" }
+        set slack [setup_at $sta_inst]
+        if {$slack < 1e9} { dict set budget [$inst getName] [format %.2f $slack] }
+    }
+    write_pairs $budget_file $budget
+    write_pairs $swap_file {}
+    puts "eco: setup budget of [dict size $budget] cells recorded"
+}
 
-write_db $eco_output
-puts "eco: wrote $eco_output"
+# Mend hold at this corner
+# Each round takes every endpoint below the margin, and on its worst path
+# swaps the cell with the largest budget that has a slower flavour and
+# keeps the guard after the charge.
+if {$step eq "hold"} {
+    set budget [read_pairs $budget_file]
+    set swaps [read_pairs $swap_file]
+    if {![dict size $budget]} { error "eco: no setup budget in $budget_file; run the record step first" }
+    set count 0
+    for {set round 1} {$round <= $eco(rounds)} {incr round} {
+        set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $eco(hold_margin)]
+        if {![llength $paths]} break
+        set swapped 0
+        foreach path $paths {
+            set best ""
+            set best_budget -1e9
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+                set inst [$pin instance]
+                set name [get_full_name $inst]
+                if {![dict exists $budget $name]} continue
+                set master [[sta::sta_to_db_inst $inst] getMaster]
+                if {[$master isSequential] || [$master isBlock]} continue
+                if {[slower [$master getName]] eq ""} continue
+                if {[dict get $budget $name] > $best_budget} {
+                    set best $inst
+                    set best_budget [dict get $budget $name]
+                }
+            }
+            if {$best eq "" || $best_budget - $eco(swap_cost) < $eco(setup_guard)} continue
+            set name [get_full_name $best]
+            set old [[[sta::sta_to_db_inst $best] getMaster] getName]
+            set new [slower $old]
+            replace_cell $best $new
+            dict set budget $name [expr {$best_budget - $eco(swap_cost)}]
+            if {![dict exists $swaps $name]} { dict set swaps $name $old }
+            puts [format "eco: round %d: %s %s -> %s for %s (%.1f ps)" $round $name $old $new \
+                [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+            incr swapped
+        }
+        puts "eco: round $round, [llength $paths] endpoints under $eco(hold_margin) ps of hold, $swapped cells swapped"
+        incr count $swapped
+        if {!$swapped} break
+    }
+    write_pairs $budget_file $budget
+    write_pairs $swap_file $swaps
+    puts "eco: $count swaps in $mode mode at $corner"
+}
+
+# Undo the swaps on paths that miss setup
+if {$step eq "check"} {
+    set swaps [read_pairs $swap_file]
+    set undone 0
+    for {set round 1} {$round <= $eco(rounds)} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set undo {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} continue
+                set name [get_full_name [$pin instance]]
+                if {[dict exists $swaps $name] && $name ni $undo} { lappend undo $name }
+            }
+        }
+        if {![llength $undo]} break
+        foreach name $undo {
+            replace_cell [sta::find_instance $name] [dict get $swaps $name]
+            dict unset swaps $name
+            puts "eco: undone $name, on a path that misses setup"
+            incr undone
+        }
+    }
+    write_pairs $swap_file $swaps
+    puts "eco: [dict size $swaps] cells keep a slower flavour, $undone swaps undone"
+    dict for {name old} $swaps {
+        puts "eco: kept $name [[[sta::sta_to_db_inst [sta::find_instance $name]] getMaster] getName] (was $old)"
+    }
+}
+
+report_worst "after"
+report_checks -path_delay min -format full_clock_expanded > $eco_dir/${step}_${mode}_${corner}_hold.rpt
+report_checks -path_delay max -format full_clock_expanded > $eco_dir/${step}_${mode}_${corner}_setup.rpt
+
+write_db $::env(ECO_OUTPUT)
+puts "eco: wrote $::env(ECO_OUTPUT)"

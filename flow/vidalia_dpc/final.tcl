@@ -3,7 +3,7 @@
 set top_build build/vidalia_dpc
 set report_dir $top_build/reports
 
-read_db $top_build/5_route.odb
+read_db $top_build/5_eco.odb
 source flow/vidalia_dpc/stage_settings.tcl
 
 # Fill every row

@@ -122,7 +122,8 @@ TOP_SCAN_INPUTS := $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/scan.tcl flow/vidal
 	flow/vidalia_dpc/stage_settings.tcl build/dpc_lane/reports/scan_chains.txt
 TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl $(TOP_LATE)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl $(TOP_LATE)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/final.tcl flow/common/stream.py \
+TOP_ECO_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/eco.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/5_eco.odb flow/vidalia_dpc/final.tcl flow/common/stream.py \
 	build/dpc_lane/6_final.gds $(TOP_LATE)
 TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/vidalia_dpc/handoff.tcl \
 	flow/vidalia_dpc/write_views.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
@@ -132,10 +133,11 @@ TOP_HANDOFF_FILES := $(TOP_HANDOFF)/vidalia_dpc.v $(TOP_HANDOFF)/vidalia_dpc_slo
 	$(TOP_HANDOFF)/vidalia_dpc_slow.lib $(TOP_HANDOFF)/vidalia_dpc_typical.lib \
 	$(TOP_HANDOFF)/vidalia_dpc_fast.lib $(TOP_HANDOFF)/vidalia_dpc.func.sdc $(TOP_HANDOFF)/vidalia_dpc.shift.sdc
 
-.PHONY: top-scan top-cts top-route top-final top-handoff handoff
+.PHONY: top-scan top-cts top-route top-eco top-final top-handoff handoff
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
 top-handoff: $(TOP_HANDOFF_FILES)
 
@@ -151,7 +153,11 @@ $(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_cts.odb FORCE
 	@{ sha256sum $(TOP_ROUTE_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_route.odb FORCE
+$(TOP_BUILD)/eco.hash: $(TOP_BUILD)/5_route.odb FORCE
+	@{ sha256sum $(TOP_ECO_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_eco.odb FORCE
 	@{ sha256sum $(TOP_FINAL_INPUTS); echo '$(TOP_THREADS)'; } >$@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
@@ -173,6 +179,26 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.hash
 # Global and detailed routing
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/vidalia_dpc/route.tcl
+	test -f $@
+
+# Timing ECO on the routed database: threshold-voltage swaps with no new
+# wire, one mode and corner a session as sign-off judges them: record the
+# setup budget, mend hold in each mode at each corner, then undo any swap
+# on a path that misses setup
+TOP_ECO_STEPS := record:func:SS hold:func:FF hold:func:TT hold:func:SS \
+	hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.hash
+	@mkdir -p $(TOP_BUILD)/eco
+	input=$(TOP_BUILD)/5_route.odb; \
+	for spec in $(TOP_ECO_STEPS); do \
+		IFS=: read step mode corner <<< "$$spec"; \
+		output=$(TOP_BUILD)/eco/5_eco_$${step}_$${mode}_$${corner}.odb; \
+		ECO_STEP=$$step ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
+			$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco_$${step}_$${mode}_$${corner}.log \
+			flow/vidalia_dpc/eco.tcl || exit 1; \
+		input=$$output; \
+	done; \
+	cp $$input $@
 	test -f $@
 
 # Fill, final database and GDS with the lane merged
