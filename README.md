@@ -38,6 +38,27 @@ a52b725, for the reason that its message names: the muted-power analysis
 ungated term-write branch. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
+## Known weaknesses
+
+- The flow is not repeatable between builds. Two builds of the same
+  commit at the same thread counts gave the same lane synthesis, placement
+  and scan netlist, but six cells of the lane took other orientations at
+  the clock-tree stage (after its detailed placement and mirroring), so
+  every later result of both levels differs: the lane's views by under
+  0.5%, the top from its placement on. Each build is signed off on its own.
+- The top's stages read the constraints before any parasitics, so the
+  port budgets, which follow the mean clock arrival measured when the
+  constraints are read, take another reference register than sign-off
+  does (11 ps at the fast corner in the fourth pass). The timing ECO reads
+  them after the extracted wires, as sign-off does, and mends what is left.
+- The flow's hold repair times shift mode through the functional
+  constraints with `scan_en` free, and the platform's clock-gate model
+  passes no edge while `SE` is held at 1, so registers behind a gate are
+  untimed in shift mode until the ECO, which reads a run-time copy without
+  that condition.
+- Three mutants of the reset terms of clock-gate enables survive the bench
+  (doc/verification.rst).
+
 ## Targets and results
 
 Figures name the run record in runs/ that made them. Lane and top figures
@@ -111,6 +132,7 @@ sign-off of both levels and the four-state run after reset. It prints
 | `make bench` | the testbench on the RTL under signoff |
 | `bash scripts/run_bench.sh` | the same runs directly in Verilator, for development |
 | `make lane-final`, `make top-final` | one level to GDS |
+| `make top-eco` | the timing ECO on the routed top (threshold-voltage swaps, no new wire), which `make top-final` runs before fill |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the own scripts |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the skew schedule |
 
