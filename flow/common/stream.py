@@ -5,7 +5,10 @@
 # Every cell read from the LEF is emptied and filled again from the kit's
 # GDS, so the standard cells stay instances. With lane_gds given (the top),
 # the table memories' and the lane's LEF are read as well, and the lane's
-# own routed GDS is merged into the lane cell.
+# own routed GDS is merged into the lane cell. With wire_boxes given, the
+# wire boxes listed there (layer and corners in um, as
+# flow/vidalia_dpc/wire_shapes.py writes them from the database) are added
+# to the design's own cell.
 
 import os
 import sys
@@ -79,6 +82,26 @@ if merge_lane:
         array.cell_index = target_index
         lane_target.insert(array)
     print(f"stream: merged {lane_gds}, {len(copied)} lane cells copied")  # noqa: F821
+
+# Add the database's own wire boxes
+# The DEF gives a wire's end extension to the whole path, the database to
+# each segment, so a segment that the DEF ends short is drawn again here.
+if "wire_boxes" in globals():
+    layers = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == 0 and info.name:
+            layers.setdefault(info.name, index)
+    added = 0
+    with open(wire_boxes) as boxes:  # noqa: F821
+        for line in boxes:
+            name, x0, y0, x1, y1 = line.split()
+            if name not in layers:
+                print(f"stream: no layer {name} for the wire boxes")
+                sys.exit(1)
+            top.shapes(layers[name]).insert(pya.DBox(float(x0), float(y0), float(x1), float(y1)))
+            added += 1
+    print(f"stream: added {added} wire boxes from {wire_boxes}")  # noqa: F821
 
 # Keep the design's own tree only
 # The table memories have no layout in the kit and stay empty, as in the

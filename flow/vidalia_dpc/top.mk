@@ -124,6 +124,7 @@ TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl $(TOP_LATE)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl $(TOP_LATE)
 TOP_ECO_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/eco.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/5_eco.odb flow/vidalia_dpc/final.tcl flow/common/stream.py \
+	flow/vidalia_dpc/wire_shapes.py \
 	build/dpc_lane/6_final.gds $(TOP_LATE)
 TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/vidalia_dpc/handoff.tcl \
 	flow/vidalia_dpc/write_views.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
@@ -204,8 +205,12 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.hash
 # Fill, final database and GDS with the lane merged
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.hash
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/vidalia_dpc/final.tcl
-	klayout -zz -rd design_name=vidalia_dpc -rd def_file=$(TOP_BUILD)/6_final.def \
+	set -o pipefail; TMPDIR=/tmp openroad -python -no_init -no_splash -exit flow/vidalia_dpc/wire_shapes.py \
+		$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.wires 2>&1 | tee $(TOP_BUILD)/logs/6_wire_shapes.log
+	grep -q '^wire_shapes: [0-9]* wire boxes' $(TOP_BUILD)/logs/6_wire_shapes.log
+	set -o pipefail; klayout -zz -rd design_name=vidalia_dpc -rd def_file=$(TOP_BUILD)/6_final.def \
 		-rd gds_file=$(TOP_BUILD)/6_final.gds -rd lane_gds=build/dpc_lane/6_final.gds \
+		-rd wire_boxes=$(TOP_BUILD)/6_final.wires \
 		-rd lane_lef=$(LANE_VIEW_DIR)/dpc_lane.lef -r flow/common/stream.py \
 		2>&1 | tee $(TOP_BUILD)/logs/6_stream.log
 	test -s $(TOP_BUILD)/6_final.gds
