@@ -270,5 +270,14 @@ report_worst "after"
 report_checks -path_delay min -format full_clock_expanded > $eco_dir/${step}_${mode}_${corner}_hold.rpt
 report_checks -path_delay max -format full_clock_expanded > $eco_dir/${step}_${mode}_${corner}_setup.rpt
 
-write_db $::env(ECO_OUTPUT)
-puts "eco: wrote $::env(ECO_OUTPUT)"
+# The record step changes no cell, and extraction rewrites the encoding of
+# every wire that it reads: a database written after it failed sign-off's
+# routing and drc checks (M2 minimum area, corner spacing, V1 enclosure).
+# So that step passes its input on unchanged, and no other step extracts.
+if {$step eq "record"} {
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    puts "eco: copied $::env(ECO_INPUT) to $::env(ECO_OUTPUT) unchanged"
+} else {
+    write_db $::env(ECO_OUTPUT)
+    puts "eco: wrote $::env(ECO_OUTPUT)"
+}
