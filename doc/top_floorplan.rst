@@ -362,7 +362,10 @@ repair too. These rules cover what the flow does not see:
   of 10 ps a step; a last session undoes any swap on a path that then
   misses setup. The flavours share outline, pins and metal, so no cell
   moves and no wire changes, and the stage always ends (about five
-  minutes, eight sessions). Each session loads one mode and one corner,
+  minutes, eight sessions). The routed wires are extracted once, to a
+  file; the database written after extraction is not used, since
+  extraction rewrites the encoding of the wires and sign-off then failed
+  routing and drc on it (run record ``vidalia_dpc-fifth-pass``). Each session loads one mode and one corner,
   as sign-off does, and reads the constraints after the extracted
   parasitics: the port budgets follow the mean clock arrival, measured
   when the constraints are read, and the earlier stages read them before

@@ -2,7 +2,8 @@ Vidalia-DPC, timing ECO trial on the fourth pass
 ================================================
 
 The threshold-voltage swap ECO (``flow/vidalia_dpc/eco.tcl``, in the
-form committed with this record) was run by hand, session by session in
+form committed with this record; its extraction step has since stopped
+writing the database, which changes no figure below) was run by hand, session by session in
 the order that ``make top-eco`` runs them, on the fourth pass's routed
 top (``5_route.odb`` of the fourth pass, flow at commit 1c22f2a), with 4
 threads on 2026-12-25. Its output was not filled, streamed or signed off.
