@@ -17,3 +17,22 @@ dpc_lane,setup_slack_ns,0.034985
 dpc_lane,synth_cells,12410
 dpc_lane,timed_endpoints,12228
 dpc_lane,wire_length_um,73692.4
+vidalia_dpc,bench_latency_cycles,8
+vidalia_dpc,bench_load_end_ns,3768
+vidalia_dpc,bench_load_start_ns,3515.6
+vidalia_dpc,bench_mute_end_ns,3858.7
+vidalia_dpc,bench_mute_start_ns,3803.6
+vidalia_dpc,bench_samples_per_cycle,8
+vidalia_dpc,cell_area_um2,1360.52
+vidalia_dpc,core_area_um2,106267
+vidalia_dpc,die_area_um2,109182
+vidalia_dpc,excepted_endpoints,24
+vidalia_dpc,exceptions,12
+vidalia_dpc,hold_slack_ns,0.001087
+vidalia_dpc,max_delays_ns,2.66667
+vidalia_dpc,period_ns,0.888889
+vidalia_dpc,power_mw,65.3074
+vidalia_dpc,setup_slack_ns,0
+vidalia_dpc,synth_cells,5103
+vidalia_dpc,timed_endpoints,11378
+vidalia_dpc,wire_length_um,440173

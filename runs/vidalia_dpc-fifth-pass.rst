@@ -93,6 +93,49 @@ cell's routing layers in its GDS (M1 to M7 and their vias) came out
 identical to those of the clean checkout's GDS, which had passed drc,
 lvs and routing.
 
+Sign-off of that top (``signoff run signoff/vidalia_dpc.toml --record``,
+8 threads, 10:08 to 11:10 UTC) gave SIGNOFF PASS with 30 checks passed
+(frozen, antenna and faults not applicable, record written to
+``runs/signoff.csv``): worst setup 0 ps (a lockup latch that borrows),
+worst hold +1.087 ps, 11,378 timed endpoints, 65.31 mW, cell area
+1,360.5 um2. Its summary lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 111 s
+   PASS  rtl          6 of 6 items passed, 114 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        17 of 17 items passed, 342 s
+   PASS  gatesim      24 of 24 items passed, 364 s
+   PASS  crossings    3 of 3 items passed, 429 s
+   PASS  placement    4 of 4 items passed, 439 s
+   PASS  coverage     3 of 3 items passed, 442 s
+   PASS  lvs          7 of 7 items passed, 979 s
+   PASS  grid         7 of 7 items passed, 1013 s
+   PASS  mutants      2 of 2 items passed, 1125 s
+   PASS  power        4 of 4 items passed, 1969 s
+   PASS  macros       11 of 11 items passed, 2183 s
+   PASS  routing      6 of 6 items passed, 2222 s
+   PASS  drc          3 of 3 items passed, 2438 s
+   PASS  parasitics   3 of 3 items passed, 2953 s
+   PASS  electrical   13 of 13 items passed, 2953 s
+   PASS  slack        42 of 42 items passed, 2954 s
+   PASS  corners      11 of 11 items passed, 2954 s
+   PASS  ir           2 of 2 items passed, 3339 s
+   PASS  exceptions   3 of 3 items passed, 3520 s
+   PASS  clocks       13 of 13 items passed, 3520 s
+   PASS  constrained  19 of 19 items passed, 3520 s
+   PASS  sdc          22 of 22 items passed, 3522 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vidalia_dpc: 30 passed; not applicable: frozen, antenna, faults, record
+
 The layout pictures in ``runs/`` (``vidalia_dpc-placed.png``,
 ``vidalia_dpc-final.png``) show this top: the clean checkout's placement,
 and its final layout after the ECO.

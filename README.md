@@ -12,25 +12,25 @@ configuration slave.
 
 ![Routed lane partition](runs/dpc_lane.png)
 
-![Routed top (fourth pass), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
+![Routed top (fifth pass, after the timing ECO), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
 
-**Status: not signed off.** The lane partition passes `signoff` (SIGNOFF
-PASS, 27 checks) with the RTL of commit a52b725, which gates its
-term-write clock branch (run record `runs/vidalia_dpc-fourth-pass.rst`).
-The top is routed to GDS in its fourth pass and its sign-off run fails
-only on items that stand open in `signoff/pending`: hold at the fast
-corner of -3.0 ps on 14 sample registers in functional mode and -0.5 ps on
-3 in shift mode, no buffer at the `clk_scan` port, and the record row that
-only a passing run may write. Setup, slew and every other check pass;
-`clocks` passed every item and failed only on its stale pending row, since
-removed. The own checks pass on flat timing in both modes at both corners,
-insertion, skew, the memory clock schedule, cell mix, muted power (11.32%
-of full load, from 17.06%), IR drop and scan shift.
+**Status: both levels give SIGNOFF PASS; one own check misses.** The
+lane passes `signoff` (27 checks) with the RTL of commit a52b725. The top
+passed `signoff` (SIGNOFF PASS, 30 checks, record row written) on the
+clean checkout's build of commit b5409f9 taken through the timing ECO,
+fill and GDS with the flow at commit b2015ec (run record
+`runs/vidalia_dpc-fifth-pass.rst`). The own checks on that top pass flat
+timing in both modes at both corners, insertion, skew and IR drop, and
+miss the memory clock schedule on one of eight memories
+(`u_sram4` 74.1 ps early against 100 +- 20 ps), which stands in
+`signoff/pending`.
 
-One whole `make signoff` from a clean checkout has completed, at commit
-3f81866 (third-pass flow and RTL, 23:16 to 03:59, 4 h 43 min): the lane
-gave SIGNOFF PASS, the top SIGNOFF FAIL (`runs/release-3f81866-excerpt.txt`).
-The fourth pass has not yet been run from a clean checkout.
+The whole `make signoff` from a clean checkout has completed at commit
+b5409f9 (05:24 to 10:09, 4 h 45 min), before the timing ECO existed: the
+lane gave SIGNOFF PASS and the top SIGNOFF FAIL on hold of -5.7 ps at the
+sample inputs (`runs/release-b5409f9-excerpt.txt`). A whole clean-checkout
+run of the current commit, ECO included, has not yet been made: the pass
+above reused that run's routed top.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -43,9 +43,13 @@ report, a review or a failing test, named in its commit message.
 - The flow is not repeatable between builds. Two builds of the same
   commit at the same thread counts gave the same lane synthesis, placement
   and scan netlist, but six cells of the lane took other orientations at
-  the clock-tree stage (after its detailed placement and mirroring), so
-  every later result of both levels differs: the lane's views by under
-  0.5%, the top from its placement on. Each build is signed off on its own.
+  the clock-tree stage, so every later result of both levels differs: the
+  lane's views by under 0.5%, the top from its placement on (fifth pass:
+  sample hold at the fast corner +3.8 ps in one build, -5.7 ps in the
+  other, before the ECO). Two runs of the lane's clock-tree stage on one
+  input differed in two cells' orientation; with `optimize_mirroring`
+  taken out, two runs were equal (one pair of runs). The lane and top
+  stages still call it, and each build is signed off on its own.
 - The top's stages read the constraints before any parasitics, so the
   port budgets, which follow the mean clock arrival measured when the
   constraints are read, take another reference register than sign-off
