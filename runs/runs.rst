@@ -114,6 +114,22 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,345 (cells), 109,196 die
+   * - top fifth pass, clean checkout of b5409f9 (``vidalia_dpc-fifth-pass``)
+     - GDS, sign-off
+     - met
+     - 0
+     - -5.7
+     - 0
+     - 0
+     - 109,182 die
+   * - top fifth pass, the same top after the timing ECO (``vidalia_dpc-fifth-pass``)
+     - GDS, sign-off, SIGNOFF PASS
+     - met
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 1,360.5 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which
