@@ -65,30 +65,32 @@ report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures name the run record in runs/ that made them. Lane and top figures
-come from the fourth pass (lane RTL of a52b725, top flow at commit
-1c22f2a). Top sign-off and own-check figures are read on the routed top;
-the rest are flow estimates.
+Figures name the run record in runs/ that made them. Rows marked
+fifth-pass come from the clean checkout's build of commit b5409f9, its top
+taken through the timing ECO with the flow at commit b2015ec; the rest
+from the fourth pass (lane RTL of a52b725, top flow at commit 1c22f2a).
+Sign-off and own-check figures are read on the routed layout; the rest are
+flow estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-fourth-pass |
-| Top sign-off | SIGNOFF PASS | not passed: slack, electrical and record open | vidalia_dpc-fourth-pass |
-| Lane setup / hold WNS | >= 0 | +35.0 / +5.2 ps | vidalia_dpc-fourth-pass |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-fifth-pass |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | vidalia_dpc-fifth-pass |
+| Lane setup / hold WNS | >= 0 | +32.8 / +3.1 ps | vidalia_dpc-fifth-pass |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS, sign-off | >= 0 | met / -3.0 ps | vidalia_dpc-fourth-pass |
-| Flat setup / hold WNS, both levels | >= 0 | met / +4.5 ps | vidalia_dpc-fourth-pass |
+| Top setup / hold WNS, sign-off | >= 0 | met (0 ps at a borrowing latch) / +1.1 ps | vidalia_dpc-fifth-pass |
+| Flat setup / hold WNS, both levels | >= 0 | met / +3.1 ps | vidalia_dpc-fifth-pass |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 542.8 ps flat | vidalia_dpc-fourth-pass |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 544.2 ps flat | vidalia_dpc-fifth-pass |
 | Port to lane clock pin | <= 300 ps | 261.9 to 287.2 ps (flow, routed) | vidalia_dpc-fourth-pass |
 | Lane clock pin to lane flop | <= 270 ps | 219.6 to 254.4 ps (flow, routed) | vidalia_dpc-fourth-pass |
-| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow); flat 64.1 ps | vidalia_dpc-fourth-pass |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 96.3 to 109.3 ps early, flat | vidalia_dpc-fourth-pass |
+| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 62.4 ps | vidalia_dpc-fifth-pass |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | missed: 74.1 ps early at u_sram4, the other seven 91.1 to 114.9 ps, flat | vidalia_dpc-fifth-pass |
 | Hold buffers | < 10% of cell area | 2.32% over all levels | vidalia_dpc-fourth-pass |
 | SLVT share | <= 28% of cells | lane 18.09%; top 14.47%; all 17.79% | vidalia_dpc-fourth-pass |
 | Muted standard-cell power | <= 15% of full load | 11.32% on the fourth-pass final netlists (7.29 of 64.37 mW) | vidalia_dpc-fourth-pass |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.066% (lane 0.109 + top 0.957), VSS 0.987% | vidalia_dpc-fourth-pass |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.066%, VSS 0.987% (lane and top added) | vidalia_dpc-fifth-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
 | Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,752 placed over all levels | vidalia_dpc-fourth-pass |
