@@ -20,8 +20,8 @@ passed `signoff` (SIGNOFF PASS, 30 checks, record row written) on the
 clean checkout's build of commit b5409f9 taken through the timing ECO,
 fill and GDS with the flow at commit b2015ec (run record
 `runs/vidalia_dpc-fifth-pass.rst`). The own checks on that top pass flat
-timing in both modes at both corners, insertion, skew and IR drop, and
-miss the memory clock schedule on one of eight memories
+timing in both modes at both corners, insertion, skew, cell mix and IR
+drop, and miss the memory clock schedule on one of eight memories
 (`u_sram4` 74.1 ps early against 100 +- 20 ps), which stands in
 `signoff/pending`.
 
@@ -87,13 +87,13 @@ flow estimates.
 | Lane clock pin to lane flop | <= 270 ps | 219.6 to 254.4 ps (flow, routed) | vidalia_dpc-fourth-pass |
 | Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 62.4 ps | vidalia_dpc-fifth-pass |
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | missed: 74.1 ps early at u_sram4, the other seven 91.1 to 114.9 ps, flat | vidalia_dpc-fifth-pass |
-| Hold buffers | < 10% of cell area | 2.32% over all levels | vidalia_dpc-fourth-pass |
-| SLVT share | <= 28% of cells | lane 18.09%; top 14.47%; all 17.79% | vidalia_dpc-fourth-pass |
+| Hold buffers | < 10% of cell area | 2.31% over all levels | vidalia_dpc-fifth-pass |
+| SLVT share | <= 28% of cells | lane 18.09%; top 14.42%; all 17.79% | vidalia_dpc-fifth-pass |
 | Muted standard-cell power | <= 15% of full load | 11.32% on the fourth-pass final netlists (7.29 of 64.37 mW) | vidalia_dpc-fourth-pass |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.066%, VSS 0.987% (lane and top added) | vidalia_dpc-fifth-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,752 placed over all levels | vidalia_dpc-fourth-pass |
+| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,809 placed over all levels | vidalia_dpc-fifth-pass |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
 
 ## Documents
