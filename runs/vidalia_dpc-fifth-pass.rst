@@ -136,6 +136,15 @@ worst hold +1.087 ps, 11,378 timed endpoints, 65.31 mW, cell area
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vidalia_dpc: 30 passed; not applicable: frozen, antenna, faults, record
 
+Own checks on that top: flat timing passed in both modes at both
+corners (hold +3.1 ps in functional mode at the fast corner), insertion
+544.2 ps, skew 62.4 ps, cell mix (hold buffers 2.31%, SLVT 17.79%,
+123,809 cells) and IR drop (1.066% VDD, 0.987% VSS) passed; the memory
+clock schedule missed on ``u_sram4`` (74.1 ps early, as before the ECO,
+which swaps no clock cell). Muted power and the scan shift were still
+running (the flat netlists' Verilator build) when this record was
+written; they are not reported here.
+
 The layout pictures in ``runs/`` (``vidalia_dpc-placed.png``,
 ``vidalia_dpc-final.png``) show this top: the clean checkout's placement,
 and its final layout after the ECO.
