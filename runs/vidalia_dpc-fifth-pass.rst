@@ -141,9 +141,9 @@ corners (hold +3.1 ps in functional mode at the fast corner), insertion
 544.2 ps, skew 62.4 ps, cell mix (hold buffers 2.31%, SLVT 17.79%,
 123,809 cells) and IR drop (1.066% VDD, 0.987% VSS) passed; the memory
 clock schedule missed on ``u_sram4`` (74.1 ps early, as before the ECO,
-which swaps no clock cell). Muted power and the scan shift were still
-running (the flat netlists' Verilator build) when this record was
-written; they are not reported here.
+which swaps no clock cell). Muted power passed (11.31%, 7.27 of
+64.31 mW) and the lane's scan shift passed; the top's scan shift was still
+running when this record was written and is not reported here.
 
 The layout pictures in ``runs/`` (``vidalia_dpc-placed.png``,
 ``vidalia_dpc-final.png``) show this top: the clean checkout's placement,

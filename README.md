@@ -20,12 +20,13 @@ passed `signoff` (SIGNOFF PASS, 30 checks, record row written) on the
 clean checkout's build of commit b5409f9 taken through the timing ECO,
 fill and GDS with the flow at commit b2015ec (run record
 `runs/vidalia_dpc-fifth-pass.rst`). The own checks on that top pass flat
-timing in both modes at both corners, insertion, skew, cell mix and IR
-drop, and miss the memory clock schedule on one of eight memories
+timing in both modes at both corners, insertion, skew, cell mix, muted
+power and IR drop, and miss the memory clock schedule on one of eight memories
 (`u_sram4` 74.1 ps early against 100 +- 20 ps), which stands in
-`signoff/pending`. Muted power and the scan shift had not finished on it
-at the time of writing; on the same build before the ECO, which changed
-only cell flavours, both passed (11.32%; every chain shifts).
+`signoff/pending`. Muted power passes on it (11.31%) and so does the
+lane's scan shift; the top's scan shift had not finished on it at the time
+of writing (on the same build before the ECO, which changed only cell
+flavours, every chain of both levels shifted).
 
 The whole `make signoff` from a clean checkout has completed at commit
 b5409f9 (05:24 to 10:09, 4 h 45 min), before the timing ECO existed: the
@@ -91,7 +92,7 @@ flow estimates.
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | missed: 74.1 ps early at u_sram4, the other seven 91.1 to 114.9 ps, flat | vidalia_dpc-fifth-pass |
 | Hold buffers | < 10% of cell area | 2.31% over all levels | vidalia_dpc-fifth-pass |
 | SLVT share | <= 28% of cells | lane 18.09%; top 14.42%; all 17.79% | vidalia_dpc-fifth-pass |
-| Muted standard-cell power | <= 15% of full load | 11.32% on the fifth pass's clean top before the ECO (7.28 of 64.32 mW); not yet read after the ECO | vidalia_dpc-fifth-pass |
+| Muted standard-cell power | <= 15% of full load | 11.31% (7.27 of 64.31 mW) | vidalia_dpc-fifth-pass |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.066%, VSS 0.987% (lane and top added) | vidalia_dpc-fifth-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
