@@ -57,8 +57,10 @@ repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20
 
 # Legalize
+# No optimize_mirroring: on one input it mirrored 4,710 cells in one run
+# and 4,708 in another, so two builds of one commit differed; without it
+# two runs gave equal databases.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -28,8 +28,10 @@ repair_design
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 
 # Legalize
+# No optimize_mirroring: on one input it mirrored 4,710 cells in one run
+# and 4,708 in another, so two builds of one commit differed; without it
+# two runs gave equal databases.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

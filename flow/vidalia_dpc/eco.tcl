@@ -13,6 +13,10 @@
 #
 #   ECO_STEP=record  functional mode, slow corner: extract, and record each
 #                    cell's setup slack as the budget that swaps may spend
+#   ECO_STEP=clock   functional mode, slow corner: bring each memory's
+#                    clock back to its scheduled offset by swapping the
+#                    flavour of the buffers that serve that memory alone,
+#                    then record the setup budget again
 #   ECO_STEP=hold    ECO_MODE and ECO_CORNER: mend hold at that corner,
 #                    swapping only cells whose budget keeps the guard, and
 #                    charge each swap to its cell's budget
@@ -31,10 +35,20 @@ set eco(setup_guard) 10
 set eco(swap_cost) 10
 set eco(rounds) 6
 
+# Memory clock trim
+# The memory branches are built at the tree stage in whole buffer stages
+# of about 30 ps, so a branch can stand up to 15 ps off its offset, and
+# routing moved the offsets by up to 13 ps more (fifth pass: u_sram4 from
+# -90.6 ps at the tree to -88.0 at global route and -75.4 routed, against
+# -100 +- 20). The trim measures the routed offsets and brings each one
+# to within 3 ps where the branch's own buffers allow it.
+set eco(trim_tolerance) 3.0
+
 foreach name {ECO_STEP ECO_INPUT ECO_OUTPUT} {
     if {![info exists ::env($name)]} { error "eco: set $name (see top.mk)" }
 }
 set step $::env(ECO_STEP)
+if {$step ni {record clock hold check}} { error "eco: no step $step" }
 if {$step eq "hold"} {
     foreach name {ECO_MODE ECO_CORNER} {
         if {![info exists ::env($name)]} { error "eco: the hold step needs $name" }
@@ -170,9 +184,9 @@ proc write_pairs {file pairs} {
 }
 
 # Record each cell's functional setup slack at the slow corner
-if {$step eq "record"} {
+proc record_budget {} {
     set budget [dict create]
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential] || [$master isFiller]} continue
         set sta_inst [sta::find_instance [$inst getName]]
@@ -180,9 +194,98 @@ if {$step eq "record"} {
         set slack [setup_at $sta_inst]
         if {$slack < 1e9} { dict set budget [$inst getName] [format %.2f $slack] }
     }
-    write_pairs $budget_file $budget
-    write_pairs $swap_file {}
+    write_pairs $::budget_file $budget
     puts "eco: setup budget of [dict size $budget] cells recorded"
+}
+if {$step eq "record"} {
+    record_budget
+    write_pairs $swap_file {}
+}
+
+# Trim the memory clocks to their scheduled offset
+# The offset is measured as the tree stage and the final report measure
+# it: the late arrival at the memory's clock pin less the balanced
+# latency over every clk_core flop, each lane counted as its clock pin
+# plus its own mean insertion once for each of its flops. Only buffers
+# that drive nothing but the next buffer of the branch, or the memory,
+# are swapped: every other clock pin keeps its arrival. A memory that is
+# late takes faster flavours (RVT to LVT, LVT to SLVT), and an early one
+# slower ones, one buffer at a time from the memory back, each kept only
+# if it brings the offset nearer.
+proc branch_buffers {iterm} {
+    set buffers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $net ne ""} {
+        set sinks 0
+        set driver ""
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { set driver [$load getInst] } else { incr sinks }
+        }
+        if {$sinks != 1 || [llength [$net getBTerms]]} break
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $buffers
+}
+proc flavour_step {master direction} {
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} { return "" }
+    set order {R L SL}
+    set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} { return "" }
+    set target ${base}_ASAP7_75t_[lindex $order $index]
+    if {![llength [get_lib_cells -quiet */$target]]} { return "" }
+    return $target
+}
+if {$step eq "clock"} {
+    source flow/vidalia_dpc/stage_settings.tcl
+    source flow/vidalia_dpc/tree_report.tcl
+    set lane_flops [lindex [exec awk {$1 == "chain" && NF == 8 {sum += $5} END {print sum}} $scan(lane_report)] 0]
+    if {![string is integer -strict $lane_flops] || $lane_flops <= 0} { error "eco: no lane flops in $scan(lane_report)" }
+    set lane_mean [dict get [lane_insertion $lane_views/dpc_lane_slow.latency] mean]
+    set balanced [balanced_latency $lane_mean $lane_flops]
+    set target $cts(sram_offset)
+    set trims {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        set clock_iterm [[$block findInst u_sram$index/u_ram] findITerm clk]
+        set pin [get_pins u_sram$index/u_ram/clk]
+        set buffers [branch_buffers $clock_iterm]
+        if {![llength $buffers]} { error "eco: no buffer serves u_sram$index alone" }
+        set offset [expr {[late_arrival $pin] - $balanced}]
+        set start $offset
+        set direction [expr {$offset > $target ? "faster" : "slower"}]
+        set candidates $buffers
+        while {abs($offset - $target) > $eco(trim_tolerance) && [llength $candidates]} {
+            set inst [lindex $candidates 0]
+            set old [[$inst getMaster] getName]
+            set new [flavour_step $old $direction]
+            if {$new eq ""} {
+                set candidates [lrange $candidates 1 end]
+                continue
+            }
+            set sta_inst [sta::find_instance [$inst getName]]
+            replace_cell $sta_inst $new
+            set moved [expr {[late_arrival $pin] - $balanced}]
+            if {abs($moved - $target) < abs($offset - $target)} {
+                puts [format "eco: u_sram%d: %s %s -> %s, offset %.1f -> %.1f ps" $index [$inst getName] $old $new $offset $moved]
+                lappend trims [list [$inst getName] $old $new]
+                set offset $moved
+            } else {
+                replace_cell $sta_inst $old
+                set candidates [lrange $candidates 1 end]
+            }
+        }
+        puts [format "eco: u_sram%d clock offset %.1f -> %.1f ps (intended %.1f, %d branch buffers)" \
+            $index $start $offset $target [llength $buffers]]
+        if {abs([expr {[late_arrival $pin] - [balanced_latency $lane_mean $lane_flops]}] - $offset) > 0.05} {
+            error "eco: u_sram$index: a trim moved the balanced latency"
+        }
+    }
+    set channel [open $eco_dir/clock_trims.txt w]
+    foreach trim $trims { puts $channel $trim }
+    close $channel
+    puts "eco: [llength $trims] memory clock buffers swapped"
+    record_budget
 }
 
 # Mend hold at this corner

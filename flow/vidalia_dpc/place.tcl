@@ -32,8 +32,10 @@ puts "place: design repaired and legalized"
 # which splits their trees, so it is left out.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
+# No optimize_mirroring: on one input it mirrored 4,710 cells in one run
+# and 4,708 in another, so two builds of one commit differed; without it
+# two runs gave equal databases.
 legalize
-optimize_mirroring
 check_placement -verbose
 puts "place: setup repaired and legalized"
 

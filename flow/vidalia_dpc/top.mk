@@ -184,9 +184,10 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
 
 # Timing ECO on the routed database: threshold-voltage swaps with no new
 # wire, one mode and corner a session as sign-off judges them: record the
-# setup budget, mend hold in each mode at each corner, then undo any swap
-# on a path that misses setup
-TOP_ECO_STEPS := record:func:SS hold:func:FF hold:func:TT hold:func:SS \
+# setup budget, trim each memory clock to its scheduled offset, mend hold
+# in each mode at each corner, then undo any swap on a path that misses
+# setup
+TOP_ECO_STEPS := record:func:SS clock:func:SS hold:func:FF hold:func:TT hold:func:SS \
 	hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.hash
 	@mkdir -p $(TOP_BUILD)/eco
