@@ -130,6 +130,14 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,360.5 (cells), 109,182 die
+   * - the same routed top with the memory clock trim (``vidalia_dpc-clock-trim-trial``)
+     - GDS, sign-off timing only
+     - met
+     - 0
+     - +1.1
+     - 0
+     - not run
+     - 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

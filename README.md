@@ -43,16 +43,17 @@ report, a review or a failing test, named in its commit message.
 
 ## Known weaknesses
 
-- The flow is not repeatable between builds. Two builds of the same
+- Builds up to commit 2a24bb9 were not repeatable. Two builds of the same
   commit at the same thread counts gave the same lane synthesis, placement
   and scan netlist, but six cells of the lane took other orientations at
-  the clock-tree stage, so every later result of both levels differs: the
-  lane's views by under 0.5%, the top from its placement on (fifth pass:
-  sample hold at the fast corner +3.8 ps in one build, -5.7 ps in the
-  other, before the ECO). Two runs of the lane's clock-tree stage on one
-  input differed in two cells' orientation; with `optimize_mirroring`
-  taken out, two runs were equal (one pair of runs). The lane and top
-  stages still call it, and each build is signed off on its own.
+  the clock-tree stage, so every later result of both levels differed
+  (fifth pass: sample hold at the fast corner +3.8 ps in one build, -5.7 ps
+  in the other, before the ECO). Two runs of the lane's clock-tree stage on
+  one input differed in two cells' orientation (`optimize_mirroring`
+  mirrored 4,710 and 4,708 cells); without it two runs were equal (one
+  pair of runs). Commit 41cef8f takes it out of the lane and top stages.
+  That a whole build now repeats has not been shown: it needs two whole
+  builds of one commit.
 - The top's stages read the constraints before any parasitics, so the
   port budgets, which follow the mean clock arrival measured when the
   constraints are read, take another reference register than sign-off
