@@ -52,8 +52,10 @@ report, a review or a failing test, named in its commit message.
   one input differed in two cells' orientation (`optimize_mirroring`
   mirrored 4,710 and 4,708 cells); without it two runs were equal (one
   pair of runs). Commit 41cef8f takes it out of the lane and top stages.
-  That a whole build now repeats has not been shown: it needs two whole
-  builds of one commit.
+  Two builds of the lane at 41cef8f (the release run's and a second one in
+  another checkout folder, pinned to four cores, both at eight threads)
+  gave equal DEF at every stage and byte-equal GDS. That the top repeats
+  has not been shown yet.
 - The top's stages read the constraints before any parasitics, so the
   port budgets, which follow the mean clock arrival measured when the
   constraints are read, take another reference register than sign-off
