@@ -1,15 +1,18 @@
-# Vidalia-DPC top timing ECO: threshold-voltage swaps on the routed top
+# Vidalia-DPC top timing ECO on the routed top
 #
-# Mends the last hold misses of the routed top without a new wire. A cell
-# on a failing hold path that has setup slack to give takes the next slower
-# flavour of the same cell (SLVT to LVT, LVT to RVT). The flavours share
-# outline, pins and metal, so the routing and every other cell stay as they
-# are, and the stage needs no placement or routing step: it always ends.
+# Mends the last hold misses and memory clock offsets of the routed top
+# without a new wire. A cell on a failing hold path that has setup slack to
+# give takes the next slower flavour of the same cell (SLVT to LVT, LVT to
+# RVT). The flavours share outline, pins and metal, so the routing and
+# every other cell stay as they are. Only the last step, for the few pins
+# whose routed slew is over the limit, adds buffers and routes their nets
+# again; with no such pin it changes nothing.
 #
 # Each session loads one mode and one corner, as sign-off does: the port
 # budgets follow the mean clock arrival, whose reference register depends
 # on the corners loaded and on the parasitics read.
-# The routed wires are extracted once. The steps, in order:
+# The routed wires are extracted in the first session, and again at the
+# end of the slew step once its database is written. The steps, in order:
 #
 #   ECO_STEP=record  functional mode, slow corner: extract, and record each
 #                    cell's setup slack as the budget that swaps may spend
@@ -22,6 +25,9 @@
 #                    charge each swap to its cell's budget
 #   ECO_STEP=check   functional mode, slow corner: undo any swap on a path
 #                    that misses setup, and report
+#   ECO_STEP=slew    functional mode, slow corner: buffer each load pin
+#                    whose routed slew is over the limit, and route the
+#                    changed nets again (the one step that changes wires)
 #
 # A miss that no swap mends stays, and the stage reports it; sign-off
 # judges the result.
@@ -44,11 +50,21 @@ set eco(rounds) 6
 # to within 3 ps where the branch's own buffers allow it.
 set eco(trim_tolerance) 3.0
 
+# Slew repair
+# Sign-off judges each pin's slew against its Liberty limit (320 ps at the
+# scan flops' inputs). In the release run of commit 41cef8f one scan input
+# net, rebuffered by repair at global route, was routed 330 um on low
+# metal from its last buffer and read 401 ps at the slow corner. Pins
+# within 10% of 320 ps are buffered: a new buffer halfway between driver
+# and load halves both the wire's resistance and its capacitance.
+set eco(slew_limit) 288
+set eco(slew_buffer) BUFx12f_ASAP7_75t_L
+
 foreach name {ECO_STEP ECO_INPUT ECO_OUTPUT} {
     if {![info exists ::env($name)]} { error "eco: set $name (see top.mk)" }
 }
 set step $::env(ECO_STEP)
-if {$step ni {record clock hold check}} { error "eco: no step $step" }
+if {$step ni {record clock hold check slew}} { error "eco: no step $step" }
 if {$step eq "hold"} {
     foreach name {ECO_MODE ECO_CORNER} {
         if {![info exists ::env($name)]} { error "eco: the hold step needs $name" }
@@ -369,6 +385,110 @@ if {$step eq "check"} {
     }
 }
 
+# Buffer the load pins over the slew limit, and route their nets again
+# The limit is the tighter of the Liberty pin limit and eco(slew_limit).
+# Only the new buffers move in legalization: every other cell is locked.
+# The driver's old net loses its wires, and the incremental global and
+# detailed routers route it and the new net; the detailed router keeps
+# every other wire unless it must move one to fit them.
+proc slew_violators {file} {
+    set_max_transition $::eco(slew_limit) [current_design]
+    report_check_types -max_slew -violators -digits 1 > $file
+    set pins {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+            lappend pins [list $name $slew $limit]
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco: unparsed slew line: $line"
+        }
+    }
+    close $channel
+    return $pins
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$step eq "slew"} {
+    source flow/vidalia_dpc/stage_settings.tcl
+    set violators [slew_violators $eco_dir/slew_before.rpt]
+    puts "eco: [llength $violators] pins over $eco(slew_limit) ps of slew or their Liberty limit"
+    if {[llength $violators]} {
+        set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
+        set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
+        global_route -start_incremental
+        set master [[ord::get_db] findMaster $eco(slew_buffer)]
+        if {$master eq "NULL"} { error "eco: no cell $eco(slew_buffer)" }
+        set touched {}
+        set new_insts {}
+        set count 0
+        foreach violator $violators {
+            lassign $violator name slew limit
+            set pin [get_pins [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+            if {[llength $pin] != 1} { error "eco: pin $name not found" }
+            if {[get_property $pin direction] ne "input"} {
+                puts "eco: $name is a driver pin; not mended by a buffer at a load"
+                continue
+            }
+            set load_inst [sta::sta_to_db_inst [$pin instance]]
+            set iterm [$load_inst findITerm [get_property $pin lib_pin_name]]
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq ""} { error "eco: the net of $name has no driving cell" }
+            lassign [inst_centre $driver] x0 y0
+            lassign [inst_centre $load_inst] x1 y1
+            set inst [odb::dbInst_create $block $master eco_slew_buffer_$count]
+            $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+            $inst setPlacementStatus PLACED
+            set new_net [odb::dbNet_create $block eco_slew_net_$count]
+            $iterm disconnect
+            $iterm connect $new_net
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $new_net
+            lappend touched $net
+            lappend new_insts $inst
+            puts [format "eco: %s at %.1f ps (limit %.1f): %s from %s, placed halfway" $name $slew $limit \
+                [$inst getName] [$driver getName]]
+            incr count
+        }
+        # Legalize the new buffers alone
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        legalize
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        foreach net [lsort -unique $touched] {
+            set wire [$net getWire]
+            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        set_thread_count $route(threads)
+        detailed_route \
+            -output_drc $eco_dir/slew_route_drc.rpt \
+            -droute_end_iter $route(end_iteration) \
+            -verbose 1
+        puts "eco: $count slew buffers placed and routed"
+    }
+    write_db $::env(ECO_OUTPUT)
+    puts "eco: wrote $::env(ECO_OUTPUT)"
+    # Time the result on fresh wires. Nothing is written after extraction.
+    if {[llength $violators]} {
+        define_process_corner -ext_model_index 0 nominal
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set left [slew_violators $eco_dir/slew_after.rpt]
+        puts "eco: [llength $left] pins over $eco(slew_limit) ps of slew or their Liberty limit after the repair"
+        foreach violator $left { puts "eco: left [join $violator { }]" }
+    }
+}
+
 report_worst "after"
 report_checks -path_delay min -format full_clock_expanded > $eco_dir/${step}_${mode}_${corner}_hold.rpt
 report_checks -path_delay max -format full_clock_expanded > $eco_dir/${step}_${mode}_${corner}_setup.rpt
@@ -380,7 +500,7 @@ report_checks -path_delay max -format full_clock_expanded > $eco_dir/${step}_${m
 if {$step eq "record"} {
     file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
     puts "eco: copied $::env(ECO_INPUT) to $::env(ECO_OUTPUT) unchanged"
-} else {
+} elseif {$step ne "slew"} {
     write_db $::env(ECO_OUTPUT)
     puts "eco: wrote $::env(ECO_OUTPUT)"
 }

@@ -185,10 +185,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
 # Timing ECO on the routed database: threshold-voltage swaps with no new
 # wire, one mode and corner a session as sign-off judges them: record the
 # setup budget, trim each memory clock to its scheduled offset, mend hold
-# in each mode at each corner, then undo any swap on a path that misses
-# setup
+# in each mode at each corner, undo any swap on a path that misses setup,
+# then buffer and route again the few nets whose routed slew is over the
+# limit
 TOP_ECO_STEPS := record:func:SS clock:func:SS hold:func:FF hold:func:TT hold:func:SS \
-	hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS
+	hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS slew:func:SS
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.hash
 	@mkdir -p $(TOP_BUILD)/eco
 	input=$(TOP_BUILD)/5_route.odb; \
