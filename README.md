@@ -54,8 +54,11 @@ report, a review or a failing test, named in its commit message.
   pair of runs). Commit 41cef8f takes it out of the lane and top stages.
   Two builds of the lane at 41cef8f (the release run's and a second one in
   another checkout folder, pinned to four cores, both at eight threads)
-  gave equal DEF at every stage and byte-equal GDS. That the top repeats
-  has not been shown yet.
+  gave equal DEF at every stage and byte-equal GDS. Two builds of the top
+  at 41cef8f gave equal DEF after floorplan, placement, scan, clock tree
+  and global route; the second was stopped in detailed routing to free
+  memory for a sign-off run, so the routed top and the ECO were not
+  compared.
 - The top's stages read the constraints before any parasitics, so the
   port budgets, which follow the mean clock arrival measured when the
   constraints are read, take another reference register than sign-off
