@@ -388,9 +388,11 @@ if {$step eq "check"} {
 # Buffer the load pins over the slew limit, and route their nets again
 # The limit is the tighter of the Liberty pin limit and eco(slew_limit).
 # Only the new buffers move in legalization: every other cell is locked.
-# The driver's old net loses its wires, and the incremental global and
-# detailed routers route it and the new net; the detailed router keeps
-# every other wire unless it must move one to fit them.
+# The driver's old net loses its wires, and the incremental global router
+# routes it and the new net. The detailed router then routes every net of
+# the top again from the global routes (sixth pass: four iterations, 34
+# minutes with 8 threads, 20 GB), so the step runs only where a pin is
+# over the limit, and sign-off times the new wires.
 proc slew_violators {file} {
     set_max_transition $::eco(slew_limit) [current_design]
     report_check_types -max_slew -violators -digits 1 > $file
