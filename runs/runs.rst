@@ -138,6 +138,30 @@ each level are the flow's own estimates.
      - 0
      - not run
      - 109,182 die
+   * - lane sixth pass, clean checkout of 41cef8f (``vidalia_dpc-sixth-pass``)
+     - GDS, SIGNOFF PASS
+     - +35.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,567 (cells), 4,666 die
+   * - top sixth pass, clean checkout of 41cef8f, with the ECO's clock trim (``vidalia_dpc-sixth-pass``)
+     - GDS, sign-off (FAIL: one pin's slew)
+     - met
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 1,358.9 (cells), 109,182 die
+   * - the same top after the ECO's slew step (``vidalia_dpc-sixth-pass``)
+     - GDS, SIGNOFF PASS
+     - met
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 1,359.2 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

@@ -146,5 +146,6 @@ which swaps no clock cell). Muted power passed (11.31%, 7.27 of
 running when this record was written and is not reported here.
 
 The layout pictures in ``runs/`` (``vidalia_dpc-placed.png``,
-``vidalia_dpc-final.png``) show this top: the clean checkout's placement,
-and its final layout after the ECO.
+``vidalia_dpc-final.png``) showed this top (the clean checkout's placement,
+and its final layout after the ECO) until the sixth pass drew them again
+from its own build.

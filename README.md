@@ -10,30 +10,23 @@ eight times under the top (`vidalia_dpc`), which holds eight 256x128 table
 memories, the pointer and prefix logic, the output bank and an AXI4-Lite
 configuration slave.
 
-![Routed lane partition](runs/dpc_lane.png)
+![Routed lane partition (sixth pass, clean checkout of commit 41cef8f)](runs/dpc_lane.png)
 
-![Routed top (fifth pass, after the timing ECO), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
+![Routed top (sixth pass, after the timing ECO with its slew step), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
 
-**Status: both levels give SIGNOFF PASS; one own check misses.** The
-lane passes `signoff` (27 checks) with the RTL of commit a52b725. The top
-passed `signoff` (SIGNOFF PASS, 30 checks, record row written) on the
-clean checkout's build of commit b5409f9 taken through the timing ECO,
-fill and GDS with the flow at commit b2015ec (run record
-`runs/vidalia_dpc-fifth-pass.rst`). The own checks on that top pass flat
-timing in both modes at both corners, insertion, skew, cell mix, muted
-power and IR drop, and miss the memory clock schedule on one of eight memories
-(`u_sram4` 74.1 ps early against 100 +- 20 ps), which stands in
-`signoff/pending`. Muted power passes on it (11.31%) and so does the
-lane's scan shift; the top's scan shift had not finished on it at the time
-of writing (on the same build before the ECO, which changed only cell
-flavours, every chain of both levels shifted).
-
-The whole `make signoff` from a clean checkout has completed at commit
-b5409f9 (05:24 to 10:09, 4 h 45 min), before the timing ECO existed: the
-lane gave SIGNOFF PASS and the top SIGNOFF FAIL on hold of -5.7 ps at the
-sample inputs (`runs/release-b5409f9-excerpt.txt`). A whole clean-checkout
-run of the current commit, ECO included, has not yet been made: the pass
-above reused that run's routed top.
+**Status: both levels give SIGNOFF PASS, and every own check passes, on
+the clean build of commit 41cef8f with the ECO's slew step of commit
+72a7e24 added.** The whole `make signoff` from a clean checkout of commit
+41cef8f (12:21 to 16:20 UTC, 3 h 58 min) gave the lane SIGNOFF PASS (27
+checks) and the top SIGNOFF FAIL on one check, `electrical`: the scan input
+of one output-bank flop had 401 ps of slew against its 320 ps limit; every
+own check passed on it (`runs/release-41cef8f-excerpt.txt`). The ECO's
+slew step, written for that miss, was then run on that build's ECO output,
+and fill, GDS, hand-off, sign-off and the own checks after it: the top
+gave SIGNOFF PASS (31 checks) and every own check passed again (run record
+`runs/vidalia_dpc-sixth-pass.rst`). A whole clean-checkout run of a
+commit with the slew step has not been made: the pass reused the clean
+build up to its ECO output, made by the same code.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -69,40 +62,48 @@ report, a review or a failing test, named in its commit message.
   passes no edge while `SE` is held at 1, so registers behind a gate are
   untimed in shift mode until the ECO, which reads a run-time copy without
   that condition.
+- The flow's repair reads slew on global-route estimates only, and no
+  stage looked at slew after detailed routing until the ECO's slew step.
+  That step buffers the pins it finds and then the detailed router routes
+  every net of the top again (34 minutes, 20 GB, sixth pass), after the
+  hold swaps were chosen on the old wires; sign-off judges the result.
 - Three mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst).
 
 ## Targets and results
 
 Figures name the run record in runs/ that made them. Rows marked
-fifth-pass come from the clean checkout's build of commit b5409f9, its top
-taken through the timing ECO with the flow at commit b2015ec; the rest
-from the fourth pass (lane RTL of a52b725, top flow at commit 1c22f2a).
-Sign-off and own-check figures are read on the routed layout; the rest are
-flow estimates.
+sixth-pass come from the clean checkout's build of commit 41cef8f, its top
+taken through the ECO's slew step of commit 72a7e24, fill, GDS and
+sign-off (its own-check figures equal the clean build's own,
+`runs/release-41cef8f-excerpt.txt`, but for one cell more, the slew
+buffer, and 0.0004 mW of full-load power); the
+rest from the fourth pass (lane RTL of a52b725, top flow at commit
+1c22f2a) or the placement record. Sign-off and own-check figures are read
+on the routed layout; the rest are flow estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-fifth-pass |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks | vidalia_dpc-fifth-pass |
-| Lane setup / hold WNS | >= 0 | +32.8 / +3.1 ps | vidalia_dpc-fifth-pass |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-sixth-pass |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks (the clean build before the slew step: FAIL on one pin's slew) | vidalia_dpc-sixth-pass |
+| Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps | vidalia_dpc-sixth-pass |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS, sign-off | >= 0 | met (0 ps at a borrowing latch) / +1.1 ps | vidalia_dpc-fifth-pass |
-| Flat setup / hold WNS, both levels | >= 0 | met / +3.1 ps | vidalia_dpc-fifth-pass |
+| Top setup / hold WNS, sign-off | >= 0 | met (0 ps at a borrowing latch) / +4.6 ps (shift), +5.1 ps (func) | vidalia_dpc-sixth-pass |
+| Flat setup / hold WNS, both levels | >= 0 | met / +5.0 ps | vidalia_dpc-sixth-pass |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 544.2 ps flat | vidalia_dpc-fifth-pass |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 536.1 ps flat | vidalia_dpc-sixth-pass |
 | Port to lane clock pin | <= 300 ps | 261.9 to 287.2 ps (flow, routed) | vidalia_dpc-fourth-pass |
 | Lane clock pin to lane flop | <= 270 ps | 219.6 to 254.4 ps (flow, routed) | vidalia_dpc-fourth-pass |
-| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 62.4 ps | vidalia_dpc-fifth-pass |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | missed: 74.1 ps early at u_sram4, the other seven 91.1 to 114.9 ps, flat | vidalia_dpc-fifth-pass |
-| Hold buffers | < 10% of cell area | 2.31% over all levels | vidalia_dpc-fifth-pass |
-| SLVT share | <= 28% of cells | lane 18.09%; top 14.42%; all 17.79% | vidalia_dpc-fifth-pass |
-| Muted standard-cell power | <= 15% of full load | 11.31% (7.27 of 64.31 mW) | vidalia_dpc-fifth-pass |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.066%, VSS 0.987% (lane and top added) | vidalia_dpc-fifth-pass |
+| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 57.6 ps | vidalia_dpc-sixth-pass |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 94.2 to 101.7 ps early, flat (after the ECO's clock trim) | vidalia_dpc-sixth-pass |
+| Hold buffers | < 10% of cell area | 2.33% over all levels | vidalia_dpc-sixth-pass |
+| SLVT share | <= 28% of cells | lane 18.08%; top 14.26%; all 17.77% | vidalia_dpc-sixth-pass |
+| Muted standard-cell power | <= 15% of full load | 11.30% (7.27 of 64.35 mW) | vidalia_dpc-sixth-pass |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.063%, VSS 0.988% (lane and top added) | vidalia_dpc-sixth-pass |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,809 placed over all levels | vidalia_dpc-fifth-pass |
+| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,857 placed over all levels | vidalia_dpc-sixth-pass |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
 
 ## Documents
