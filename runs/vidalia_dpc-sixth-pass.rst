@@ -15,7 +15,8 @@ Runs
   ``runs/release-41cef8f-excerpt.txt``.
 * A second build of the same commit in another checkout folder, pinned to
   four cores at the same thread counts: the lane to GDS, the top to
-  detailed routing, where it was stopped to free memory.
+  detailed routing, where it was stopped to free memory; later routed
+  again and taken through ``make top-eco`` at commit 54c3fe5.
 * The clean checkout's build (copied whole) with the ECO's slew step of
   commit 72a7e24 run on its ECO output, then fill, GDS, hand-off, sign-off
   and every own check with the flow at commit 72a7e24. The steps before
@@ -57,7 +58,13 @@ Causes found
 * Repeatability: without ``optimize_mirroring`` the two builds of 41cef8f
   gave equal DEF at every lane stage, byte-equal lane GDS, and equal top
   DEF after floorplan, placement, scan, clock tree and global route. The
-  routed top and the ECO of the second build were not reached.
+  second build's top, stopped in detailed routing at first, was routed and
+  taken through ``make top-eco`` at commit 54c3fe5 (the same route stage;
+  the ECO of 72a7e24 with comments changed): its routed DEF equals the
+  clean build's, its ECO chose the same swaps and clock trims, and its
+  ECO output after the slew step has DEF equal to the database signed off
+  below, which was made by running the slew step by hand. Fill, GDS and
+  sign-off were not repeated on it.
 
 The slew step on the clean build
 --------------------------------
@@ -102,7 +109,7 @@ Not done
 * No whole clean-checkout ``make signoff`` of commit 72a7e24 (with the
   slew step) was run; the pass above reused the clean build of 41cef8f up
   to its ECO output.
-* The routed top's repeatability is not shown (see above).
+* Fill, GDS and sign-off of the second build were not run (see above).
 
 Pictures
 --------

@@ -47,11 +47,13 @@ report, a review or a failing test, named in its commit message.
   pair of runs). Commit 41cef8f takes it out of the lane and top stages.
   Two builds of the lane at 41cef8f (the release run's and a second one in
   another checkout folder, pinned to four cores, both at eight threads)
-  gave equal DEF at every stage and byte-equal GDS. Two builds of the top
-  at 41cef8f gave equal DEF after floorplan, placement, scan, clock tree
-  and global route; the second was stopped in detailed routing to free
-  memory for a sign-off run, so the routed top and the ECO were not
-  compared.
+  gave equal DEF at every stage and byte-equal GDS. The second build's top
+  (stages to global route at 41cef8f, routing and `make top-eco` at
+  54c3fe5) gave DEF equal to the clean build's after floorplan, placement,
+  scan, clock tree, global and detailed routing, the same ECO swaps and
+  clock trims, and, after the slew step, DEF equal to the signed-off
+  sixth-pass top's ECO output. Fill, GDS and sign-off were not repeated
+  on it.
 - The top's stages read the constraints before any parasitics, so the
   port budgets, which follow the mean clock arrival measured when the
   constraints are read, take another reference register than sign-off
