@@ -92,3 +92,11 @@ and the lane pipeline is flushed before then. The three are listed here as
 a weakness of the mutant draw on this design; they are not proved
 equivalent, since the mutants check's own proof stopped undecided, and no
 other proof was run.
+
+In the release run of commit d30de88 (signoff 1.6d) the top's mutants
+check passed both items. Mutants 15 and 16 survived again, and mutant 10
+was set aside by the check's rule for a memory's idle pins and redrawn.
+By the reasoning in the table above, each changes only when a clock gate
+opens, which no output shows. The design check holds the bench to the ports
+(it may not reach inside ``dut``), so a test of the gate enables
+themselves is not open to it.

@@ -162,6 +162,22 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,359.2 (cells), 109,182 die
+   * - lane, release run of d30de88 from a clean checkout (``vidalia_dpc-release``)
+     - GDS, SIGNOFF PASS
+     - +35.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,567 (cells), 4,666 die
+   * - top, release run of d30de88 from a clean checkout, ECO clock trim and slew step included (``vidalia_dpc-release``)
+     - GDS, SIGNOFF PASS
+     - met
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 1,359.2 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

@@ -14,19 +14,13 @@ configuration slave.
 
 ![Routed top (sixth pass, after the timing ECO with its slew step), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
 
-**Status: both levels give SIGNOFF PASS, and every own check passes, on
-the clean build of commit 41cef8f with the ECO's slew step of commit
-72a7e24 added.** The whole `make signoff` from a clean checkout of commit
-41cef8f (12:21 to 16:20 UTC, 3 h 58 min) gave the lane SIGNOFF PASS (27
-checks) and the top SIGNOFF FAIL on one check, `electrical`: the scan input
-of one output-bank flop had 401 ps of slew against its 320 ps limit; every
-own check passed on it (`runs/release-41cef8f-excerpt.txt`). The ECO's
-slew step, written for that miss, was then run on that build's ECO output,
-and fill, GDS, hand-off, sign-off and the own checks after it: the top
-gave SIGNOFF PASS (31 checks) and every own check passed again (run record
-`runs/vidalia_dpc-sixth-pass.rst`). A whole clean-checkout run of a
-commit with the slew step has not been made: the pass reused the clean
-build up to its ECO output, made by the same code.
+**Status: signed off.** One `make signoff` from a clean checkout of
+commit d30de88 (2026-12-25, 19:19 to 23:10 UTC, 3 h 51 min, exit status
+0) gave SIGNOFF PASS at both levels (lane 27 checks, top 31) and every own
+check passed (run record `runs/vidalia_dpc-release.rst`, excerpt
+`runs/release-d30de88-excerpt.txt`). Its layouts are equal to the sixth
+pass's signed-off ones at every stage, so the pictures above, drawn from
+that pass, show this build too.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -36,24 +30,17 @@ report, a review or a failing test, named in its commit message.
 
 ## Known weaknesses
 
-- Builds up to commit 2a24bb9 were not repeatable. Two builds of the same
-  commit at the same thread counts gave the same lane synthesis, placement
-  and scan netlist, but six cells of the lane took other orientations at
-  the clock-tree stage, so every later result of both levels differed
-  (fifth pass: sample hold at the fast corner +3.8 ps in one build, -5.7 ps
-  in the other, before the ECO). Two runs of the lane's clock-tree stage on
-  one input differed in two cells' orientation (`optimize_mirroring`
-  mirrored 4,710 and 4,708 cells); without it two runs were equal (one
-  pair of runs). Commit 41cef8f takes it out of the lane and top stages.
-  Two builds of the lane at 41cef8f (the release run's and a second one in
-  another checkout folder, pinned to four cores, both at eight threads)
-  gave equal DEF at every stage and byte-equal GDS. The second build's top
-  (stages to global route at 41cef8f, routing and `make top-eco` at
-  54c3fe5) gave DEF equal to the clean build's after floorplan, placement,
-  scan, clock tree, global and detailed routing, the same ECO swaps and
-  clock trims, and, after the slew step, DEF equal to the signed-off
-  sixth-pass top's ECO output. Fill, GDS and sign-off were not repeated
-  on it.
+- Builds up to commit 2a24bb9 were not repeatable. At the lane's
+  clock-tree stage `optimize_mirroring` mirrored 4,710 cells in one run and
+  4,708 in another run of the same input, so every later result of both
+  levels differed (fifth pass: sample hold at the fast corner +3.8 ps in
+  one build, -5.7 ps in the other, before the ECO). Commit 41cef8f takes
+  it out of the lane and top stages. Since then, builds in other checkout
+  folders at the same thread counts have agreed. Two lane builds of
+  41cef8f gave equal DEF at every stage and byte-equal GDS, and the
+  release build of commit d30de88 gave DEF equal to the sixth pass's at
+  every stage of both levels, byte-equal GDS at both levels and the same
+  sign-off figures. Builds at other thread counts were not compared.
 - The top's stages read the constraints before any parasitics, so the
   port budgets, which follow the mean clock arrival measured when the
   constraints are read, take another reference register than sign-off
@@ -66,46 +53,46 @@ report, a review or a failing test, named in its commit message.
   that condition.
 - The flow's repair reads slew on global-route estimates only, and no
   stage looked at slew after detailed routing until the ECO's slew step.
-  That step buffers the pins it finds and then the detailed router routes
-  every net of the top again (34 minutes, 20 GB, sixth pass), after the
-  hold swaps were chosen on the old wires; sign-off judges the result.
-- Three mutants of the reset terms of clock-gate enables survive the bench
-  (doc/verification.rst).
+  That step buffers the pins it finds, and the detailed router then routes
+  every net of the top again (34 minutes and 20 GB in the sixth pass, 26
+  minutes in the release run) after the hold swaps were chosen on the old
+  wires. Sign-off judges the result.
+- Mutants of the reset terms of clock-gate enables survive the bench
+  (doc/verification.rst): three in the mutants probe of commit b5409f9,
+  two in the release run, whose mutants check set the third aside by its
+  rule for a memory's idle pins. They change only when a gate opens, which
+  no output shows, and the bench may not reach inside the design.
 
 ## Targets and results
 
 Figures name the run record in runs/ that made them. Rows marked
-sixth-pass come from the clean checkout's build of commit 41cef8f, its top
-taken through the ECO's slew step of commit 72a7e24, fill, GDS and
-sign-off (its own-check figures equal the clean build's own,
-`runs/release-41cef8f-excerpt.txt`, but for one cell more, the slew
-buffer, and 0.0004 mW of full-load power); the
-rest from the fourth pass (lane RTL of a52b725, top flow at commit
-1c22f2a) or the placement record. Sign-off and own-check figures are read
-on the routed layout; the rest are flow estimates.
+vidalia_dpc-release come from the release run of commit d30de88; the rest
+from the fourth pass (lane RTL of a52b725, top flow at commit 1c22f2a) or
+the placement record. Sign-off and own-check figures are read on the
+routed layout; the rest are flow estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-sixth-pass |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks (the clean build before the slew step: FAIL on one pin's slew) | vidalia_dpc-sixth-pass |
-| Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps | vidalia_dpc-sixth-pass |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-release |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | vidalia_dpc-release |
+| Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps | vidalia_dpc-release |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS, sign-off | >= 0 | met (0 ps at a borrowing latch) / +4.6 ps (shift), +5.1 ps (func) | vidalia_dpc-sixth-pass |
-| Flat setup / hold WNS, both levels | >= 0 | met / +5.0 ps | vidalia_dpc-sixth-pass |
+| Top setup / hold WNS, sign-off | >= 0 | met (0 ps at a borrowing latch) / +4.6 ps (shift), +5.1 ps (func) | vidalia_dpc-release |
+| Flat setup / hold WNS, both levels | >= 0 | met / +5.0 ps | vidalia_dpc-release |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 536.1 ps flat | vidalia_dpc-sixth-pass |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 536.1 ps flat | vidalia_dpc-release |
 | Port to lane clock pin | <= 300 ps | 261.9 to 287.2 ps (flow, routed) | vidalia_dpc-fourth-pass |
 | Lane clock pin to lane flop | <= 270 ps | 219.6 to 254.4 ps (flow, routed) | vidalia_dpc-fourth-pass |
-| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 57.6 ps | vidalia_dpc-sixth-pass |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 94.2 to 101.7 ps early, flat (after the ECO's clock trim) | vidalia_dpc-sixth-pass |
-| Hold buffers | < 10% of cell area | 2.33% over all levels | vidalia_dpc-sixth-pass |
-| SLVT share | <= 28% of cells | lane 18.08%; top 14.26%; all 17.77% | vidalia_dpc-sixth-pass |
-| Muted standard-cell power | <= 15% of full load | 11.30% (7.27 of 64.35 mW) | vidalia_dpc-sixth-pass |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.063%, VSS 0.988% (lane and top added) | vidalia_dpc-sixth-pass |
+| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 57.6 ps | vidalia_dpc-release |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 94.2 to 101.7 ps early, flat (after the ECO's clock trim) | vidalia_dpc-release |
+| Hold buffers | < 10% of cell area | 2.33% over all levels | vidalia_dpc-release |
+| SLVT share | <= 28% of cells | lane 18.08%; top 14.26%; all 17.77% | vidalia_dpc-release |
+| Muted standard-cell power | <= 15% of full load | 11.30% (7.27 of 64.35 mW) | vidalia_dpc-release |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.063%, VSS 0.988% (lane and top added) | vidalia_dpc-release |
 | Lane starting utilization | 52% | 52.0% | placement |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,857 placed over all levels | vidalia_dpc-sixth-pass |
+| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,857 placed over all levels | vidalia_dpc-release |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
 
 ## Documents
