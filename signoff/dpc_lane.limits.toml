@@ -27,3 +27,9 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.050]
+
+# Outline at RTL freeze: 52% starting utilization of the synthesized lane,
+# 2:1 (95.5 x 48.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4700

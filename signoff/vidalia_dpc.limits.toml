@@ -85,3 +85,9 @@ min = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: eight lanes of 95.5 x 48.9 um in two rows of four
+# with channels of at most 12 um, at 1.6:1 (417.8 x 261.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 110000

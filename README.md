@@ -91,6 +91,7 @@ routed layout; the rest are flow estimates.
 | Muted standard-cell power | <= 15% of full load | 11.30% (7.27 of 64.35 mW) | vidalia_dpc-release |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.063%, VSS 0.988% (lane and top added) | vidalia_dpc-release |
 | Lane starting utilization | 52% | 52.0% | placement |
+| Die outline | lane <= 4,700 um2, top <= 110,000 um2 | lane 4,665.7 um2 (95.472 x 48.870 um); top 109,181.6 um2 (417.744 x 261.360 um) | vidalia_dpc-release |
 | Top channels | <= 12 um | 10.458 um | placement |
 | Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,857 placed over all levels | vidalia_dpc-release |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
