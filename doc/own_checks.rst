@@ -48,6 +48,11 @@ make command line, for example to run on the hand-off views.
    * - ``OWN_CLOCK_TREE_BUILT``
      - 1. Set it to 0 only on a placed database, where the clocks are
        ideal.
+   * - ``OWN_LANE_VIEWS``
+     - ``build/dpc_lane/views``, the lane's timing views for the top
+   * - ``OWN_LIBERTY``
+     - ``build/own-checks/liberty``, where the run-time copies of the
+       sequential cells are written
 
 Checks
 ------
@@ -66,10 +71,29 @@ Checks
        RC. One ``sta`` session per corner and mode.
      - both final netlists, each level's parasitics per corner (the
        lane's under every ``u_laneN``), the mode's SDC with the tree
-       built, kit Liberty and ``fakeram_256x128.lib``
+       built, kit Liberty (in ``shift``, the sequential cells from a
+       copy without the clock gate's condition) and
+       ``fakeram_256x128.lib``
      - on the placed design with ``tests/cases/bad_flat_timing``, whose
        SDC widens the ``clk_core`` setup uncertainty to 450 ps: setup
        WNS -364 ps, FAIL
+   * - ``setup-margins``, ``scripts/setup_margins.tcl``
+     - Setup slack over flop and memory inputs alone, at SS, not
+       negative, in each mode, at each level and flat. Latch endpoints
+       are left out, so no borrowed time enters the figure, and the
+       lane view's input pins count at the top. Reports the scan lockup
+       latches (their worst path and borrowed time), fails in ``shift``
+       unless a timed path reaches every latch and fails unless every
+       latch output ends at a scan input. Flat, in ``func``, it also
+       times T2 to ``dpc_pointer`` and ``dpc_pointer`` to the lanes' first
+       stage. Six ``sta`` sessions.
+     - as ``flat-timing`` at the slow corner; a level alone reads its own
+       netlist and parasitics, and the top reads the lane's slow view
+     - on the release build of commit d30de88 with
+       ``tests/cases/bad_flat_timing``, flat: WNS -415.8 ps over flops and
+       memories, T2 to ``dpc_pointer`` -4.9 ps and ``dpc_pointer`` to L1
+       -341.9 ps, FAIL; and without the lane's parasitics it fails for
+       want of that file
    * - ``clock-insertion``, ``scripts/clock_insertion.tcl``
      - Insertion delay at most 600 ps from the clock port to every flop
        and memory clock pin of ``clk_core`` and ``clk_cfg``, root mux and
@@ -134,6 +158,27 @@ offsets, so the three agree with each other. The table memory pins are
 the only scheduled group. Their latency serves two sides: the L1 row
 register to ``addr_in`` loses the offset in setup, and ``rd_out`` to L3
 gains it, as do ``ce_in``, ``we_in`` and ``wd_in`` in hold.
+
+Sign-off's setup figure for the top reads 0 ps wherever a scan lockup
+latch borrows, so ``setup-margins`` gives the margin of the flops and
+memories apart from the latches. The 38 lockup latches (``DLLx1``,
+``scan_lockup_*``) stand in the top's chains only, and each one's output
+reaches nothing but scan inputs (``SI`` or a lane's ``scan_in``). Each
+latch takes its data from a flop's ``QN``, which also drives functional
+logic, so with ``scan_en`` at 0 functional paths still reach every latch
+and borrow there. The paths that leave a latch end at scan inputs, which a
+flop ignores while ``scan_en`` is 0, and they are timed with the borrowed
+time added. A path from a latch to a flop therefore still counts in the
+figure, and on the release build of commit d30de88 the worst of them kept
+338.3 ps at the top and 319.3 ps flat.
+
+The kit's clock gate (``ICGx*``) carries the condition ``(ENA) + (!ENA *
+SE)`` on its clock arc, and OpenSTA then passes no edge through a gate
+whose ``SE`` is held at 1. In ``shift`` the checks therefore read the
+sequential cells from a copy without it, written to
+``build/own-checks/liberty`` (``OWN_LIBERTY``), as sign-off does with its
+own copy. With the kit's files, only 10 of the 38 lockup latches were
+reached by a shift path.
 
 Power is computed by ``report_power`` on the flat netlists with only the
 port drivers and loads taken from the SDC. The clocks are left out,

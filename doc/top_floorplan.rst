@@ -261,6 +261,24 @@ where they change to ``clk_core``. The latches are named
 synchronizers have no scan twin and stay off the chains, so no chain ends on
 a synchronizer.
 
+The scan pins stand together within 40 um of the middle of the south
+edge, while each chain's flops lie over its own lane column, so a chain
+head can stand up to 380 um from its pin. Repair used to buffer such a
+net on its placement estimate, and in the release run of commit d30de88
+the router took the last 330 um of the net from ``scan_in[12]`` on low
+metal: 401 ps of slew at the slow corner against the scan input's limit
+of 320 ps, which the timing ECO then mended with a buffer and a new
+detailed route of the whole top. The scan stage therefore buffers each
+scan input net by design, with a ``BUFx12f`` at the spine's south edge
+above the pin and one every 120 um along the spine and on to the head
+(``scan_port_buffer_CHAIN_N``). The port net, the buffers and the nets
+between them are kept from later repair. The last net, into the head,
+stays open to hold repair, because the scan inputs need up to 35 ps of
+hold in shift mode. Steps of 50 um with ``BUFx4`` cells were tried first:
+six stages took 375 ps at the slow corner, against the 400 ps budget that
+``scan_in`` keeps in functional mode, and missed setup by 68 ps at global
+route.
+
 The scan stage writes ``build/vidalia_dpc/reports/scan_chains.txt`` with
 each chain's length and polarity for the shift simulation. A lockup latch
 does not invert, so a chain inverts once for each flop that it holds.
@@ -322,7 +340,41 @@ Repair margins
 
 After the tree, repair works against the functional constraints with
 ``scan_en`` left free, so that shift paths into the scan inputs get hold
-repair too. These rules cover what the flow does not see:
+repair too, and after global routing a session of its own repairs hold in
+shift mode with the shift constraints. These rules cover what the flow
+does not see:
+
+* Each stage reads the constraints once its parasitics exist. The port
+  budgets follow the mean clock arrival at the port registers, measured
+  when the constraints are read, so the clock stage reads them again on
+  the built tree with its placement estimate, and the route stage after
+  global routing. The route stage reads them once before routing with
+  ideal budgets, as the clock stage does, because OpenSTA cannot replace a
+  budget given against a reference pin. Read before any wire, as the route
+  stage did up to commit d30de88, they took another reference register
+  than sign-off: on the fourth pass's routed database the sample hold read
+  +7.9 ps that way and -3.04 ps as sign-off read it. The route stage ends
+  by timing the routed top one corner a session, as sign-off does
+  (``flow/vidalia_dpc/port_report.tcl``), and writes hold from the sample
+  inputs at the fast corner and setup at the DAC outputs at the slow
+  corner to ``reports/5_route_ports.txt``.
+* Shift-mode hold is repaired after global routing
+  (``flow/vidalia_dpc/shift_hold.tcl``), on the global-route estimate at
+  both corners. The kit's clock gate carries the condition ``(ENA) +
+  (!ENA * SE)`` on its clock arc, and OpenSTA passes no edge through a
+  gate whose ``SE`` is held at 1, so with the kit's files every register
+  behind a gate would go untimed in shift mode. The session reads the
+  sequential cells from a run-time copy without that condition, written to
+  ``build/vidalia_dpc/lib``. A scan input or a lockup latch's data pin
+  under 5 ps gets a ``BUFx2`` beside the pin, which costs no functional
+  path, for up to three rounds. A register fed from a data port gets the
+  sample registers' 15 ps margin and at most one buffer, where its
+  functional setup slack, recorded at the end of the functional repair,
+  is at least 20 ps. Every other endpoint under 5 ps is listed in
+  ``reports/5_shift_hold.txt`` and left to the ECO. In functional mode
+  ``smp_*`` and ``axi_*`` are timed against the mean arrival of
+  ``clk_core`` or ``clk_cfg``, and in shift mode against that of
+  ``clk_scan``, so the same sample register keeps less hold in shift mode.
 
 * Slew and capacitance are repaired 30% and 20% inside Liberty's limits.
   Long nets between placement repair buffers came out of extraction up to
@@ -355,37 +407,34 @@ repair too. These rules cover what the flow does not see:
   repair on the legal placement, since legalizing the new buffers moved
   them off the places that repair had timed.
 * The routed top goes through a timing ECO before fill (``make
-  top-eco``, ``flow/vidalia_dpc/eco.tcl``). A cell on a path that misses
-  hold at any corner, in either mode, by less than a 4 ps margin takes
-  the next slower flavour of the same cell (SLVT to LVT, LVT to RVT) if
-  its recorded setup slack at the slow corner keeps 10 ps after a charge
-  of 10 ps a step; a last session undoes any swap on a path that then
-  misses setup. The flavours share outline, pins and metal, so no cell
-  moves and no wire changes, and the stage always ends (about five
-  minutes, eight sessions). The routed wires are extracted once, to a
-  file; the database written after extraction is not used, since
-  extraction rewrites the encoding of the wires and sign-off then failed
-  routing and drc on it (run record ``vidalia_dpc-fifth-pass``). Each session loads one mode and one corner,
-  as sign-off does, and reads the constraints after the extracted
-  parasitics: the port budgets follow the mean clock arrival, measured
-  when the constraints are read, and the earlier stages read them before
-  any wire exists. On the fourth pass's routed database the ECO read hold
-  of -3.04 ps at ``u_prefix/sample[54]`` in functional mode at the fast
-  corner, as sign-off did (-3.038 ps); with the constraints read first the
-  reference register moved and the same path read +7.9 ps. The sequential
-  cells are read from a run-time copy without the clock gate's enable
-  condition on its clock arc, because OpenSTA passes no edge through a gate
-  whose ``SE`` is held at 1: with the condition, shift mode at the fast
-  corner read +9.5 ps, without it -0.53 ps, as sign-off did (-0.5 ps). On
-  that database the ECO swapped 70 ``BUFx2`` cells from LVT to RVT in four
-  rounds (functional mode, fast corner) and left hold at +4.0 ps there and
-  +4.5 ps in shift mode, with setup unchanged (run record
-  ``vidalia_dpc-eco-trial``, not signed off). The earlier stages still
-  read the constraints first, and the flow's hold repair still leaves the
-  registers behind a gate untimed in shift mode; changing either reruns
-  the top from placement.
-* The AXI and scan inputs carry a 35 ps minimum delay in the flow only.
-  Sign-off also times them in shift mode, against the mean arrival of
-  ``clk_scan`` over both trees, which lies up to 30 ps ahead of their
-  registers' clock. The flow loads one mode, so hold repair leaves that
-  margin there instead.
+  top-eco``, ``flow/vidalia_dpc/eco.tcl``), one mode and one corner a
+  session, as sign-off judges them. It extracts the routed wires once, to
+  a file, records each cell's setup slack at the slow corner, buffers any
+  load pin whose routed slew is within 10% of its limit and routes again,
+  trims each memory clock to its scheduled offset, and then mends hold.
+  A cell on a path that misses hold at any corner, in either mode, by
+  less than a 4 ps margin takes the next slower flavour of the same cell
+  (SLVT to LVT, LVT to RVT) if its recorded setup slack keeps 10 ps after
+  a charge of 10 ps a step; a last session undoes any swap on a path that
+  then misses setup. The flavours share outline, pins and metal, so no
+  cell moves and no wire changes. The slew step runs ahead of the clock
+  trim and the hold sessions, so that both are chosen on the last wires;
+  where it buffers a pin, the detailed router routes every net of the top
+  again (26 minutes in the release run of commit d30de88), and the step
+  extracts and records the budget again. The database written after
+  extraction is never used, since extraction rewrites the encoding of the
+  wires and sign-off then failed routing and drc on it (run record
+  ``vidalia_dpc-fifth-pass``). Each session reads the constraints after
+  the extracted parasitics and the sequential cells from the run-time
+  copy, as the shift session at global route does. On the fourth pass's
+  routed database the ECO read hold of -3.04 ps at
+  ``u_prefix/sample[54]`` in functional mode at the fast corner, as
+  sign-off did (-3.038 ps), and shift mode at the fast corner read
+  -0.53 ps with the copy, as sign-off did (-0.5 ps), against +9.5 ps with
+  the kit's condition (run record ``vidalia_dpc-eco-trial``, not signed
+  off).
+* The AXI and scan inputs carry a 35 ps minimum delay in the functional
+  sessions of the flow. Sign-off also times them in shift mode, against
+  the mean arrival of ``clk_scan`` over both trees, which lies up to 30 ps
+  ahead of their registers' clock, and the clock stage loads the
+  functional mode only, so hold repair leaves that margin there.

@@ -36,6 +36,28 @@ proc ps {seconds} {
     return [expr {$seconds * 1e12}]
 }
 
+# Copy a sequential library without the clock gates' condition
+# The kit's clock gate arcs carry "when : (ENA) + (!ENA * SE)", and with
+# scan_en held at 1 the timer launches nothing from the registers behind a
+# gate, so shift mode reads the cells from a copy without that condition.
+proc ungated_copy {path} {
+    set folder [setting UNGATED_LIBERTY build/own-checks/liberty]
+    file mkdir $folder
+    set copy [file join $folder [file tail $path]]
+    set input [open $path]
+    set text [read $input]
+    close $input
+    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {$count == 0} {
+        abandon "no clock gate condition found in $path"
+    }
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    puts "$::check: copied [file tail $path] without its $count clock gate conditions"
+    return $copy
+}
+
 # Read both levels as one flat design
 # The lane netlist is linked under every u_laneN of the top, and each copy
 # gets the lane parasitics under its own instance path. With the tree
@@ -67,6 +89,9 @@ proc flat_read {corner mode {constrained 1}} {
             set path $kit/asap7sc7p5t_[format $part $vt $corner_name]
             if {![file readable $path]} {
                 abandon "Liberty $path is missing"
+            }
+            if {$mode eq "shift" && [string match *_SEQ_* $path]} {
+                set path [ungated_copy $path]
             }
             read_liberty $path
             incr libraries

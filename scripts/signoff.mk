@@ -18,6 +18,8 @@ OWN_LANE_REPORT ?= build/signoff/dpc_lane/report.json
 OWN_TOP_CHAINS ?= build/vidalia_dpc/reports/scan_chains.txt
 OWN_LANE_CHAINS ?= build/dpc_lane/reports/scan_chains.txt
 OWN_CLOCK_TREE_BUILT ?= 1
+OWN_LANE_VIEWS ?= build/dpc_lane/views
+OWN_LIBERTY ?= build/own-checks/liberty
 
 OWN_FLAT = TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
 	CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT)
@@ -28,7 +30,7 @@ OWN_SLOW = $(OWN_FLAT) TOP_SPEF=$(OWN_TOP_PARASITICS)/SS.spef LANE_SPEF=$(OWN_LA
 own_run = (set -o pipefail; mkdir -p $(OWN_LOGS); \
 	$(2) 2>&1 | tee $(OWN_LOGS)/$(1).log | grep -E '^([a-z_]+: |FIGURE )')
 
-OWN_TARGETS := flat-timing clock-insertion skew-schedule cell-mix muted-power ir-total scan-shift
+OWN_TARGETS := flat-timing clock-insertion skew-schedule cell-mix muted-power ir-total scan-shift setup-margins
 .PHONY: own-checks $(OWN_TARGETS)
 
 # Flat timing, one session for each corner and mode
@@ -38,7 +40,7 @@ flat-timing:
 		for mode in func shift; do \
 			$(call own_run,flat_timing_$${mode}_$${corner%%:*},FLAT_CORNER=$${corner%%:*} FLAT_MODE=$$mode $(OWN_FLAT) \
 				TOP_SPEF=$(OWN_TOP_PARASITICS)/$${corner#*:}.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/$${corner#*:}.spef \
-				$(OWN_STA) scripts/flat_timing.tcl) || status=1; \
+				UNGATED_LIBERTY=$(OWN_LIBERTY) $(OWN_STA) scripts/flat_timing.tcl) || status=1; \
 		done; \
 	done; \
 	exit $$status
@@ -73,6 +75,19 @@ scan-shift:
 		scripts/scan_shift.sh dpc_lane) || status=1; \
 	$(call own_run,scan_shift_top,TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
 		SCAN_REPORT=$(OWN_TOP_CHAINS) scripts/scan_shift.sh vidalia_dpc) || status=1; \
+	exit $$status
+
+# Setup margins over flops and memories at the slow corner, one session for each level and mode
+setup-margins:
+	@status=0; \
+	for level in lane top flat; do \
+		for mode in func shift; do \
+			$(call own_run,setup_margins_$${level}_$${mode},MARGINS_LEVEL=$$level MARGINS_MODE=$$mode $(OWN_SLOW) \
+				LANE_VIEWS=$(OWN_LANE_VIEWS) UNGATED_LIBERTY=$(OWN_LIBERTY) \
+				$(OWN_STA) scripts/setup_margins.tcl) || status=1; \
+		done; \
+	done; \
+	echo "setup_margins: SUMMARY $$([ $$status = 0 ] && echo PASS || echo FAIL) over every level and mode"; \
 	exit $$status
 
 # Run every check and fail at the end if any failed

@@ -11,15 +11,39 @@ set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "bu
 suppress_message STA 1212
 suppress_message STA 1111
 define_corners slow fast
+
+# Sequential cells for shift mode
+# The clock gate's arcs from CLK to GCLK hold only when ENA or SE is 1, and
+# OpenSTA passes no edge through a gate whose SE is held at 1, so in shift
+# mode every gated register would go untimed. A stage that times shift mode
+# sets seq_library_dir, and reads the sequential cells from a run-time copy
+# there without that condition.
+proc seq_library {vt tag} {
+    set name asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    set kit $::platform/lib/NLDM/$name
+    if {![info exists ::seq_library_dir]} { return $kit }
+    file mkdir $::seq_library_dir
+    set channel [open $kit]
+    set text [read $channel]
+    close $channel
+    set kept [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text ""]
+    if {$kept eq $text} { error "corners: no clock gate condition found in $name" }
+    set copy $::seq_library_dir/$name
+    set channel [open $copy w]
+    puts -nonewline $channel $kept
+    close $channel
+    return $copy
+}
+
 foreach vt {LVT RVT SLVT} {
     foreach {corner tag} {slow SS fast FF} {
         foreach lib [list \
-            asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
-            asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-            asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
-            asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
-            asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
-            read_liberty -corner $corner $platform/lib/NLDM/$lib
+            $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+            [seq_library $vt $tag] \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+            read_liberty -corner $corner $lib
         }
     }
 }

@@ -4,9 +4,10 @@
 # without a new wire. A cell on a failing hold path that has setup slack to
 # give takes the next slower flavour of the same cell (SLVT to LVT, LVT to
 # RVT). The flavours share outline, pins and metal, so the routing and
-# every other cell stay as they are. Only the last step, for the few pins
+# every other cell stay as they are. Only the slew step, for the few pins
 # whose routed slew is over the limit, adds buffers and routes their nets
-# again; with no such pin it changes nothing.
+# again; with no such pin it changes nothing. It runs before the clock trim
+# and the hold steps, so that those are chosen on the last wires.
 #
 # Each session loads one mode and one corner, as sign-off does: the port
 # budgets follow the mean clock arrival, whose reference register depends
@@ -16,6 +17,10 @@
 #
 #   ECO_STEP=record  functional mode, slow corner: extract, and record each
 #                    cell's setup slack as the budget that swaps may spend
+#   ECO_STEP=slew    functional mode, slow corner: buffer each load pin
+#                    whose routed slew is over the limit, route the changed
+#                    nets again, extract and record the budget again (the
+#                    one step that changes wires)
 #   ECO_STEP=clock   functional mode, slow corner: bring each memory's
 #                    clock back to its scheduled offset by swapping the
 #                    flavour of the buffers that serve that memory alone,
@@ -25,9 +30,6 @@
 #                    charge each swap to its cell's budget
 #   ECO_STEP=check   functional mode, slow corner: undo any swap on a path
 #                    that misses setup, and report
-#   ECO_STEP=slew    functional mode, slow corner: buffer each load pin
-#                    whose routed slew is over the limit, and route the
-#                    changed nets again (the one step that changes wires)
 #
 # A miss that no swap mends stays, and the stage reports it; sign-off
 # judges the result.
@@ -136,6 +138,12 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/vidalia_dpc.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Read the wires again after the constraints
+# Once the constraints have asked for a clock arrival, the timer keeps each
+# net's reduced model, which a later port load would not reach, so sign-off
+# reads its parasitics once more here, and so does the ECO.
+read_spef $spef
 
 # find_timing_paths gives the worst path of each path group, so the
 # figures take the least over the groups.
@@ -392,7 +400,7 @@ if {$step eq "check"} {
 # routes it and the new net. The detailed router then routes every net of
 # the top again from the global routes (sixth pass: four iterations, 34
 # minutes with 8 threads, 20 GB), so the step runs only where a pin is
-# over the limit, and sign-off times the new wires.
+# over the limit, and the later steps time the new wires.
 proc slew_violators {file} {
     set_max_transition $::eco(slew_limit) [current_design]
     report_check_types -max_slew -violators -digits 1 > $file
@@ -481,13 +489,19 @@ if {$step eq "slew"} {
     }
     write_db $::env(ECO_OUTPUT)
     puts "eco: wrote $::env(ECO_OUTPUT)"
-    # Time the result on fresh wires. Nothing is written after extraction.
+    # Time the result on fresh wires, and pass them on
+    # Extraction alone leaves the timer without the wires, so they are read
+    # back before the check. The later steps read the new parasitics and
+    # budget. No database is written after extraction.
     if {[llength $violators]} {
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
         set left [slew_violators $eco_dir/slew_after.rpt]
         puts "eco: [llength $left] pins over $eco(slew_limit) ps of slew or their Liberty limit after the repair"
         foreach violator $left { puts "eco: left [join $violator { }]" }
+        record_budget
     }
 }
 

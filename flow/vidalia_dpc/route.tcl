@@ -9,10 +9,7 @@ source flow/vidalia_dpc/corners.tcl
 source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc/tree_report.tcl
 source $platform/setRC.tcl
-set ::clock_tree_built 1
 read_sdc constraints/vidalia_dpc.func.sdc
-input_hold_margin
-design_slew_limit
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts(wire_layer)
@@ -26,6 +23,20 @@ set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustmen
 pin_access
 global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Retime the port budgets on the routed estimate
+# The port budgets follow the mean clock arrival at the port registers,
+# measured when the constraints are read. Read before any parasitics, as
+# this stage once did, they took another reference register than sign-off
+# does (11 ps apart at the fast corner in the fourth pass). OpenSTA cannot
+# replace a budget given against a reference pin, so the first reading
+# above keeps ideal budgets, as at the clock stage.
+set ::clock_tree_built 1
+read_sdc constraints/vidalia_dpc.func.sdc
+input_hold_margin
+design_slew_limit
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -50,19 +61,18 @@ tree_report $report_dir/5_global_route.rpt $lane_views/dpc_lane_slow.latency $la
 # nothing and no diode is placed.
 check_antennas -report_file $report_dir/5_antenna.rpt
 
+# Record the setup slack of the registers fed from the data ports
+# The shift session buffers one of these for hold only where it keeps the
+# setup guard in functional mode.
+set channel [open $top_build/5_port_setup.txt w]
+foreach path [find_timing_paths -from [get_ports -filter "direction == input" {smp_* axi_*}] \
+        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    puts $channel [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $channel
+
 # Save the global routes
-# Detailed routing runs with its own thread count, because its memory
-# grows with each thread (17 GB at four), so it can restart from here.
-write_db $top_build/5_global_route.odb
-puts "route: wrote $top_build/5_global_route.odb"
-
-# Route in detail
-set_thread_count $route(threads)
-detailed_route \
-    -output_drc $report_dir/5_route_drc.rpt \
-    -droute_end_iter $route(end_iteration) \
-    -verbose 1
-check_antennas -report_file $report_dir/5_antenna.rpt
-
-write_db $top_build/5_route.odb
-puts "route: wrote $top_build/5_route.odb"
+# Shift-mode hold is repaired in a session of its own, with the shift
+# constraints, before detailed routing.
+write_db $top_build/5_global_route_func.odb
+puts "route: wrote $top_build/5_global_route_func.odb"

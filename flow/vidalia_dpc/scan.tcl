@@ -157,11 +157,68 @@ proc lockup_latch {name data_net clock_net location} {
     return $output
 }
 
+# Buffer a port net by design
+# The scan pins stand together at the middle of the south edge, while the
+# flops of a chain lie over its own lane column, so a chain head can stand
+# 380 um from its pin. Repair buffered such a net on its placement estimate,
+# and in the release run of d30de88 the router took its last 330 um on low
+# metal, 401 ps of slew at the slow corner against 320. Buffers every
+# scan(port_step) from the spine's south edge to the head bound each wire,
+# and later repair leaves them and the port net as they are. The last net,
+# into the head, stays open to hold repair, because the scan inputs need up
+# to 35 ps of hold in shift mode.
+proc port_chain {chain port_net head} {
+    global scan
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $scan(port_chain_buffer)]
+    set port_x [lindex [centre [lindex [[lindex [$port_net getBTerms] 0] getBPins] 0]] 0]
+    set spine_y [expr {[[[$block findInst u_lane5] getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+    lassign $head head_x head_y
+    set step [ord::microns_to_dbu $scan(port_step)]
+    set corners [list [list $port_x $spine_y] [list $head_x $spine_y] [list $head_x $head_y]]
+    set points [list [lindex $corners 0]]
+    set walked 0
+    set next $step
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$next < $walked + $length} {
+            set fraction [expr {double($next - $walked) / $length}]
+            lappend points [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+            incr next $step
+        }
+        incr walked $length
+    }
+    if {[llength $points] > 1 && [distance [lindex $points end] $head] < $step / 2} {
+        set points [lrange $points 0 end-1]
+    }
+    lappend ::port_chain_nets $port_net
+    set net $port_net
+    set index 0
+    foreach point $points {
+        set name scan_port_buffer_${chain}_$index
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation {*}$point
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        if {$index > 0} { lappend ::port_chain_nets $net }
+        set net [odb::dbNet_create $block ${name}_y]
+        [$inst findITerm Y] connect $net
+        lappend ::port_chain_insts $inst
+        incr index
+    }
+    return [list $net $index]
+}
+
 # Stitch the chains
 set chain_count [expr {8 * $scan(chains_per_lane)}]
 set rows {}
 set latches {}
 set removed 0
+set port_buffer_count 0
+set port_chain_insts {}
+set port_chain_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set lane [expr {$chain / $scan(chains_per_lane)}]
     set lane_chain [expr {$chain % $scan(chains_per_lane)}]
@@ -183,9 +240,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last_point [expr {[llength $order] ? [lrange [lindex $order end] 1 2] : $port_point}]
     lappend order {*}[order_group $core_group $last_point]
 
-    # Free the port and the lane input
+    # Free the port and the lane input, and buffer the port net
     incr removed [strip_port_path $port_in $lane_in]
-    set previous [[$block findBTerm $port_in] getNet]
+    set head [expr {[llength $order] ? [lrange [lindex $order 0] 1 2] : [centre $lane_in]}]
+    lassign [port_chain $chain [[$block findBTerm $port_in] getNet] $head] previous port_buffers
+    incr port_buffer_count $port_buffers
 
     # Join each SI to the QN before it
     set tree ""
@@ -238,7 +297,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts [format "scan: chain %2d takes %2d top flops, %d lockup latches, then u_lane%d chain %d (%d flops)" \
         $chain [llength $order] [llength $chain_latches] $lane $lane_chain $lane_length]
 }
-puts "scan: $removed port buffers removed, [llength $latches] lockup latches added"
+puts "scan: $removed port buffers removed, $port_buffer_count placed on the scan input nets, [llength $latches] lockup latches added"
+
+# Keep repair off the scan input buffers
+foreach inst $port_chain_insts { $inst setDoNotTouch 1 }
+foreach net $port_chain_nets { $net setDoNotTouch 1 }
 
 # Remove tie cells left without a load
 set idle_ties {}

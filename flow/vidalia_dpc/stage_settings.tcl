@@ -8,6 +8,8 @@ set scan(chains_per_lane) 4
 set scan(lockup_latch) DLLx1_ASAP7_75t_L
 set scan(port_buffer) BUFx2_ASAP7_75t_L
 set scan(lane_report) build/dpc_lane/reports/scan_chains.txt
+set scan(port_chain_buffer) BUFx12f_ASAP7_75t_L
+set scan(port_step) 120.0
 
 # Clock tree
 set cts(root_buffer) BUFx12f_ASAP7_75t_L

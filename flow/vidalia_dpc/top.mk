@@ -121,7 +121,8 @@ TOP_LATE := flow/vidalia_dpc/stage_settings.tcl flow/vidalia_dpc/corners.tcl \
 TOP_SCAN_INPUTS := $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/scan.tcl flow/vidalia_dpc/libraries.tcl \
 	flow/vidalia_dpc/stage_settings.tcl build/dpc_lane/reports/scan_chains.txt
 TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl $(TOP_LATE)
-TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl $(TOP_LATE)
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl flow/vidalia_dpc/shift_hold.tcl \
+	flow/vidalia_dpc/detail_route.tcl flow/vidalia_dpc/port_report.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
 TOP_ECO_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/eco.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/5_eco.odb flow/vidalia_dpc/final.tcl flow/common/stream.py \
 	flow/vidalia_dpc/wire_shapes.py \
@@ -177,19 +178,26 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.hash
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/vidalia_dpc/cts.tcl
 	test -f $@
 
-# Global and detailed routing
+# Global routing and repair in each mode, then detailed routing
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/vidalia_dpc/route.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_shift_hold.log flow/vidalia_dpc/shift_hold.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_detail_route.log flow/vidalia_dpc/detail_route.tcl
+	rm -f $(TOP_BUILD)/reports/5_route_ports.txt
+	for corner in SS FF; do \
+		PORT_CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route_ports_$$corner.log \
+			flow/vidalia_dpc/port_report.tcl || exit 1; \
+	done
 	test -f $@
 
 # Timing ECO on the routed database: threshold-voltage swaps with no new
 # wire, one mode and corner a session as sign-off judges them: record the
-# setup budget, trim each memory clock to its scheduled offset, mend hold
-# in each mode at each corner, undo any swap on a path that misses setup,
-# then buffer and route again the few nets whose routed slew is over the
-# limit
-TOP_ECO_STEPS := record:func:SS clock:func:SS hold:func:FF hold:func:TT hold:func:SS \
-	hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS slew:func:SS
+# setup budget, buffer and route again any net whose routed slew is over
+# the limit, trim each memory clock to its scheduled offset, mend hold in
+# each mode at each corner on the last wires, and undo any swap on a path
+# that misses setup
+TOP_ECO_STEPS := record:func:SS slew:func:SS clock:func:SS hold:func:FF hold:func:TT hold:func:SS \
+	hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.hash
 	@mkdir -p $(TOP_BUILD)/eco
 	input=$(TOP_BUILD)/5_route.odb; \
