@@ -300,6 +300,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "scan: $removed port buffers removed, $port_buffer_count placed on the scan input nets, [llength $latches] lockup latches added"
 
 # Keep repair off the scan input buffers
+# Global connection skips a cell that is kept from changes, so the supplies
+# are joined first.
+global_connect
 foreach inst $port_chain_insts { $inst setDoNotTouch 1 }
 foreach net $port_chain_nets { $net setDoNotTouch 1 }
 
