@@ -148,6 +148,15 @@ Checks
        short, FAIL, and on the unstitched placed lane, where no pattern
        arrives, FAIL
 
+A further target, ``make fast-arcs`` (``scripts/liberty_arcs.py`` and
+``scripts/fast_arc_hold.tcl``), is a report that ``own-checks`` does not
+run. It lists the kit's simple cells whose timing arcs differ between
+corners, counts their instances over both levels, and fails if a hold path
+through one of them misses at the fast corner, flat, in either mode. With
+``tests/cases/bad_fast_arcs``, whose SDC widens the hold uncertainty to
+200 ps, it read -159.1 ps through ``XNOR2x2_ASAP7_75t_R`` on the release
+build of commit d30de88, FAIL.
+
 How the figures are measured
 ----------------------------
 

@@ -90,6 +90,21 @@ setup-margins:
 	echo "setup_margins: SUMMARY $$([ $$status = 0 ] && echo PASS || echo FAIL) over every level and mode"; \
 	exit $$status
 
+# Hold through the cells whose fast-corner arcs differ from the slow ones
+# A report outside own-checks: the list comes from the kit's Liberty, and
+# hold is judged flat at the fast corner in each mode.
+OWN_FAST_ARCS ?= build/own-checks/fast_arcs.txt
+.PHONY: fast-arcs
+fast-arcs:
+	@$(call own_run,liberty_arcs,python3 scripts/liberty_arcs.py $(OWN_FAST_ARCS)) || exit 1; \
+	status=0; \
+	for mode in func shift; do \
+		$(call own_run,fast_arc_hold_$$mode,FLAT_MODE=$$mode FAST_ARCS=$(OWN_FAST_ARCS) $(OWN_FLAT) \
+			TOP_SPEF=$(OWN_TOP_PARASITICS)/FF.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/FF.spef \
+			UNGATED_LIBERTY=$(OWN_LIBERTY) $(OWN_STA) scripts/fast_arc_hold.tcl) || status=1; \
+	done; \
+	exit $$status
+
 # Run every check and fail at the end if any failed
 own-checks:
 	@failed=""; \

@@ -41,22 +41,56 @@ report, a review or a failing test, named in its commit message.
   release build of commit d30de88 gave DEF equal to the sixth pass's at
   every stage of both levels, byte-equal GDS at both levels and the same
   sign-off figures. Builds at other thread counts were not compared.
-- The top's stages read the constraints before any parasitics, so the
-  port budgets, which follow the mean clock arrival measured when the
-  constraints are read, take another reference register than sign-off
-  does (11 ps at the fast corner in the fourth pass). The timing ECO reads
-  them after the extracted wires, as sign-off does, and mends what is left.
-- The flow's hold repair times shift mode through the functional
-  constraints with `scan_en` free, and the platform's clock-gate model
-  passes no edge while `SE` is held at 1, so registers behind a gate are
-  untimed in shift mode until the ECO, which reads a run-time copy without
-  that condition.
-- The flow's repair reads slew on global-route estimates only, and no
-  stage looked at slew after detailed routing until the ECO's slew step.
-  That step buffers the pins it finds, and the detailed router then routes
-  every net of the top again (34 minutes and 20 GB in the sixth pass, 26
-  minutes in the release run) after the hold swaps were chosen on the old
-  wires. Sign-off judges the result.
+- Up to commit d30de88 the top's route stage read the constraints before
+  any parasitics, so the port budgets took another reference register than
+  sign-off (11 ps at the fast corner in the fourth pass), the flow's hold
+  repair never loaded shift mode, and no stage looked at slew after
+  detailed routing. The timing ECO mended all three. The flow now reads
+  the constraints on the global-route estimate, repairs shift-mode hold in
+  a session of its own, and buffers the scan input nets by design
+  (doc/top_floorplan.rst). The clock stage still measures its port budgets
+  once, on the placement estimate before its repair, because OpenSTA
+  cannot replace a budget given against a reference pin in one session.
+- The shift-mode sessions of the flow and the ECO, and the own checks in
+  shift mode, read the kit's sequential cells from a run-time copy in
+  `build/` without the clock gate's condition `(ENA) + (!ENA * SE)`,
+  because OpenSTA passes no edge through a gate whose `SE` is held at 1.
+  This is a limitation of the timer with the kit's model, and the copy is
+  never committed. Up to commit d30de88 the own check `flat-timing` read
+  the kit's files in shift mode, so its shift figures left out every
+  register behind a gate.
+- A lone `openroad` session that extracts the routed wires leaves the timer
+  without them until the SPEF is read back. Up to commit d30de88 the ECO's
+  slew step checked its repair that way, so its report of no pin left over
+  the limit was not a measurement (sign-off measured the result).
+- The flow has no slew check of its own after detailed routing other than
+  the ECO's slew step. Where that step finds a pin, the detailed router
+  routes every net of the top again (26 minutes in the release run of
+  commit d30de88), before the clock trim and the hold sessions.
+- The kit's RVT fast-corner Liberty of the simple cells is a later release
+  (`asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407`, behind the 211120 name) than
+  the slow and typical ones. Seven of its cells (`HAxp5`, `XNOR2x1`,
+  `XNOR2x2`, `XNOR2xp5`, `XOR2x1`, `XOR2x2`, `XOR2xp5`) carry one extra
+  unconditional arc per input besides every arc that the slow corner has
+  (`scripts/liberty_arcs.py`). No fast arc is missing. With both corners in
+  one session, as in the flow, OpenSTA reports them (STA-1111) and keeps
+  only the arcs that the slow corner has, while sign-off and the own checks
+  read the fast corner alone, with them. Two of the seven are used,
+  `XNOR2x2_ASAP7_75t_R` (1,138 a lane, 63 in the top, 9,167 over all
+  levels) and `XOR2x2_ASAP7_75t_R` (340 a lane, 36 in the top, 2,756), and
+  on the release build of commit d30de88 the worst hold path through them
+  kept 32.9 ps at the fast corner flat in both modes (`make fast-arcs`),
+  against 5.0 ps for the worst path of all. Hold repair therefore never
+  has to work through them, and they are not kept out of it.
+- Sign-off's setup figure for the top reads 0 ps wherever a scan lockup
+  latch borrows. Each of the 38 lockup latches takes its data from a flop
+  output that also drives functional logic, so functional paths reach it
+  with `scan_en` at 0, and its output ends only at scan inputs, which a
+  flop ignores in functional mode. The own check `setup-margins` gives the
+  margin over flops and memories without latch endpoints, which the
+  targets table quotes. Paths from a latch to a flop's scan input still
+  carry the borrowed time into that figure; they kept over 300 ps in the
+  release run of commit d30de88.
 - Mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
