@@ -138,11 +138,15 @@ runs are named by their plusargs (``+test=mute`` is the run ``mute``).
      - The offsets leave T2 at the west end and cross about 200 um to
        ``dpc_pointer`` before its add, then up to 250 um to a lane. The
        plan's budget counted only the second wire.
-     - open
-     - Left at one cycle until placed timing says otherwise. About 450 um
-       of repeated wire, the 6-bit add and a register come to roughly
-       350 ps of the 889 ps period. A spare stage stays available.
-     - placed and flat timing of the path T2 to ``dpc_pointer`` to L1
+     - closed
+     - Left at one cycle. About 450 um of repeated wire, the 6-bit add and
+       a register come to roughly 350 ps of the 889 ps period, and the
+       routed design keeps the margin: flat setup slack at the slow corner
+       is +421.8 ps from T2 to ``dpc_pointer`` and +86.7 ps from
+       ``dpc_pointer`` to the lanes' first stage (release run of commit
+       d7a5197).
+     - placed and flat timing of the path T2 to ``dpc_pointer`` to L1; own
+       check ``setup-margins``
    * - 16
      - A lane receives only its own pointer, so with *P* = 0 while muted
        odd lanes would show cells 0 to 31 and even lanes cells 32 to 63.

@@ -178,6 +178,22 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,359.2 (cells), 109,182 die
+   * - lane, release run of d7a5197 from a clean checkout (``vidalia_dpc-closure``)
+     - GDS, SIGNOFF PASS
+     - +35.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,567 (cells), 4,666 die
+   * - top, release run of d7a5197 from a clean checkout, no ECO swap or slew buffer (``vidalia_dpc-closure``)
+     - GDS, SIGNOFF PASS
+     - met (0 ps at a borrowing latch)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,359.2 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

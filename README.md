@@ -12,15 +12,17 @@ configuration slave.
 
 ![Routed lane partition (sixth pass, clean checkout of commit 41cef8f)](runs/dpc_lane.png)
 
-![Routed top (sixth pass, after the timing ECO with its slew step), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
+![Routed top (release run of commit d7a5197, after the timing ECO), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
 
 **Status: signed off.** One `make signoff` from a clean checkout of
-commit d30de88 (2026-12-25, 19:19 to 23:10 UTC, 3 h 51 min, exit status
-0) gave SIGNOFF PASS at both levels (lane 27 checks, top 31) and every own
-check passed (run record `runs/vidalia_dpc-release.rst`, excerpt
-`runs/release-d30de88-excerpt.txt`). Its layouts are equal to the sixth
-pass's signed-off ones at every stage, so the pictures above, drawn from
-that pass, show this build too.
+commit d7a5197 (2026-12-26, 02:29 to 05:57 UTC, 3 h 28 min, exit status 0)
+gave SIGNOFF PASS at both levels (lane 28 checks, top 31) and every own
+check passed (run record `runs/vidalia_dpc-closure.rst`, excerpt
+`runs/release-d7a5197-excerpt.txt`). In that run the timing ECO placed no
+slew buffer and made no hold swap; its only changes are four memory clock
+trims. The lane picture comes from the sixth pass (commit 41cef8f), whose
+lane layout the later release runs equalled, and the top picture from this
+run.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -91,6 +93,13 @@ report, a review or a failing test, named in its commit message.
   targets table quotes. Paths from a latch to a flop's scan input still
   carry the borrowed time into that figure; they kept over 300 ps in the
   release run of commit d30de88.
+- The clock stage's setup repair may swap the flavour of cells on the
+  `clk_core` trunk. In the release run of commit d7a5197 it took the root
+  mux, the driver and the output bank's gate chain from LVT to SLVT, which
+  brought the output bank's registers about 40 ps earlier than the
+  balance intended, and flat skew rose from 57.6 to 89.1 ps (limit
+  100 ps). Keeping repair off the clock network was not tried, because it
+  changes the top after the tree and needs another release run.
 - Mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
@@ -100,34 +109,34 @@ report, a review or a failing test, named in its commit message.
 ## Targets and results
 
 Figures name the run record in runs/ that made them. Rows marked
-vidalia_dpc-release come from the release run of commit d30de88; the rest
+vidalia_dpc-closure come from the release run of commit d7a5197; the rest
 from the fourth pass (lane RTL of a52b725, top flow at commit 1c22f2a) or
 the placement record. Sign-off and own-check figures are read on the
 routed layout; the rest are flow estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | vidalia_dpc-release |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks | vidalia_dpc-release |
-| Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps | vidalia_dpc-release |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | vidalia_dpc-closure |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | vidalia_dpc-closure |
+| Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps | vidalia_dpc-closure |
 | Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS, sign-off | >= 0 | met (0 ps at a borrowing latch) / +4.6 ps (shift), +5.1 ps (func) | vidalia_dpc-release |
-| Flat setup / hold WNS, both levels | >= 0 | met / +5.0 ps | vidalia_dpc-release |
+| Top setup / hold WNS | >= 0 | setup over flops and memories +53.8 ps func, +788.7 ps shift (sign-off reads 0 ps at a borrowing scan lockup latch); hold +5.3 ps in both modes | vidalia_dpc-closure |
+| Flat setup / hold WNS, both levels | >= 0 | setup over flops and memories +10.2 ps func, +788.7 ps shift; hold +5.0 ps in both modes | vidalia_dpc-closure |
 | Throughput | 8 samples per cycle | 8 | bench run workload |
 | Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 536.1 ps flat | vidalia_dpc-release |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 525.5 ps flat | vidalia_dpc-closure |
 | Port to lane clock pin | <= 300 ps | 261.9 to 287.2 ps (flow, routed) | vidalia_dpc-fourth-pass |
 | Lane clock pin to lane flop | <= 270 ps | 219.6 to 254.4 ps (flow, routed) | vidalia_dpc-fourth-pass |
-| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 57.6 ps | vidalia_dpc-release |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 94.2 to 101.7 ps early, flat (after the ECO's clock trim) | vidalia_dpc-release |
-| Hold buffers | < 10% of cell area | 2.33% over all levels | vidalia_dpc-release |
-| SLVT share | <= 28% of cells | lane 18.08%; top 14.26%; all 17.77% | vidalia_dpc-release |
-| Muted standard-cell power | <= 15% of full load | 11.30% (7.27 of 64.35 mW) | vidalia_dpc-release |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.063%, VSS 0.988% (lane and top added) | vidalia_dpc-release |
+| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 89.1 ps | vidalia_dpc-closure |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 95.2 to 103.5 ps early, flat (after the ECO's clock trim) | vidalia_dpc-closure |
+| Hold buffers | < 10% of cell area | 2.33% over all levels | vidalia_dpc-closure |
+| SLVT share | <= 28% of cells | lane 18.08%; top 14.32%; all 17.77% | vidalia_dpc-closure |
+| Muted standard-cell power | <= 15% of full load | 11.33% (7.2940 of 64.4011 mW) | vidalia_dpc-closure |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.064%, VSS 0.988% (lane and top added) | vidalia_dpc-closure |
 | Lane starting utilization | 52% | 52.0% | placement |
-| Die outline | lane <= 4,700 um2, top <= 110,000 um2 | lane 4,665.7 um2 (95.472 x 48.870 um); top 109,181.6 um2 (417.744 x 261.360 um) | vidalia_dpc-release |
+| Die outline | lane <= 4,700 um2, top <= 110,000 um2 | lane 4,665.7 um2 (95.472 x 48.870 um); top 109,181.6 um2 (417.744 x 261.360 um) | vidalia_dpc-closure |
 | Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,857 placed over all levels | vidalia_dpc-release |
+| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,989 placed over all levels | vidalia_dpc-closure |
 | TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
 
 ## Documents
@@ -172,7 +181,7 @@ sign-off of both levels and the four-state run after reset. It prints
 | `make bench` | the testbench on the RTL under signoff |
 | `bash scripts/run_bench.sh` | the same runs directly in Verilator, for development |
 | `make lane-final`, `make top-final` | one level to GDS |
-| `make top-eco` | the timing ECO on the routed top (threshold-voltage swaps, no new wire), which `make top-final` runs before fill |
+| `make top-eco` | the timing ECO on the routed top (a slew buffer where a routed pin needs one, memory clock trims and threshold-voltage swaps), which `make top-final` runs before fill |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the own scripts |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the skew schedule |
 
