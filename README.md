@@ -80,7 +80,7 @@ report, a review or a failing test, named in its commit message.
   read the fast corner alone, with them. Two of the seven are used,
   `XNOR2x2_ASAP7_75t_R` (1,138 a lane, 63 in the top, 9,167 over all
   levels) and `XOR2x2_ASAP7_75t_R` (340 a lane, 36 in the top, 2,756), and
-  on the release build of commit d30de88 the worst hold path through them
+  on the release builds of commits d30de88 and d7a5197 the worst hold path through them
   kept 32.9 ps at the fast corner flat in both modes (`make fast-arcs`),
   against 5.0 ps for the worst path of all. Hold repair therefore never
   has to work through them, and they are not kept out of it.
