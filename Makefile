@@ -9,9 +9,10 @@ SIGNOFF_THREADS ?= 8
 -include flow/dpc_lane/lane.mk
 -include flow/vidalia_dpc/top.mk
 -include scripts/signoff.mk
+-include scripts/handoff.mk
 
 .PHONY: help lock bench mutants coverage ci-function early-lane early-top xcheck \
-	signoff signoff-lane signoff-top handoff-all ci
+	signoff signoff-lane signoff-top release release-lane release-top ci
 
 help:
 	@echo "make bench          testbench on the RTL under signoff"
@@ -21,6 +22,7 @@ help:
 	@echo "make top-place      top synthesis, floorplan and placement"
 	@echo "make top-final      top to GDS"
 	@echo "make signoff        both levels from a clean checkout to GDS, signoff and own checks"
+	@echo "make release        after make signoff: signoff's release bars at both levels and the hand-off"
 	@echo "make ci             what CI runs on every landing"
 
 # RTL checks under signoff
@@ -71,6 +73,21 @@ signoff:
 	else status=1; echo "signoff: the top has no GDS; its sign-off and the own checks did not run"; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL (see the lines above)"; fi; \
 	exit $$status
+
+# Release bars at both levels and the hand-off, on the build of make signoff
+# Each level's release run writes a folder of its own, so that the top's
+# levels check still reads the lane verdict of the ordinary run.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory -j3 release-lane release-top handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: FAIL (see the lines above)"; else echo "release: PASS"; fi; \
+	exit $$status
+
+release-lane:
+	signoff run signoff/dpc_lane.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/dpc_lane.release
+
+release-top:
+	signoff run signoff/vidalia_dpc.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc.release
 
 # What CI runs on every landing
 ci:

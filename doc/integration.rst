@@ -9,27 +9,139 @@ the hand-off so that flat timing can be repeated.
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/``.
+``make handoff`` builds every view into ``build/handoff/`` from the final
+layout of both levels, reads each one back and lists the files in a
+manifest. The manifest of each release is committed as
+``runs/handoff-COMMIT.txt``, with the size, the SHA-256 checksum and the
+make target of every file.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - Layout
+     - Files
+     - Make target
+   * - Layout, lanes merged
      - ``vidalia_dpc.gds``, ``dpc_lane.gds``
+     - ``top-handoff``, ``lane-handoff``
    * - Abstract
      - ``vidalia_dpc.lef``, ``dpc_lane.lef``
+     - ``top-handoff``, ``lane-handoff``
    * - Timing
-     - ``vidalia_dpc_{slow,typical,fast}.lib``, the same for ``dpc_lane``
-   * - Netlist
+     - ``vidalia_dpc_{slow,typical,fast}.lib``, ``dpc_lane_{slow,typical,fast}.lib``
+     - ``top-handoff``, ``lane-handoff``
+   * - Netlist, without fill and tap cells
      - ``vidalia_dpc.v``, ``dpc_lane.v``
+     - ``top-handoff``, ``lane-handoff``
    * - Parasitics
      - ``vidalia_dpc_{slow,fast}.spef``, ``dpc_lane_{slow,fast}.spef``
+     - ``top-handoff``, ``lane-handoff``
    * - Constraints
-     - ``vidalia_dpc.func.sdc``, ``vidalia_dpc.shift.sdc``
+     - ``vidalia_dpc_{slow,typical,fast}.{func,shift}.sdc``
+     - ``handoff-sdc``
    * - Skew schedule
-     - ``skew_schedule.csv``
+     - ``skew_schedule.csv``, ``skew_schedule.rst``
+     - ``handoff-schedule``
+   * - Clock latency at the port registers
+     - ``port_latency.csv``, ``port_latency.rst``
+     - ``handoff-latency``
+
+The platform has one extraction rule set, so the slow and fast SPEF files
+hold the same parasitics, and the corners differ in their cells only. The
+table memory (``fakeram_256x128``) has a typical timing view and an
+abstract layout only. Its cells in the GDS are empty, and every figure of
+a path into or out of a memory is an estimate.
+
+Before the manifest is written, ``make handoff`` reads every view back
+and fails on any error or warning:
+
+- both LEF abstracts and all six Liberty files in OpenROAD, with the
+  pins of each timing view compared with its abstract,
+- the top netlist linked against the kit, the memory and the lane's
+  views, with eight lanes and eight memories and no fill or tap cell,
+  and the lane netlist linked against the kit,
+- both GDS files in KLayout: one top cell of the right name, an outline
+  equal to the abstract's size, and eight merged lanes in the top.
+
+Note that the lane's timing views list ``VDD`` and ``VSS`` as plain
+inputs of zero capacitance. Leave them unconnected in timing.
+
+Constraints
+-----------
+
+The constraints that sign-off reads give each port budget against the
+mean clock arrival at the block's registers, through a helper of the
+sign-off tool that your timer does not have. The hand-off constraints are
+written from a timing session of the final layout instead, one file for
+each mode and corner, with every port delay resolved to a number against
+the clock at the port. A number can equal the registers' latency at one
+corner only, so use the file of the corner that you time.
+
+Each delay is the budget plus the clock latency of one reference register
+near the mean (minus it at outputs), with the late arrival in ``-max``
+and the early one in ``-min``. The header of each file names the register
+and gives its arrivals. For the functional mode they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Reference register
+     - Early (ps)
+     - Late (ps)
+     - Mean over the top's registers (ps)
+   * - SS
+     - ``clk_core``
+     - ``u_output_bank/dac_sel[332]``
+     - 387.4
+     - 451.7
+     - 419.5 (1,003)
+   * - SS
+     - ``clk_cfg``
+     - ``u_axi_slave/stage_data[19]``
+     - 457.8
+     - 522.4
+     - 490.1 (213)
+   * - TT
+     - ``clk_core``
+     - ``u_output_bank/dac_sel[89]``
+     - 296.2
+     - 343.9
+     - 320.0
+   * - TT
+     - ``clk_cfg``
+     - ``u_axi_slave/stage_data[104]``
+     - 336.6
+     - 383.0
+     - 359.8
+   * - FF
+     - ``clk_core``
+     - ``u_output_bank/dac_sel[271]``
+     - 246.4
+     - 284.5
+     - 265.5
+   * - FF
+     - ``clk_cfg``
+     - ``u_axi_slave/stage_data[125]``
+     - 265.9
+     - 301.6
+     - 283.7
+
+In scan shift, ``clk_scan`` refers to ``u_prefix/sum[4]`` at SS (428.9 and
+497.2 ps), ``u_prefix/prev_code[0]`` at TT (323.4 and 373.4 ps) and
+``u_output_bank/dac_sel[84]`` at FF (264.7 and 305.1 ps). The files set
+every clock propagated, so they are meant for the routed block only.
+
+``make handoff`` reads each file back in a new ``sta`` session that never
+loads the sign-off helper, with the hand-off netlist, parasitics and lane
+views, and compares the worst setup and hold slack of every data port
+with those of the committed constraints. It fails on any difference over
+1 ps. On the release build of commit d7a5197 every port of every mode and
+corner agreed within 0.001 ps, and the output slacks equal sign-off's
+(DAC setup 63.24 ps at SS, hold 38.31 ps at FF). An input delay given
+against a reference register gets no credit for clock reconvergence
+pessimism in OpenSTA, so the plain numbers lose nothing.
 
 Clocks
 ------
@@ -40,12 +152,68 @@ times every path between them in one ``clk_core`` period and has no
 synchronizer on them. ``clk_scan`` is used only in scan shift, with
 ``scan_mode`` at 1.
 
-Port timing refers to the clock at the block's own port registers, not at
-its clock pins. The interpolator's launch clock and the serializer's
-capture clock must arrive with the same latency as the block's tree. The
-measured mean latency of each release is given in the README's table of
-results. If your clock tree cannot match it, the block's latency can be
-moved within its 150 ps offset limit, which needs a new release.
+Port timing refers to the clock at the block's own registers, not at its
+clock pins. The interpolator's launch clock and the serializer's capture
+clock must arrive with the latency of the block's port registers, which
+``make handoff`` measures flat for each release (``port_latency.rst``).
+On the release build of commit d7a5197 the late arrival of the rising
+edge was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Count
+     - Mean SS (ps)
+     - Spread SS (ps)
+     - Mean FF (ps)
+     - Spread FF (ps)
+   * - Sample inputs
+     - ``clk_core``
+     - 129
+     - 473.1
+     - 466.1 to 480.9
+     - 294.3
+     - 287.7 to 301.2
+   * - DAC outputs
+     - ``clk_core``
+     - 592
+     - 443.9
+     - 434.4 to 451.7
+     - 284.3
+     - 278.1 to 290.1
+   * - AXI inputs
+     - ``clk_cfg``
+     - 203
+     - 520.4
+     - 517.1 to 525.5
+     - 301.3
+     - 298.2 to 304.9
+   * - AXI outputs
+     - ``clk_cfg``
+     - 40
+     - 520.0
+     - 517.1 to 525.5
+     - 300.5
+     - 298.2 to 304.9
+
+If your clock tree cannot match these, the block's latency can be moved
+within its 150 ps offset limit, which needs a new release.
+
+Skew schedule
+-------------
+
+The eight table memories are clocked 100 ps ahead of the balanced
+``clk_core`` latency, so that their address, enable and data pins meet
+hold without buffers and the read data gain the same time towards the
+lanes. The schedule is a generated table, ``skew_schedule.rst``, with one
+row for each memory clock pin (intended and achieved latency, offset, and
+the worst setup and hold slack into the memory and out of it), one for
+the balanced ``clk_core`` group and one for ``clk_cfg``, at SS and, for
+information, at FF. The copy from the release run is in
+doc/skew_schedule.rst. ``make handoff`` fails when a memory is missing or
+a pin is more than 20 ps off its intent.
 
 Resets
 ------

@@ -67,8 +67,9 @@ Checks
      - Seen to fail
    * - ``flat-timing``, ``scripts/flat_timing.tcl``
      - Setup and hold slack not negative across the hierarchy, in
-       ``func`` and ``shift``, at SS with maximum RC and FF with minimum
-       RC. One ``sta`` session per corner and mode.
+       ``func`` and ``shift``, at SS and at FF. The platform has one
+       extraction rule set, so both corners read the same parasitics. One
+       ``sta`` session per corner and mode.
      - both final netlists, each level's parasitics per corner (the
        lane's under every ``u_laneN``), the mode's SDC with the tree
        built, kit Liberty (in ``shift``, the sequential cells from a
@@ -105,11 +106,17 @@ Checks
    * - ``skew-schedule``, ``scripts/skew_schedule.tcl``
      - Every pin of a scheduled group within 20 ps of its intended offset
        and within 150 ps of the balanced latency, which is the mean
-       latency of all ``clk_core`` flops. Writes
-       ``build/handoff/skew_schedule.csv``.
-     - as ``clock-insertion``
+       latency of all ``clk_core`` flops, and all eight memory clock pins
+       present. Judged at SS; a first session at FF gives the figures
+       beside it. Writes the schedule table, one row for each memory
+       clock pin with the worst setup and hold slack into the memory and
+       out of it, and rows for ``clk_core`` and ``clk_cfg``, to
+       ``build/own-checks/skew_schedule.{csv,rst}``.
+     - as ``clock-insertion``, then the same at FF
      - on the placed design: memory clock offsets of -1950 to -8304 ps
-       against the intended -100 ps, FAIL
+       against the intended -100 ps, FAIL; and with
+       ``tests/cases/bad_skew_schedule``, whose copy of the top netlist
+       renames ``u_sram7/u_ram``: 7 clock pins match (expected 8), FAIL
    * - ``cell-mix``, ``scripts/cell_mix.tcl``
      - Hold-buffer area under 10% of cell area over all levels. SLVT at
        most 28% of cells in the lane, in the top and over all levels,
@@ -156,6 +163,52 @@ through one of them misses at the fast corner, flat, in either mode. With
 ``tests/cases/bad_fast_arcs``, whose SDC widens the hold uncertainty to
 200 ps, it read -159.1 ps through ``XNOR2x2_ASAP7_75t_R`` on the release
 build of commit d30de88, FAIL.
+
+Hand-off read-back
+------------------
+
+``make handoff`` (doc/integration.rst) runs four scripts of its own on the
+views that it writes, and fails if any of them fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Script
+     - Checks
+     - Seen to fail
+   * - ``scripts/handoff_sdc.tcl`` and ``scripts/sdc_readback.tcl``
+     - Each hand-off constraints file holds no ``source``, variable or
+       sign-off helper, and in a new ``sta`` session without the helper,
+       with the hand-off netlist, parasitics and lane view, gives every
+       data port the worst setup and hold slack of the committed
+       constraints within 1 ps. One session each for every mode and
+       corner.
+     - with ``tests/cases/bad_handoff_sdc``, which moves the sample input
+       delay 5 ps: 129 ports differ by 5.001 ps, FAIL
+   * - ``scripts/port_latency.tcl``
+     - Clock arrival at the sample input, DAC output and AXI registers,
+       flat, at SS and FF. Fails on an empty bank or an arrival that is
+       not a positive number.
+     - with ``tests/cases/bad_port_latency``, whose constraints hold
+       ``scan_mode`` at 1 in functional mode: no ``clk_core`` register
+       found, FAIL
+   * - ``scripts/handoff_views.tcl``
+     - Both LEF and all six Liberty files read with no warning, the pins
+       of each timing view equal to its abstract's, the top netlist
+       linked against the kit, the memory and the lane's views with eight
+       lanes, eight memories and no fill or tap cell, and the lane
+       netlist linked against the kit.
+     - on the top netlist that the flow wrote up to commit d7a5197,
+       which held 1,768,536 fill and tap cells: FAIL; and with
+       ``tests/cases/bad_handoff_views``, which renames a pin in the
+       lane's fast view, FAIL
+   * - ``scripts/handoff_gds.py``
+     - Each GDS has one top cell of the design's name and an outline
+       equal to its abstract's size, and the top holds eight merged
+       lanes and eight memories.
+     - with ``tests/cases/bad_handoff_views``, which gives the lane's
+       layout the top's file name, FAIL
 
 How the figures are measured
 ----------------------------

@@ -26,7 +26,8 @@ if {[catch {
         foreach pin $pins {
             set name [get_full_name $pin]
             set arrival [get_property $pin arrival_max_rise]
-            if {![string is double -strict $arrival]} {
+            # An unclocked pin reads 0, which must not pass as a short tree
+            if {![string is double -strict $arrival] || $arrival <= 0} {
                 abandon "no $clock arrival at $name"
             }
             if {$arrival > [lindex $worst 0]} {

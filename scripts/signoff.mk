@@ -49,9 +49,13 @@ flat-timing:
 clock-insertion:
 	@$(call own_run,clock_insertion,$(OWN_SLOW) $(OWN_STA) scripts/clock_insertion.tcl)
 
-# Skew schedule, also written as the hand-off table
+# Skew schedule, judged at the slow corner with the fast figures beside it
 skew-schedule:
-	@$(call own_run,skew_schedule,$(OWN_SLOW) SCHEDULE_CSV=build/handoff/skew_schedule.csv \
+	@$(call own_run,skew_schedule_fast,SCHEDULE_CORNER=fast $(OWN_FLAT) \
+		TOP_SPEF=$(OWN_TOP_PARASITICS)/FF.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/FF.spef \
+		SCHEDULE_FAST=build/own-checks/skew_schedule_FF.csv $(OWN_STA) scripts/skew_schedule.tcl) && \
+	$(call own_run,skew_schedule,$(OWN_SLOW) SCHEDULE_FAST=build/own-checks/skew_schedule_FF.csv \
+		SCHEDULE_CSV=build/own-checks/skew_schedule.csv SCHEDULE_RST=build/own-checks/skew_schedule.rst \
 		$(OWN_STA) scripts/skew_schedule.tcl)
 
 # Hold buffers, SLVT share and cell count

@@ -12,7 +12,15 @@ source flow/vidalia_dpc/tree_report.tcl
 set lane_flops [lindex [exec awk {$1 == "chain" && NF == 8 {sum += $5} END {print sum}} $scan(lane_report)] 0]
 
 # Write the netlist without fill and taps
-write_verilog $handoff/vidalia_dpc.v
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $handoff/vidalia_dpc.v
 puts "handoff: wrote $handoff/vidalia_dpc.v"
 
 # Extract the routed wires
@@ -23,11 +31,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow fast} {
     write_spef $handoff/vidalia_dpc_$corner.spef
     puts "handoff: wrote $handoff/vidalia_dpc_$corner.spef"
-}
-
-# Copy the constraints of both modes
-foreach mode {func shift} {
-    file copy -force constraints/vidalia_dpc.$mode.sdc $handoff/vidalia_dpc.$mode.sdc
 }
 
 # Time the final layout in functional mode

@@ -133,9 +133,9 @@ TOP_HANDOFF := $(TOP_BUILD)/handoff
 TOP_HANDOFF_FILES := $(TOP_HANDOFF)/vidalia_dpc.v $(TOP_HANDOFF)/vidalia_dpc_slow.spef \
 	$(TOP_HANDOFF)/vidalia_dpc_fast.spef $(TOP_HANDOFF)/vidalia_dpc.gds $(TOP_HANDOFF)/vidalia_dpc.lef \
 	$(TOP_HANDOFF)/vidalia_dpc_slow.lib $(TOP_HANDOFF)/vidalia_dpc_typical.lib \
-	$(TOP_HANDOFF)/vidalia_dpc_fast.lib $(TOP_HANDOFF)/vidalia_dpc.func.sdc $(TOP_HANDOFF)/vidalia_dpc.shift.sdc
+	$(TOP_HANDOFF)/vidalia_dpc_fast.lib
 
-.PHONY: top-scan top-cts top-route top-eco top-final top-handoff handoff
+.PHONY: top-scan top-cts top-route top-eco top-final top-handoff
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
@@ -235,13 +235,6 @@ $(TOP_HANDOFF_FILES) &: $(TOP_BUILD)/handoff.hash
 			flow/vidalia_dpc/write_views.tcl || exit 1; \
 	done
 	test -s $(TOP_HANDOFF)/vidalia_dpc.lef
-
-# Both levels' views in one folder for chip integration
-handoff: $(TOP_HANDOFF_FILES) lane-handoff
-	@mkdir -p build/handoff
-	cp $(TOP_HANDOFF_FILES) build/handoff/
-	cp build/dpc_lane/handoff/dpc_lane.* build/dpc_lane/handoff/dpc_lane_*.* build/handoff/
-	@echo "handoff: views of both levels in build/handoff"
 
 # Layout pictures of the placed and the final top
 .PHONY: top-picture

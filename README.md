@@ -100,6 +100,18 @@ report, a review or a failing test, named in its commit message.
   balance intended, and flat skew rose from 57.6 to 89.1 ps (limit
   100 ps). Keeping repair off the clock network was not tried, because it
   changes the top after the tree and needs another release run.
+- The hand-off constraints give each port delay as a number against the
+  clock at the port, and a number equals the port registers' latency at
+  one corner only, so there is one file for each mode and corner (six in
+  all) rather than one for each mode. The reference register also
+  differs between corners. Up to commit d7a5197 `make handoff` copied the
+  committed constraints, which no timer without the sign-off helper can
+  read, and wrote a top netlist that held every fill and tap cell
+  (1,768,536 instances).
+- The lane's timing views list `VDD` and `VSS` as plain inputs of zero
+  capacitance, and the top's views do not. The cause in the lane's view
+  session was not looked into. Sign-off and the top flow leave the two
+  pins unconnected, and an integrator's timer may warn about them.
 - Mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
@@ -183,7 +195,11 @@ sign-off of both levels and the four-state run after reset. It prints
 | `make lane-final`, `make top-final` | one level to GDS |
 | `make top-eco` | the timing ECO on the routed top (a slew buffer where a routed pin needs one, memory clock trims and threshold-voltage swaps), which `make top-final` runs before fill |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the own scripts |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the skew schedule |
+| `make handoff` | after `make signoff`: the hand-off views in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, constraints of each mode and corner, skew schedule, port latency), each read back, and the manifest `runs/handoff-COMMIT.txt` (doc/integration.rst) |
+| `make release` | after `make signoff`: `signoff run --release` at both levels and `make handoff` |
+
+A release is one `make signoff` from a clean checkout with an empty
+`build/` folder, followed by `make release` on that build.
 
 Make `build/` a link to a folder outside the checkout before a long run,
 because the databases are large. Every stage of both levels, and the
