@@ -80,7 +80,8 @@ corner only, so use the file of the corner that you time.
 Each delay is the budget plus the clock latency of one reference register
 near the mean (minus it at outputs), with the late arrival in ``-max``
 and the early one in ``-min``. The header of each file names the register
-and gives its arrivals. For the functional mode they are:
+and gives its arrivals. For the functional mode in the release 1.0 run
+they are:
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +138,8 @@ every clock propagated, so they are meant for the routed block only.
 loads the sign-off helper, with the hand-off netlist, parasitics and lane
 views, and compares the worst setup and hold slack of every data port
 with those of the committed constraints. It fails on any difference over
-1 ps. On the release build of commit d7a5197 every port of every mode and
-corner agreed within 0.001 ps, and the output slacks equal sign-off's
+1 ps. In the release 1.0 run (commit dac716d) every port of every mode
+and corner agreed within 0.001 ps, and the output slacks equal sign-off's
 (DAC setup 63.24 ps at SS, hold 38.31 ps at FF). An input delay given
 against a reference register gets no credit for clock reconvergence
 pessimism in OpenSTA, so the plain numbers lose nothing.
@@ -156,7 +157,7 @@ Port timing refers to the clock at the block's own registers, not at its
 clock pins. The interpolator's launch clock and the serializer's capture
 clock must arrive with the latency of the block's port registers, which
 ``make handoff`` measures flat for each release (``port_latency.rst``).
-On the release build of commit d7a5197 the late arrival of the rising
+In the release 1.0 run (commit dac716d) the late arrival of the rising
 edge was:
 
 .. list-table::

@@ -12,11 +12,12 @@ outline from the first full synthesis and derives each share.
 Outline
 -------
 
-Synthesis (``TERMS`` = 3) gives 12,410 cells and 2,055 um2. Replacing the
-2,917 flops with SDFH scan flops raises the area to 2,268 um2. At the
-starting utilization of 52% the core needs 4,361 um2, which at 2:1 on the
-row and site grid is 93.366 x 46.710 um. A margin of 1.08 um on every side
-keeps cells clear of the pins and gives an outline of 95.526 x 48.870 um.
+In the release 1.0 run, synthesis (``TERMS`` = 3) gives 12,338 cells and
+2,053 um2. Replacing the 2,917 flops with SDFH scan flops raises the area
+to 2,266 um2. At the starting utilization of 52% the core needs 4,358 um2,
+which at 2:1 on the row and site grid is 93.312 x 46.710 um. A margin of
+1.08 um on every side keeps cells clear of the pins and gives an outline
+of 95.472 x 48.870 um (4,665.7 um2, within the 4,700 um2 goal).
 The estimate in the plan (2,600 um2, 100 x 50 um) was larger, so the top
 shrinks with it: four lanes and three 12 um channels make a row about
 418 um long, and with two 84 um memories back to back in the spine the top
@@ -28,15 +29,15 @@ is about 440 x 290 um.
    * - Item
      - Value
    * - Synthesized cells and area
-     - 12,410 cells, 2,055 um2
+     - 12,338 cells, 2,053 um2
    * - Area after scan replacement
-     - 2,268 um2 (2,917 scan flops, 194 clock gates)
+     - 2,266 um2 (2,917 scan flops, 195 clock gates)
    * - Core
-     - 93.366 x 46.710 um, 52.0% at the start
+     - 93.312 x 46.710 um, 51.99% at the start
    * - Outline
-     - 95.526 x 48.870 um
+     - 95.472 x 48.870 um
    * - Placed
-     - 12,566 cells and 608 taps and end caps, 2,279 um2, 52.2%
+     - 12,495 cells and 608 taps and end caps, 2,278 um2, 52.3%
    * - Routing layers
      - M2 to M6 for signals, M1 for cell pins and rails
    * - Supply pins

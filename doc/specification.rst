@@ -378,11 +378,11 @@ power mesh and bumps).
    * - Size
      - Value
    * - Lane outline
-     - 95.526 x 48.870 um, 52% starting utilization
+     - 95.472 x 48.870 um, 52% starting utilization
    * - Top die
-     - 417.798 x 261.360 um (1.599:1)
+     - 417.744 x 261.360 um (1.598:1)
    * - Channel between lanes
-     - 10.458 um (at most 12 um)
+     - 10.512 um (at most 12 um)
    * - Spine height
      - 159.3 um, memories 84 um tall on its centre line
 

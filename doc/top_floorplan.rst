@@ -7,9 +7,8 @@ east. Samples enter on the west edge and the DAC words leave on the east
 edge, so a vector crosses the die once along the spine. Every size below
 follows from the lane outline and the memory outline, and
 ``flow/vidalia_dpc/floorplan.tcl`` computes it again whenever the lane
-changes. The figures in this document are for the lane outline of the
-current lane placement (95.526 x 48.870 um), so you must read them as
-estimates until the lane is routed.
+changes. The figures in this document are those of the release 1.0 run, with the
+lane outline of 95.472 x 48.870 um.
 
 Die and spine
 -------------
@@ -34,19 +33,19 @@ the spine.
      - Value
    * - Lane
      - from the lane's abstract
-     - 95.526 x 48.870 um
+     - 95.472 x 48.870 um
    * - Column pitch
      - lane width + 10 um, on the 0.576 um grid
      - 105.984 um
    * - Channel between lanes
      - column pitch - lane width
-     - 10.458 um
+     - 10.512 um
    * - Core width
      - 3 column pitches + lane width
-     - 413.478 um
+     - 413.424 um
    * - Die
      - core + 2 x 2.16 um, height = width / 1.6
-     - 417.798 x 261.360 um (1.599:1)
+     - 417.744 x 261.360 um (1.598:1)
    * - Spine height
      - core height - 2 lane heights
      - 159.300 um

@@ -97,11 +97,13 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 }
 
 # Pin sides
+# clk_scan and scan_mode stand on the north edge beside the root clock
+# muxes, and the chain ports on the south edge.
 set sides {
     west {smp_*}
     east {dac_*}
-    north {axi_* clk_core clk_cfg core_rst_n cfg_rst_n}
-    south {clk_scan scan_*}
+    north {axi_* clk_core clk_cfg clk_scan scan_mode core_rst_n cfg_rst_n}
+    south {scan_in* scan_out* scan_en}
 }
 set misplaced 0
 set counted 0
