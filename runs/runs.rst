@@ -194,6 +194,22 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,359.2 (cells), 109,182 die
+   * - lane, release 1.0: release run of dac716d from a clean checkout, layout equal to d7a5197's (``vidalia_dpc-release-1.0``)
+     - GDS, SIGNOFF PASS, also with ``--release``
+     - +35.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,567 (cells), 4,666 die
+   * - top, release 1.0: release run of dac716d from a clean checkout, layout equal to d7a5197's, hand-off read back (``vidalia_dpc-release-1.0``)
+     - GDS, SIGNOFF PASS, also with ``--release``
+     - met (0 ps at a borrowing latch)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,359.2 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

@@ -1,0 +1,88 @@
+Releases
+========
+
+Each release is one ``make signoff`` from a clean checkout of its commit
+into an empty build folder, followed by ``make release`` on that build:
+``signoff run --release`` at both levels and ``make handoff``. Its views
+are listed with their checksums in ``runs/handoff-COMMIT.txt``.
+
+Release 1.0
+-----------
+
+Commit dac716d, built on 2026-12-26 (run record
+``runs/vidalia_dpc-release-1.0.rst``). Both levels pass sign-off, also at
+the release bars, with ``signoff/pending`` empty and no ``tb/pending``, and
+every own check passes. The figures are in the README's table of targets.
+
+Closed at 1.0
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Function
+     - The testbench passes on the RTL and on both final netlists, with 8
+       samples per cycle and a port-to-port latency of 8 cycles. Scan
+       shift passes through every chain of both levels.
+   * - Timing
+     - Setup and hold are met in both modes at every corner at each level
+       and flat across the hierarchy. The memory clocks meet their
+       scheduled offset of 100 ps within 20 ps.
+   * - Clocks, power and area
+     - Insertion delay, skew, hold-buffer area, SLVT share, muted power,
+       static IR drop and the die outline goals are met.
+   * - Layout
+     - DRC and LVS pass at both levels, with the classes of marker that a
+       stock block has.
+   * - Design review
+     - Every finding of doc/design_review.rst has its test or run.
+   * - Hand-off
+     - The views of both levels are built by ``make handoff`` and read
+       back. The constraints of each mode and corner give every port
+       delay as a number and reproduce sign-off's port slacks within
+       1 ps. The skew schedule has a row for each memory clock pin
+       (doc/skew_schedule.rst), and the clock latency at the port
+       registers is measured (doc/integration.rst).
+
+Open at 1.0
+~~~~~~~~~~~
+
+None of these items fails a check. Each one is described in the README's
+list of known weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - ``clk_core`` trunk flavour
+     - The clock stage's setup repair swaps the root mux, the driver and
+       the output bank's gate chain from LVT to SLVT, and flat skew is
+       89.1 ps against the 100 ps limit. Keeping repair off the clock
+       network needs a new top run.
+   * - Clock-stage port budgets
+     - The clock stage measures its port budgets once, before its repair.
+       The route stage and sign-off measure them again.
+   * - Surviving mutants
+     - Mutants of the reset terms of clock-gate enables survive the
+       testbench (doc/verification.rst).
+   * - Memory model
+     - The table memory has a typical-only timing view and an abstract
+       layout, so its paths are estimates and its cells in the GDS are
+       empty.
+   * - Hand-off constraints
+     - One file for each mode and corner, because a numeric port delay
+       holds at one corner only.
+   * - Lane timing views
+     - ``VDD`` and ``VSS`` are listed as plain inputs of zero
+       capacitance.
+   * - Repeatability
+     - Builds repeat exactly at the thread counts that the makefiles pin.
+       Other thread counts were not compared.
+   * - Recorded figures
+     - ``runs/signoff.csv`` was last recorded before the closure work.
+       The 1.0 figures lie within its 2% and the record check passes.

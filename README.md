@@ -10,19 +10,28 @@ eight times under the top (`vidalia_dpc`), which holds eight 256x128 table
 memories, the pointer and prefix logic, the output bank and an AXI4-Lite
 configuration slave.
 
-![Routed lane partition (sixth pass, clean checkout of commit 41cef8f)](runs/dpc_lane.png)
+## Releases
 
-![Routed top (release run of commit d7a5197, after the timing ECO), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
+| Version | Commit | Date | Signed off by | What changed |
+|---|---|---|---|---|
+| 1.0 | dac716d | 2026-12-26 | release run of dac716d (`runs/vidalia_dpc-release-1.0.rst`): SIGNOFF PASS at both levels, also with `--release`, and every own check | first release to chip integration: hand-off views that stand alone (constraints with numeric port delays, a skew schedule row for each memory clock, clock latency at the port registers, every view read back, manifest `runs/handoff-dac716d.txt`) |
 
-**Status: signed off.** One `make signoff` from a clean checkout of
-commit d7a5197 (2026-12-26, 02:29 to 05:57 UTC, 3 h 28 min, exit status 0)
+![Routed lane partition (release run of commit dac716d)](runs/dpc_lane.png)
+
+![Routed top (release run of commit dac716d, after the timing ECO), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
+
+**Status: signed off, release 1.0.** One `make signoff` from a clean
+checkout of commit dac716d (2026-12-26, 07:13 to 10:56 UTC, 3 h 43 min, exit status 0)
 gave SIGNOFF PASS at both levels (lane 28 checks, top 31) and every own
-check passed (run record `runs/vidalia_dpc-closure.rst`, excerpt
-`runs/release-d7a5197-excerpt.txt`). In that run the timing ECO placed no
-slew buffer and made no hold swap; its only changes are four memory clock
-trims. The lane picture comes from the sixth pass (commit 41cef8f), whose
-lane layout the later release runs equalled, and the top picture from this
-run.
+check passed. On that build `signoff run --release` gave SIGNOFF PASS at
+both levels with nothing open, and `make handoff` built and read back the
+views; these are the parts of `make release`, each started as soon as its
+inputs were final (run record `runs/vidalia_dpc-release-1.0.rst`, excerpt
+`runs/release-dac716d-excerpt.txt`). Its layouts equal those of the
+release run of commit d7a5197 (`runs/vidalia_dpc-closure.rst`) at both
+levels, byte for byte in the GDS. Every figure below comes from the 1.0
+run. What is closed and what is open at 1.0 is listed in
+doc/releases.rst.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -120,36 +129,40 @@ report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures name the run record in runs/ that made them. Rows marked
-vidalia_dpc-closure come from the release run of commit d7a5197; the rest
-from the fourth pass (lane RTL of a52b725, top flow at commit 1c22f2a) or
-the placement record. Sign-off and own-check figures are read on the
-routed layout; the rest are flow estimates.
+Every figure comes from the release run of commit dac716d (release 1.0,
+`runs/vidalia_dpc-release-1.0.rst`): sign-off at each level, the own
+checks, `make handoff`, and the flow's own reports in that run's build.
+Sign-off and own-check figures are read on the routed layout. Figures
+that the flow reports are its own estimates and say so. Paths into or
+out of the table memories rest on its typical-only model and are
+estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | vidalia_dpc-closure |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks | vidalia_dpc-closure |
-| Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps | vidalia_dpc-closure |
-| Lane setup WNS at placement | >= -44 ps | +67.6 ps | placement |
-| Top setup / hold WNS | >= 0 | setup over flops and memories +53.8 ps func, +788.7 ps shift (sign-off reads 0 ps at a borrowing scan lockup latch); hold +5.3 ps in both modes | vidalia_dpc-closure |
-| Flat setup / hold WNS, both levels | >= 0 | setup over flops and memories +10.2 ps func, +788.7 ps shift; hold +5.0 ps in both modes | vidalia_dpc-closure |
-| Throughput | 8 samples per cycle | 8 | bench run workload |
-| Port-to-port latency | <= 10 cycles | 8 | bench run workload |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 525.5 ps flat | vidalia_dpc-closure |
-| Port to lane clock pin | <= 300 ps | 261.9 to 287.2 ps (flow, routed) | vidalia_dpc-fourth-pass |
-| Lane clock pin to lane flop | <= 270 ps | 219.6 to 254.4 ps (flow, routed) | vidalia_dpc-fourth-pass |
-| Skew on clk_core | <= 100 ps | lane 34.8 ps (flow, fourth pass); flat 89.1 ps | vidalia_dpc-closure |
-| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 95.2 to 103.5 ps early, flat (after the ECO's clock trim) | vidalia_dpc-closure |
-| Hold buffers | < 10% of cell area | 2.33% over all levels | vidalia_dpc-closure |
-| SLVT share | <= 28% of cells | lane 18.08%; top 14.32%; all 17.77% | vidalia_dpc-closure |
-| Muted standard-cell power | <= 15% of full load | 11.33% (7.2940 of 64.4011 mW) | vidalia_dpc-closure |
-| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.064%, VSS 0.988% (lane and top added) | vidalia_dpc-closure |
-| Lane starting utilization | 52% | 52.0% | placement |
-| Die outline | lane <= 4,700 um2, top <= 110,000 um2 | lane 4,665.7 um2 (95.472 x 48.870 um); top 109,181.6 um2 (417.744 x 261.360 um) | vidalia_dpc-closure |
-| Top channels | <= 12 um | 10.458 um | placement |
-| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,989 placed over all levels | vidalia_dpc-closure |
-| TERMS | 1 to 3, planned 2 | 3, nearest the cell estimate | placement |
+| Target | Limit | Measured in the 1.0 run |
+|---|---|---|
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks; PASS with `--release` |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks; PASS with `--release` |
+| Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps (sign-off) |
+| Lane setup WNS at placement | >= -44 ps | +96.6 ps (flow, worst path group) |
+| Top setup / hold WNS | >= 0 | setup over flops and memories +53.8 ps func, +788.7 ps shift (sign-off reads 0 ps at a borrowing scan lockup latch); hold +5.3 ps in both modes |
+| Flat setup / hold WNS, both levels | >= 0 | setup over flops and memories +10.2 ps func, +788.7 ps shift; hold +5.0 ps in both modes |
+| Throughput | 8 samples per cycle | 8 (bench `workload`) |
+| Port-to-port latency | <= 10 cycles | 8 (bench) |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 525.5 ps flat |
+| Port to lane clock pin | <= 300 ps (plan budget) | 245.2 to 268.7 ps (flow, final report) |
+| Lane clock pin to lane flop | <= 270 ps (plan budget) | 219.4 to 254.7 ps (lane flow, final report) |
+| Skew on clk_core | <= 100 ps | lane 35.3 ps (lane flow, final report); flat 89.1 ps |
+| Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 95.2 to 103.5 ps early, flat, each pin in the skew schedule |
+| Clock latency at the port registers (SS / FF, mean) | reported | samples 473.1 / 294.3 ps, DAC outputs 443.9 / 284.3 ps, AXI 520.4 / 301.3 ps (doc/integration.rst) |
+| Hand-off constraints against sign-off's | equal within 1 ps | within 0.001 ps at every port, mode and corner |
+| Hold buffers | < 10% of cell area | 2.33% over all levels |
+| SLVT share | <= 28% of cells | lane 18.08%; top 14.32%; all 17.77% |
+| Muted standard-cell power | <= 15% of full load | 11.33% (7.2940 of 64.4011 mW) |
+| Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.064%, VSS 0.988% (lane and top added) |
+| Lane starting utilization | 52% | 51.99% (floorplan) |
+| Die outline | lane <= 4,700 um2, top <= 110,000 um2 | lane 4,665.7 um2 (95.472 x 48.870 um); top 109,181.6 um2 (417.744 x 261.360 um) |
+| Top channels | <= 12 um | 10.512 um between every pair of lanes (floorplan check) |
+| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,989 placed over all levels |
+| TERMS | 1 to 3, planned 2 | 3 (RTL parameter) |
 
 ## Documents
 
@@ -161,7 +174,9 @@ routed layout; the rest are flow estimates.
 | doc/top_floorplan.rst | top die, spine, memories, fences, pins, power mesh and bumps |
 | doc/integration.rst | integration notes |
 | doc/design_review.rst | the review of the plan and the run that covers each finding |
-| doc/own_checks.rst | the project's own sign-off scripts |
+| doc/own_checks.rst | the project's own sign-off scripts and the hand-off read-back |
+| doc/skew_schedule.rst | the skew schedule of release 1.0, generated by `make handoff` |
+| doc/releases.rst | what each release closes and leaves open |
 | doc/verification.rst | the bench, its model and cases, and the mutants that survive the bench |
 | runs/ | the table of runs and a record of each run that decided something |
 
