@@ -238,6 +238,12 @@ bits read as 0 and ignore writes.
      - RO
      - 0x4450_00\ *tt*
      - bits 31:16 0x4450, bits 1:0 ``TERMS``
+   * - 0x0C
+     - ``ERROR``
+     - RW1C
+     - 0x0000_0000
+     - Sticky causes of SLVERR, added in release 1.1 (see Error
+       register). In release 1.0 this offset is not in the table.
    * - 0x10
      - ``TERM``
      - RW
@@ -340,6 +346,12 @@ Responses and collisions
    * - Read or write of an offset not in the table
      - SLVERR
      - Nothing changes. A read returns 0.
+   * - Write to ``ERROR`` (release 1.1)
+     - OKAY
+     - If ``axi_wstrb[0]`` is 1, each bit of ``ERROR`` whose
+       ``axi_wdata`` bit is 1 is cleared and each bit whose ``axi_wdata``
+       bit is 0 keeps its value. ``axi_wstrb[3:1]`` and ``axi_wdata[31:6]``
+       have no effect. With ``axi_wstrb[0]`` at 0 nothing changes.
    * - Read of any register in the table
      - OKAY
      - The current value
@@ -354,7 +366,107 @@ Responses and collisions
    * - ``cfg_rst_n`` asserts while a write or read is outstanding
      - none
      - The transfer is dropped with no response. A term or table row that
-       it targets is unspecified.
+       it targets is unspecified. No ``ERROR`` bit is set, and
+       ``ERROR`` reads 0 after the reset.
+
+From release 1.1 every SLVERR also sets the ``ERROR`` bits of its causes,
+as the Error register section gives, and every row above stands as
+written. Only the offset 0x0C changes meaning: in release 1.0 a read or
+write of it is answered SLVERR.
+
+Error register
+^^^^^^^^^^^^^^
+
+Added in release 1.1. ``ERROR`` keeps one sticky bit for each cause of
+SLVERR in the responses table. A response that has several causes (a
+``TERM`` write with ``CTRL.MUTE`` at 0 and a strobe at 0, say) sets the
+bit of each one. Bits 31:6 are reserved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Bit
+     - Name
+     - Set by the SLVERR of
+   * - 0
+     - ``UNMUTED``
+     - a ``TERM`` or ``TABLE`` write while ``CTRL.MUTE`` is 0
+   * - 1
+     - ``STROBE``
+     - a ``TERM`` or ``TABLE`` write with any ``axi_wstrb`` bit at 0
+   * - 2
+     - ``INDEX``
+     - a ``TERM`` write with ``INDEX`` equal to or above ``TERMS``
+   * - 3
+     - ``WADDR``
+     - a write to ``STATUS``, ``INFO`` or an offset not in the table
+   * - 4
+     - ``RADDR``
+     - a read of an offset not in the table
+   * - 5
+     - ``CORE``
+     - a write that a core-domain reset ends before it has taken effect
+
+A bit is set at the ``clk_cfg`` edge that raises the response it records
+(``axi_bvalid`` or ``axi_rvalid``), so the bit and the response rise
+together, and a read accepted at the next edge or later returns the bit
+set. For the first five causes that edge is the edge that accepts the
+transfer. For ``CORE`` it is the first ``clk_cfg`` edge at which the
+core-domain reset, through its synchronizer, is seen asserted while the
+write waits.
+
+A bit is cleared by a write of 1 to it, as the responses table gives.
+Reads of ``ERROR`` answer OKAY and never change it. The collisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - At one ``clk_cfg`` edge
+     - Outcome
+   * - a refusal sets a bit and a write to ``ERROR`` clears the same bit
+       (a read of an offset not in the table beside a write of 1 to
+       ``RADDR``, for example)
+     - The bit is set: setting wins over clearing. Other bits that the
+       write clears are cleared.
+   * - a read of ``ERROR`` is accepted and a write that clears bits of it
+       takes effect
+     - The read returns the value from before the clear.
+   * - a read of ``ERROR`` is accepted and a refusal sets a bit
+     - The read returns the value from before the bit is set. A read
+       accepted at the next edge returns the bit set.
+   * - a write to ``ERROR`` with ``axi_wstrb[0]`` at 0
+     - OKAY, and nothing is cleared, whatever ``axi_wdata`` holds.
+
+The slave takes one write at a time, so two writes never meet on
+``ERROR``; a refusal of a read and a write of ``ERROR`` are the one pair
+of requests that can set and clear one bit at the same edge.
+
+Resets, each alone or both together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - ``ERROR``
+   * - ``cfg_rst_n``
+     - goes to 0 at the first ``clk_cfg`` edge of the reset, as seen
+       through its synchronizer, and stays 0 while the reset lasts. A
+       write that the reset drops sets no bit.
+   * - ``core_rst_n`` alone
+     - keeps its value. If a ``TERM`` or ``TABLE`` write is waiting when
+       the reset is seen on ``clk_cfg``, that write is answered SLVERR
+       and ``CORE`` is set at the same edge. Otherwise no bit changes.
+   * - both
+     - goes to 0, as for ``cfg_rst_n``. ``CORE`` is not set, since the
+       configuration reset drops the write with no response.
+
+A read of ``ERROR`` may be offered in the first ``clk_cfg`` cycle in which
+an access is allowed after either reset (see Clocks and resets); it then
+returns 0 after ``cfg_rst_n``, and the value kept, with ``CORE`` set if a
+write was ended, after ``core_rst_n`` alone.
 
 Clocks and resets
 -----------------
@@ -382,12 +494,13 @@ synchronously.
        from the first ``clk_core`` edge of the reset on. The configuration
        side sets ``CTRL.MUTE`` to 1, ends an outstanding write with
        SLVERR, and accepts no AXI transfer until the core domain is out of
-       reset. Table contents are kept.
+       reset. Table contents are kept. From release 1.1 ``ERROR`` keeps its
+       value, and ``ERROR.CORE`` is set if a write was ended.
    * - ``cfg_rst_n``
      - 4 ``clk_cfg`` cycles
      - Every AXI ready and valid output falls at once. The registers take
        their reset values, so ``CTRL.MUTE`` goes to 1 and the core drains
-       and stops as for any mute. Terms and table contents are kept. No
+       and stops as for any mute, and from release 1.1 ``ERROR`` goes to 0. Terms and table contents are kept. No
        transfer is accepted while the reset is asserted, nor in the
        first ``clk_cfg`` cycle after its release.
 
