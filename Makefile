@@ -9,10 +9,13 @@ SIGNOFF_THREADS ?= 8
 -include flow/dpc_lane/lane.mk
 -include flow/vidalia_dpc/top.mk
 -include scripts/signoff.mk
+-include flow/vidalia_dpc_eco/eco.mk
+-include flow/vidalia_dpc_eco/handoff.mk
 -include scripts/handoff.mk
 
 .PHONY: help lock bench mutants coverage ci-function early-lane early-top xcheck \
-	signoff signoff-lane signoff-top release release-lane release-top ci
+	signoff signoff-lane signoff-top release release-lane release-top ci \
+	eco-bench signoff-eco1 own-checks-eco1 release-eco1
 
 help:
 	@echo "make bench          testbench on the RTL under signoff"
@@ -21,8 +24,10 @@ help:
 	@echo "make lane-final     lane to GDS"
 	@echo "make top-place      top synthesis, floorplan and placement"
 	@echo "make top-final      top to GDS"
-	@echo "make signoff        both levels from a clean checkout to GDS, signoff and own checks"
-	@echo "make release        after make signoff: signoff's release bars at both levels and the hand-off"
+	@echo "make eco-final      release 1.1: the ERROR register as an ECO on the routed 1.0 top"
+	@echo "make eco-bench      lock, design and bench of release 1.1 on the patched copy"
+	@echo "make signoff        both levels and the 1.1 ECO from a clean checkout to GDS, signoff and own checks"
+	@echo "make release        after make signoff: signoff's release bars on the lane and the ECO top, and the hand-off"
 	@echo "make ci             what CI runs on every landing"
 
 # RTL checks under signoff
@@ -40,6 +45,10 @@ coverage:
 
 ci-function:
 	signoff run signoff/vidalia_dpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+
+# Lock, design and bench of release 1.1 on the patched copy
+eco-bench: eco-source
+	signoff run signoff/vidalia_dpc_eco1.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco1-bench
 
 # Four-state run after reset
 xcheck:
@@ -59,18 +68,34 @@ signoff-lane: lane-final lane-handoff
 signoff-top: signoff-lane top-final top-handoff
 	signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc
 
+# Sign-off of the ECO top of release 1.1, and the own checks on it
+signoff-eco1: signoff-lane eco-final
+	signoff run signoff/vidalia_dpc_eco1.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc_eco1
+
+ECO_OWN = OWN_DIR=build/own-checks-eco1 OWN_TOP_NETLIST=build/signoff/vidalia_dpc_eco1/layout/final.v \
+	OWN_TOP_PARASITICS=build/signoff/vidalia_dpc_eco1/parasitics OWN_TOP_DB=build/eco1/6_final.odb \
+	OWN_TOP_REPORT=build/signoff/vidalia_dpc_eco1/report.json OWN_TOP_CHAINS=build/eco1/reports/scan_chains.txt
+
+own-checks-eco1:
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN)
+
 # Everything from a clean checkout. The lane's sign-off runs beside the top's
-# flow, which needs only the lane's views. Every part runs even when an earlier
-# one misses, so that one run gives every figure; the exit status fails if any
-# part failed.
+# flow, which needs only the lane's views, and the 1.0 top's sign-off beside
+# the ECO, which starts from the routed 1.0 top. Every part runs even when an
+# earlier one misses, so that one run gives every figure; the exit status
+# fails if any part failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-final lane-handoff || exit 1; \
 	$(MAKE) --no-print-directory -j2 signoff-lane top-final top-handoff || status=1; \
 	if [ -f build/vidalia_dpc/6_final.gds ]; then \
-		signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc || status=1; \
-		$(MAKE) --no-print-directory own-checks || status=1; \
-	else status=1; echo "signoff: the top has no GDS; its sign-off and the own checks did not run"; fi; \
+		signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc & top_run=$$!; \
+		if $(MAKE) --no-print-directory eco-final; then \
+			signoff run signoff/vidalia_dpc_eco1.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc_eco1 || status=1; \
+			$(MAKE) --no-print-directory own-checks $(ECO_OWN) || status=1; \
+		else status=1; echo "signoff: the ECO did not reach its GDS; its sign-off and the own checks did not run"; fi; \
+		wait $$top_run || status=1; \
+	else status=1; echo "signoff: the top has no GDS; its sign-off, the ECO and the own checks did not run"; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL (see the lines above)"; fi; \
 	exit $$status
 
@@ -79,7 +104,7 @@ signoff:
 # levels check still reads the lane verdict of the ordinary run.
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory -j3 release-lane release-top handoff || status=1; \
+	$(MAKE) --no-print-directory -j3 release-lane release-eco1 handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "release: FAIL (see the lines above)"; else echo "release: PASS"; fi; \
 	exit $$status
 
@@ -88,6 +113,9 @@ release-lane:
 
 release-top:
 	signoff run signoff/vidalia_dpc.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc.release
+
+release-eco1:
+	signoff run signoff/vidalia_dpc_eco1.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc_eco1.release
 
 # What CI runs on every landing
 ci:

@@ -7,7 +7,26 @@ HANDOFF_OPENROAD = TMPDIR=/tmp openroad -no_init -no_splash -threads $(HANDOFF_T
 HANDOFF_WORK := build/handoff-work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 HANDOFF_RUN ?= build of commit $(shell git rev-parse --short HEAD 2>/dev/null)
-HANDOFF_FAST = $(OWN_FLAT) TOP_SPEF=$(OWN_TOP_PARASITICS)/FF.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/FF.spef
+
+# Top of the release handed off
+# Release 1.1 hands off the ECO top. HANDOFF_RELEASE=1.0 hands off the 1.0
+# top from the same build.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_DIR = $(TOP_HANDOFF)
+HANDOFF_TOP_FILES = $(TOP_HANDOFF_FILES)
+HANDOFF_SIGNOFF = build/signoff/vidalia_dpc
+HANDOFF_TOP_TARGET = top-handoff
+else
+HANDOFF_TOP_DIR = $(ECO_HANDOFF)
+HANDOFF_TOP_FILES = $(ECO_HANDOFF_FILES)
+HANDOFF_SIGNOFF = build/signoff/vidalia_dpc_eco1
+HANDOFF_TOP_TARGET = eco-handoff
+endif
+HANDOFF_FLAT = TOP_NETLIST=$(HANDOFF_SIGNOFF)/layout/final.v LANE_NETLIST=$(OWN_LANE_NETLIST) \
+	CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT)
+HANDOFF_SLOW = $(HANDOFF_FLAT) TOP_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/SS.spef
+HANDOFF_FAST = $(HANDOFF_FLAT) TOP_SPEF=$(HANDOFF_SIGNOFF)/parasitics/FF.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/FF.spef
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
@@ -36,11 +55,11 @@ handoff:
 	exit $$status
 
 # Copy both levels' views
-handoff-views: $(TOP_HANDOFF_FILES) $(LANE_HANDOFF_FILES)
+handoff-views: $(HANDOFF_TOP_FILES) $(LANE_HANDOFF_FILES)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(addprefix $(LANE_HANDOFF)/,$(HANDOFF_LANE_VIEWS)) $(HANDOFF)/
-	cp $(addprefix $(TOP_HANDOFF)/,$(HANDOFF_TOP_VIEWS)) $(HANDOFF)/
+	cp $(addprefix $(HANDOFF_TOP_DIR)/,$(HANDOFF_TOP_VIEWS)) $(HANDOFF)/
 
 # Write the constraints of each mode and corner with every port delay in numbers
 # Each session writes its own run-time Liberty copy, so that sessions of
@@ -51,7 +70,8 @@ handoff-sdc:
 		for mode in $(HANDOFF_MODES); do \
 			$(call handoff_run,handoff_sdc_$${corner}_$${mode},HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 				HANDOFF_DIR=$(HANDOFF) HANDOFF_SLACKS=$(HANDOFF_WORK)/vidalia_dpc_$$corner.$$mode.committed.tsv \
-				UNGATED_LIBERTY=$(HANDOFF_WORK)/liberty/$$corner.$$mode \
+				UNGATED_LIBERTY=$(HANDOFF_WORK)/liberty/$$corner.$$mode TOP_ODB=$(HANDOFF_SIGNOFF)/layout/final.odb \
+				TOP_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/').spef \
 				$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl) || status=1; \
 		done; \
 	done; \
@@ -79,7 +99,7 @@ handoff-schedule:
 	@$(call handoff_run,skew_schedule_fast,SCHEDULE_CORNER=fast $(HANDOFF_FAST) \
 		SCHEDULE_FAST=$(HANDOFF_WORK)/skew_schedule_FF.csv UNGATED_LIBERTY=$(HANDOFF_WORK)/liberty/schedule \
 		$(HANDOFF_STA) scripts/skew_schedule.tcl) && \
-	$(call handoff_run,skew_schedule_slow,SCHEDULE_CORNER=slow $(OWN_SLOW) \
+	$(call handoff_run,skew_schedule_slow,SCHEDULE_CORNER=slow $(HANDOFF_SLOW) \
 		SCHEDULE_FAST=$(HANDOFF_WORK)/skew_schedule_FF.csv SCHEDULE_CSV=$(HANDOFF)/skew_schedule.csv \
 		SCHEDULE_RST=$(HANDOFF)/skew_schedule.rst SCHEDULE_RUN="$(HANDOFF_RUN)" \
 		UNGATED_LIBERTY=$(HANDOFF_WORK)/liberty/schedule $(HANDOFF_STA) scripts/skew_schedule.tcl)
@@ -89,7 +109,7 @@ handoff-latency:
 	@$(call handoff_run,port_latency_fast,PORT_CORNER=fast $(HANDOFF_FAST) \
 		PORT_LATENCY_FAST=$(HANDOFF_WORK)/port_latency_FF.csv UNGATED_LIBERTY=$(HANDOFF_WORK)/liberty/latency \
 		$(HANDOFF_STA) scripts/port_latency.tcl) && \
-	$(call handoff_run,port_latency_slow,PORT_CORNER=slow $(OWN_SLOW) \
+	$(call handoff_run,port_latency_slow,PORT_CORNER=slow $(HANDOFF_SLOW) \
 		PORT_LATENCY_FAST=$(HANDOFF_WORK)/port_latency_FF.csv PORT_LATENCY_CSV=$(HANDOFF)/port_latency.csv \
 		PORT_LATENCY_RUN="$(HANDOFF_RUN)" UNGATED_LIBERTY=$(HANDOFF_WORK)/liberty/latency \
 		$(HANDOFF_STA) scripts/port_latency.tcl)
@@ -106,5 +126,5 @@ handoff-readback:
 
 # List every file with its size, checksum and the target that wrote it
 handoff-manifest:
-	@$(call handoff_run,handoff_manifest,python3 scripts/handoff_manifest.py $(HANDOFF) \
+	@$(call handoff_run,handoff_manifest,HANDOFF_TOP_TARGET=$(HANDOFF_TOP_TARGET) python3 scripts/handoff_manifest.py $(HANDOFF) \
 		runs/handoff-$(shell git rev-parse --short HEAD).txt)

@@ -3,7 +3,8 @@
 OWN_THREADS := 2
 OWN_STA = TMPDIR=/tmp sta -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_OPENROAD = TMPDIR=/tmp openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
-OWN_LOGS := build/own-checks/logs
+OWN_DIR ?= build/own-checks
+OWN_LOGS = $(OWN_DIR)/logs
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # Final views of both levels
@@ -19,7 +20,7 @@ OWN_TOP_CHAINS ?= build/vidalia_dpc/reports/scan_chains.txt
 OWN_LANE_CHAINS ?= build/dpc_lane/reports/scan_chains.txt
 OWN_CLOCK_TREE_BUILT ?= 1
 OWN_LANE_VIEWS ?= build/dpc_lane/views
-OWN_LIBERTY ?= build/own-checks/liberty
+OWN_LIBERTY ?= $(OWN_DIR)/liberty
 
 OWN_FLAT = TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
 	CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT)
@@ -53,9 +54,9 @@ clock-insertion:
 skew-schedule:
 	@$(call own_run,skew_schedule_fast,SCHEDULE_CORNER=fast $(OWN_FLAT) \
 		TOP_SPEF=$(OWN_TOP_PARASITICS)/FF.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/FF.spef \
-		SCHEDULE_FAST=build/own-checks/skew_schedule_FF.csv $(OWN_STA) scripts/skew_schedule.tcl) && \
-	$(call own_run,skew_schedule,$(OWN_SLOW) SCHEDULE_FAST=build/own-checks/skew_schedule_FF.csv \
-		SCHEDULE_CSV=build/own-checks/skew_schedule.csv SCHEDULE_RST=build/own-checks/skew_schedule.rst \
+		SCHEDULE_FAST=$(OWN_DIR)/skew_schedule_FF.csv $(OWN_STA) scripts/skew_schedule.tcl) && \
+	$(call own_run,skew_schedule,$(OWN_SLOW) SCHEDULE_FAST=$(OWN_DIR)/skew_schedule_FF.csv \
+		SCHEDULE_CSV=$(OWN_DIR)/skew_schedule.csv SCHEDULE_RST=$(OWN_DIR)/skew_schedule.rst \
 		$(OWN_STA) scripts/skew_schedule.tcl)
 
 # Hold buffers, SLVT share and cell count
@@ -65,8 +66,8 @@ cell-mix:
 # Muted against full-load power from the workload on the final netlists
 muted-power:
 	@$(call own_run,workload_saif,TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
-		scripts/workload_saif.sh) && \
-	$(call own_run,muted_power,$(OWN_SLOW) $(OWN_STA) scripts/muted_power.tcl)
+		POWER_WORK=$(OWN_DIR)/power scripts/workload_saif.sh) && \
+	$(call own_run,muted_power,$(OWN_SLOW) POWER_WORK=$(OWN_DIR)/power $(OWN_STA) scripts/muted_power.tcl)
 
 # Static drop of both levels on each rail
 ir-total:
@@ -76,9 +77,9 @@ ir-total:
 scan-shift:
 	@status=0; \
 	$(call own_run,scan_shift_lane,LANE_NETLIST=$(OWN_LANE_NETLIST) SCAN_REPORT=$(OWN_LANE_CHAINS) \
-		scripts/scan_shift.sh dpc_lane) || status=1; \
+		SCAN_WORK=$(OWN_DIR)/scan/dpc_lane scripts/scan_shift.sh dpc_lane) || status=1; \
 	$(call own_run,scan_shift_top,TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
-		SCAN_REPORT=$(OWN_TOP_CHAINS) scripts/scan_shift.sh vidalia_dpc) || status=1; \
+		SCAN_REPORT=$(OWN_TOP_CHAINS) SCAN_WORK=$(OWN_DIR)/scan/vidalia_dpc scripts/scan_shift.sh vidalia_dpc) || status=1; \
 	exit $$status
 
 # Setup margins over flops and memories at the slow corner, one session for each level and mode
@@ -97,7 +98,7 @@ setup-margins:
 # Hold through the cells whose fast-corner arcs differ from the slow ones
 # A report outside own-checks: the list comes from the kit's Liberty, and
 # hold is judged flat at the fast corner in each mode.
-OWN_FAST_ARCS ?= build/own-checks/fast_arcs.txt
+OWN_FAST_ARCS ?= $(OWN_DIR)/fast_arcs.txt
 .PHONY: fast-arcs
 fast-arcs:
 	@$(call own_run,liberty_arcs,python3 scripts/liberty_arcs.py $(OWN_FAST_ARCS)) || exit 1; \
