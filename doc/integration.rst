@@ -29,7 +29,7 @@ make target of every file.
      - ``top-handoff``, ``lane-handoff``
    * - Timing
      - ``vidalia_dpc_{slow,typical,fast}.lib``, ``dpc_lane_{slow,typical,fast}.lib``
-     - ``top-handoff``, ``lane-handoff``
+     - ``top-handoff``, ``handoff-lane-views``
    * - Netlist, without fill and tap cells
      - ``vidalia_dpc.v``, ``dpc_lane.v``
      - ``top-handoff``, ``lane-handoff``
@@ -56,15 +56,32 @@ Before the manifest is written, ``make handoff`` reads every view back
 and fails on any error or warning:
 
 - both LEF abstracts and all six Liberty files in OpenROAD, with the
-  pins of each timing view compared with its abstract,
+  pins of each timing view compared with its abstract and every supply
+  pin of a view checked to be a ``pg_pin`` of the abstract's type,
 - the top netlist linked against the kit, the memory and the lane's
   views, with eight lanes and eight memories and no fill or tap cell,
   and the lane netlist linked against the kit,
 - both GDS files in KLayout: one top cell of the right name, an outline
   equal to the abstract's size, and eight merged lanes in the top.
 
-Note that the lane's timing views list ``VDD`` and ``VSS`` as plain
-inputs of zero capacitance. Leave them unconnected in timing.
+The lane's timing views in the hand-off differ from the ones that the top
+flow and sign-off read (``build/dpc_lane/views``) in their supply pins.
+The lane's power grid brings its M6 straps out as the ports ``VDD``
+and ``VSS``. OpenROAD's ``write_timing_model`` makes a Liberty pin of
+every port of the database and never marks one as a ``pg_pin``, so its
+Liberty writer prints both supplies as plain inputs of zero capacitance.
+The top has no supply ports in its database, so its views have no supply
+pins. ``make handoff-lane-views`` rewrites the lane's views for you:
+``VDD`` and ``VSS`` become ``pg_pin`` groups (``primary_power`` and
+``primary_ground``) with a ``voltage_map`` at the corner's nominal voltage
+(0.63, 0.70 and 0.77 V), every signal pin names them as its related power
+and ground pins, and the cell's ``area`` gets the semicolon that the
+writer leaves out. The arcs, pin capacitances and library names are
+unchanged. The top flow keeps the views as written, because the released
+top must rebuild from them to the same layout. On the release 1.0 layout
+a top-level timing run with either set gives the same slack at every
+endpoint, including the 1,528 lane pins, in both modes at all three
+corners.
 
 Constraints
 -----------

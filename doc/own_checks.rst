@@ -167,7 +167,7 @@ build of commit d30de88, FAIL.
 Hand-off read-back
 ------------------
 
-``make handoff`` (doc/integration.rst) runs four scripts of its own on the
+``make handoff`` (doc/integration.rst) runs five scripts of its own on the
 views that it writes, and fails if any of them fails.
 
 .. list-table::
@@ -193,16 +193,28 @@ views that it writes, and fails if any of them fails.
      - with ``tests/cases/bad_port_latency``, whose constraints hold
        ``scan_mode`` at 1 in functional mode: no ``clk_core`` register
        found, FAIL
+   * - ``scripts/handoff_lane_views.tcl``
+     - Rewrites the lane's timing views with ``VDD`` and ``VSS`` as
+       ``pg_pin`` groups. Fails unless the lane abstract has exactly one
+       power and one ground pin and each appears in the source view once,
+       as a plain input of zero capacitance with no arc.
+     - with ``source/dpc_lane_typical.lib`` of
+       ``tests/cases/bad_handoff_lane_views``, which gives ``VDD``
+       0.5 fF: FAIL
    * - ``scripts/handoff_views.tcl``
      - Both LEF and all six Liberty files read with no warning, the pins
-       of each timing view equal to its abstract's, the top netlist
-       linked against the kit, the memory and the lane's views with eight
-       lanes, eight memories and no fill or tap cell, and the lane
-       netlist linked against the kit.
+       of each timing view equal to its abstract's, every supply pin of a
+       timing view a ``pg_pin`` of the abstract's type (or no supply pin
+       at all), the top netlist linked against the kit, the memory and
+       the lane's views with eight lanes, eight memories and no fill or
+       tap cell, and the lane netlist linked against the kit.
      - on the top netlist that the flow wrote up to commit d7a5197,
-       which held 1,768,536 fill and tap cells: FAIL; and with
+       which held 1,768,536 fill and tap cells: FAIL; with
        ``tests/cases/bad_handoff_views``, which renames a pin in the
-       lane's fast view, FAIL
+       lane's fast view, FAIL; and with
+       ``tests/cases/bad_handoff_lane_views``, which puts back the top
+       flow's slow lane view (``VDD`` and ``VSS`` as plain inputs) and
+       gives ``VSS`` the power type in the fast one: both views FAIL
    * - ``scripts/handoff_gds.py``
      - Each GDS has one top cell of the design's name and an outline
        equal to its abstract's size, and the top holds eight merged

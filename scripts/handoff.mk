@@ -31,8 +31,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
 # Views copied from each level's own hand-off folder
-HANDOFF_LANE_VIEWS := dpc_lane.gds dpc_lane.lef dpc_lane.v dpc_lane_slow.spef dpc_lane_fast.spef \
-	dpc_lane_slow.lib dpc_lane_typical.lib dpc_lane_fast.lib
+HANDOFF_LANE_VIEWS := dpc_lane.gds dpc_lane.lef dpc_lane.v dpc_lane_slow.spef dpc_lane_fast.spef
 HANDOFF_TOP_VIEWS := vidalia_dpc.gds vidalia_dpc.lef vidalia_dpc.v vidalia_dpc_slow.spef vidalia_dpc_fast.spef \
 	vidalia_dpc_slow.lib vidalia_dpc_typical.lib vidalia_dpc_fast.lib
 HANDOFF_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/vidalia_dpc_$(corner).$(mode).sdc))
@@ -41,13 +40,14 @@ HANDOFF_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODE
 handoff_run = (set -o pipefail; mkdir -p $(HANDOFF_LOGS); \
 	$(2) 2>&1 | tee $(HANDOFF_LOGS)/$(1).log | grep -E '^([a-z_]+: |FIGURE )')
 
-.PHONY: handoff handoff-views handoff-sdc handoff-sdc-readback handoff-schedule handoff-latency \
+.PHONY: handoff handoff-views handoff-lane-views handoff-sdc handoff-sdc-readback handoff-schedule handoff-latency \
 	handoff-readback handoff-manifest
 
 # Everything an integrator receives, read back, with its manifest
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-views || exit 1; \
+	$(MAKE) --no-print-directory handoff-lane-views || exit 1; \
 	$(MAKE) --no-print-directory -j4 handoff-sdc handoff-schedule handoff-latency handoff-readback || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-readback || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
@@ -60,6 +60,19 @@ handoff-views: $(HANDOFF_TOP_FILES) $(LANE_HANDOFF_FILES)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(addprefix $(LANE_HANDOFF)/,$(HANDOFF_LANE_VIEWS)) $(HANDOFF)/
 	cp $(addprefix $(HANDOFF_TOP_DIR)/,$(HANDOFF_TOP_VIEWS)) $(HANDOFF)/
+
+# Write the lane's timing views with supply pins
+# write_timing_model lists the lane's VDD and VSS as plain inputs. The top
+# flow keeps reading that copy, so that the frozen top rebuilds unchanged,
+# and the integrator's copy alone is rewritten.
+handoff-lane-views: $(LANE_HANDOFF_FILES)
+	@mkdir -p $(HANDOFF)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_run,handoff_lane_views_$$corner,tclsh scripts/handoff_lane_views.tcl $(LANE_HANDOFF)/dpc_lane.lef \
+			$(LANE_HANDOFF)/dpc_lane_$$corner.lib $(HANDOFF)/dpc_lane_$$corner.lib) || status=1; \
+	done; \
+	exit $$status
 
 # Write the constraints of each mode and corner with every port delay in numbers
 # Each session writes its own run-time Liberty copy, so that sessions of

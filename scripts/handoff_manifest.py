@@ -17,6 +17,7 @@ check = "handoff_manifest"
 # HANDOFF_TOP_TARGET names the 1.0 top's target.
 top_target = os.environ.get("HANDOFF_TOP_TARGET", "eco-handoff")
 TARGETS = [
+    ("dpc_lane_*.lib", "handoff-lane-views", "supplies as pg_pin, unlike the view that the top flow reads"),
     ("dpc_lane*", "lane-handoff", ""),
     ("vidalia_dpc_*.func.sdc", "handoff-sdc", ""),
     ("vidalia_dpc_*.shift.sdc", "handoff-sdc", ""),

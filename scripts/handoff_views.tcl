@@ -103,7 +103,7 @@ foreach name [expr {$part eq "views" ? {dpc_lane vidalia_dpc} : {}}] {
     set supply_pins {}
     foreach term [$master getMTerms] {
         if {[$term getSigType] in {POWER GROUND}} {
-            lappend supply_pins [$term getName]
+            dict set supply_pins [$term getName] [string tolower [$term getSigType]]
         } else {
             lappend lef_pins [$term getName]
         }
@@ -113,6 +113,7 @@ foreach name [expr {$part eq "views" ? {dpc_lane vidalia_dpc} : {}}] {
         if {$library eq "NULL" || $library eq ""} continue
         set cell [$library find_liberty_cell $name]
         set lib_pins {}
+        set lib_supplies {}
         set iterator [$cell liberty_port_iterator]
         while {[$iterator has_next]} {
             set port [$iterator next]
@@ -122,19 +123,31 @@ foreach name [expr {$part eq "views" ? {dpc_lane vidalia_dpc} : {}}] {
                     lappend lib_pins [[$members next] bus_name]
                 }
                 $members finish
+            } elseif {[$port is_pwr_gnd]} {
+                dict set lib_supplies [$port bus_name] [sta::liberty_port_direction $port]
             } else {
                 lappend lib_pins [$port bus_name]
             }
         }
         $iterator finish
         set only_lef [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
-        set lib_supplies [lmap pin $lib_pins {expr {$pin in $supply_pins ? $pin : [continue]}}]
-        if {[llength $lib_supplies] && $corner eq "slow"} {
-            puts "$check: note: the $name timing views list the supply pins {$lib_supplies} as plain inputs"
-        }
-        set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins || $pin in $supply_pins ? [continue] : $pin}}]
+        set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins || [dict exists $supply_pins $pin] ? [continue] : $pin}}]
         judge "${name}_$corner/pins" [expr {[llength $only_lef] == 0 && [llength $only_lib] == 0}] \
             "[llength $lef_pins] signal pins in the LEF, [llength $lib_pins] in the Liberty, only in the LEF: {[lrange $only_lef 0 4]}, only in the Liberty: {[lrange $only_lib 0 4]}"
+
+        # Check that the supplies are pg pins of the abstract's type or absent
+        # A supply listed as a plain pin would be a data input of the cell
+        # to an integrator's tools.
+        set plain [lmap pin $lib_pins {expr {[dict exists $supply_pins $pin] ? $pin : [continue]}}]
+        set mismatched {}
+        dict for {pin type} $lib_supplies {
+            if {![dict exists $supply_pins $pin] || [dict get $supply_pins $pin] ne $type} {
+                lappend mismatched "$pin ($type)"
+            }
+        }
+        set described [expr {[dict size $lib_supplies] ? "pg pins {$lib_supplies}" : "no supply pins"}]
+        judge "${name}_$corner/supplies" [expr {[llength $plain] == 0 && [llength $mismatched] == 0}] \
+            "$described, LEF supplies {$supply_pins}, plain pins named as supplies: {$plain}, pg pins not in the LEF or of another type: {$mismatched}"
     }
 }
 
