@@ -104,3 +104,26 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a whole 32-bit word, so address bits 1:0 are ignored as the interface specifies"
+
+# ECO size, set from the netlist difference before the ECO was run
+# The difference adds 134 cells (six of them the ERROR flops), rewires 8
+# register inputs and leaves 46 start cells dead. The added cells allow six
+# more for tie cells and slew buffers of the timing ECO. The 134 new nets,
+# about 100 start nets that gain a load, the inputs of the dead cells and
+# the clock, scan-enable and chain nets of the new flops come to about 300
+# nets routed again.
+[[goal]]
+figure = "cells_added"
+max = 140
+
+[[goal]]
+figure = "cells_removed"
+max = 46
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 350
