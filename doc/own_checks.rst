@@ -222,6 +222,35 @@ views that it writes, and fails if any of them fails.
      - with ``tests/cases/bad_handoff_views``, which gives the lane's
        layout the top's file name, FAIL
 
+ECO netlist difference
+----------------------
+
+``make eco-diff`` (``scripts/eco_diff.py``) compares the synthesis of the
+patched copy (``build/eco1/1_synth.v``) with the 1.0 top synthesis and
+writes the patch that the ECO stage applies to
+``build/vidalia_dpc/5_eco.odb``, with a readable
+``build/eco1/reports/netlist_diff.txt`` beside it. Registers are paired by
+name, logic cells by function and inputs, and the remaining cells by the
+function of their outputs, each such pair proven with z3 over the ports
+and register states. A module other than ``dpc_axi_slave`` may differ in
+structure only if z3 proves it equivalent, in which case the 1.0 netlist
+of it stays. The script fails on a changed port list, a cell that the kit
+does not have, a net with two drivers, a name that is not in the start
+database, and whenever the 1.0 ``dpc_axi_slave`` with the patch applied is
+not equivalent to the ECO synthesis.
+
+You can run it on netlists alone by emptying ``ECO_DIFF_DATABASE``, as the
+two cases in ``tests/cases/bad_eco_diff`` are run::
+
+    make eco-diff ECO_DIFF_START=tests/cases/bad_eco_diff/start.v \
+        ECO_DIFF_NEW=tests/cases/bad_eco_diff/other_module.v \
+        ECO_DIFF_DATABASE= ECO_DIFF_REPORTS=build/eco-bad/other_module
+
+With ``other_module.v``, whose ``dpc_config`` drives ``mute`` through a
+buffer instead of an inverter, 1 of 3 points differ, FAIL. With
+``port_list.v``, which adds an output to ``dpc_axi_slave``, the port list
+differs, FAIL.
+
 How the figures are measured
 ----------------------------
 
