@@ -88,9 +88,12 @@ The AXI ports are ``axi_awaddr[15:0]``, ``axi_awvalid``, ``axi_awready``,
 ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr[15:0]``,
 ``axi_arvalid``, ``axi_arready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``,
 ``axi_rvalid`` and ``axi_rready``. There is no ``AWPROT`` or ``ARPROT``.
-Every AXI output is driven by a register. The ready and valid outputs are
-then gated by both resets as seen on ``clk_cfg``, so they fall as soon as
-either reset pin falls, and no input reaches an output in the same cycle.
+Every AXI output is driven by a register. The ready outputs are then
+gated by both resets as seen on ``clk_cfg``, so they fall as soon as
+either reset pin falls. The valid, response and read data outputs are
+gated by ``cfg_rst_n`` alone, so that the SLVERR of a write that a core
+reset ends still reaches the master. No input reaches an output in the
+same cycle.
 
 Timing at the ports
 ^^^^^^^^^^^^^^^^^^^
@@ -304,8 +307,8 @@ is high for one cycle, so a new transfer is accepted at the earliest two
 cycles after the previous response was taken.
 
 ``axi_bvalid`` rises only once the write has taken effect. For ``CTRL``,
-the ``STAGE`` registers and every SLVERR that is the cycle after
-acceptance. A ``TERM`` or ``TABLE`` write first waits for
+the ``STAGE`` registers, ``ERROR`` (release 1.1) and every SLVERR that is
+the cycle after acceptance. A ``TERM`` or ``TABLE`` write first waits for
 ``STATUS.MUTED``, and is answered once the term flops or the table row hold
 the new value, two ``clk_cfg`` cycles after acceptance when the block is
 already drained. A following write, to ``CTRL`` for example, therefore
@@ -397,7 +400,8 @@ bit of each one. Bits 31:6 are reserved.
      - a ``TERM`` or ``TABLE`` write with any ``axi_wstrb`` bit at 0
    * - 2
      - ``INDEX``
-     - a ``TERM`` write with ``INDEX`` equal to or above ``TERMS``
+     - a ``TERM`` write with ``INDEX`` equal to or above ``TERMS``, judged
+       on ``axi_wdata[17:16]`` whatever the strobes
    * - 3
      - ``WADDR``
      - a write to ``STATUS``, ``INFO`` or an offset not in the table
@@ -414,7 +418,8 @@ together, and a read accepted at the next edge or later returns the bit
 set. For the first five causes that edge is the edge that accepts the
 transfer. For ``CORE`` it is the first ``clk_cfg`` edge at which the
 core-domain reset, through its synchronizer, is seen asserted while the
-write waits.
+write waits. If that is the edge at which the write would have been
+answered OKAY, it is answered SLVERR and ``CORE`` is set.
 
 A bit is cleared by a write of 1 to it, as the responses table gives.
 Reads of ``ERROR`` answer OKAY and never change it. The collisions:

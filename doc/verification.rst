@@ -100,3 +100,59 @@ By the reasoning in the table above, each changes only when a clock gate
 opens, which no output shows. The design check holds the bench to the ports
 (it may not reach inside ``dut``), so a test of the gate enables
 themselves is not open to it.
+
+Release 1.1 bench
+-----------------
+
+The bench of release 1.1 is part of ``eco/error_register.patch`` and runs
+on the patched copy (``make eco-bench``, and in every sign-off run of
+``signoff/vidalia_dpc_eco1.toml``). The copy's model keeps ``ERROR`` as
+the interface specification gives it, and its cases are generated into
+``build/eco1/src/tests/cases`` when the copy is made. The bench takes the
+folder of its cases from ``+cases=``, which ``scripts/eco_source.py``
+adds to every run. Sign-off allows twelve bench runs, so the two sweep
+runs are merged into ``sweeps`` and the two tree runs into ``trees``, with
+the same scenarios and new random values. The ``axi`` run moves its
+unmapped offset from 0x0C to 0x34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives
+   * - ``errors``
+     - reset value, aliases of 0x0C and reserved bits; each refusal cause
+       alone and with others, each with a read of ``ERROR`` at the
+       refusing edge (value from before) and one edge later (bit set);
+       a refused read beside a clear of the same bit (the bit stays set);
+       a read and a clear at one edge; all sixteen strobe patterns on a
+       write to ``ERROR``
+   * - ``error_resets``
+     - every reset at its minimum length, with a random start: the core
+       reset alone in mid-traffic with bits set (they are kept), during a
+       waiting ``TERM`` write (SLVERR and ``CORE``) and swept round the
+       write's answer; the configuration reset alone with all bits set
+       (0 after it), dropping a waiting ``TABLE`` write (no bit); both
+       together during a waiting write (0, no ``CORE``); an access to
+       ``ERROR`` in the first cycle after each reset
+
+Every run of the 1.1 bench also checks that ``axi_bvalid`` rises at the
+accepting edge for each SLVERR and each write to ``CTRL``, ``STAGE``\ *n*
+and ``ERROR``, that ``axi_awready`` and ``axi_arready`` are never high in
+two ``clk_cfg`` cycles in a row, and that ``ERROR.CORE`` agrees with the
+response of the write that a core reset met. Each new check was inverted
+once in a scratch build and seen to fail. On the 1.0 RTL the ``errors``
+and ``error_resets`` runs fail (142 and 25 failures, the first a read of
+0x0C answered SLVERR) and the other ten pass.
+
+A mutants run on the patched RTL (signoff 1.6d, 2026-12-26, before the
+release run) at the check's default draw caught 28 of 30
+(survivors 15 and 16, as in 1.0) and all 20 control mutants. Only two
+mutants of the new error logic were drawn over six draws, and both were
+caught. With draw seed 6 the check fails, 23 of 30 against a bar of 26,
+and the 1.0 bench on the 1.0 RTL gives the same seven survivors at that
+seed (a rotation compare bit, ``stage_data[115]``, a compressor sum bit,
+the datapath gate enable twice, ``clk_scan`` held at 0 and the first stage
+of the configuration reset synchronizer). They are listed as a weakness
+of the 1.0 bench, not of the change.

@@ -107,6 +107,14 @@ def main():
     for key in BENCH_KEYS:
         if key in bench:
             bench[key] = [place(path, source, root) for path in bench[key]]
+
+    # Point the bench at the copy's cases
+    # The bench opens its cases from the project root, as tests/cases
+    # unless +cases= names another folder.
+    cases = os.path.join(os.path.relpath(source, root), "tests", "cases") + "/"
+    if "plusargs" in bench:
+        bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+        print(f"{CHECK}: every bench run reads its cases from {cases}", flush=True)
     flow = design.get("flow", {})
     if "config" in flow:
         flow["config"] = place(flow["config"], source, root)
