@@ -10,6 +10,7 @@ SIGNOFF_THREADS ?= 8
 -include flow/vidalia_dpc/top.mk
 -include scripts/signoff.mk
 -include flow/vidalia_dpc_eco/eco.mk
+-include flow/vidalia_dpc_eco/layout.mk
 -include flow/vidalia_dpc_eco/handoff.mk
 -include scripts/handoff.mk
 

@@ -3,10 +3,14 @@ include = ["signoff/vidalia_dpc.limits.toml", "signoff/vidalia_dpc.sources.toml"
 design = "build/eco1/design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The layout folder may be moved for a trial (-D layout=FOLDER)
+[vars]
+layout = "build/eco1"
+
 [files]
 synth = "build/eco1/1_synth.v"
-odb = "build/eco1/6_final.odb"
-gds = "build/eco1/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # Layout kept from release 1.0
 # The start is the routed 1.0 top before fill, because fill is laid again
@@ -18,8 +22,30 @@ gds = "build/eco1/6_final.gds"
 start = "build/vidalia_dpc/5_eco.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["u_axi_slave/error_flags*"]
-reason = "the ERROR register of release 1.1 is added to the routed 1.0 top by a placement-preserving ECO; its new flops are clock-tree sinks"
+# The six new flops are new sinks of clk_cfg leaves. The 46 start cells
+# that the netlist difference leaves without a load are removed (make
+# eco-diff, build/eco1/reports/netlist_diff.txt); one of them is a buffer
+# that the 1.0 flow inserted.
+except = [
+    "u_axi_slave/error_flags*",
+    "u_axi_slave._1580_", "u_axi_slave._1581_", "u_axi_slave._1582_",
+    "u_axi_slave._1583_", "u_axi_slave._1585_", "u_axi_slave._1586_",
+    "u_axi_slave._1587_", "u_axi_slave._1588_", "u_axi_slave._1590_",
+    "u_axi_slave._1591_", "u_axi_slave._1592_", "u_axi_slave._1593_",
+    "u_axi_slave._1595_", "u_axi_slave._1596_", "u_axi_slave._1597_",
+    "u_axi_slave._1598_", "u_axi_slave._1600_", "u_axi_slave._1601_",
+    "u_axi_slave._1602_", "u_axi_slave._1603_", "u_axi_slave._1604_",
+    "u_axi_slave._1605_", "u_axi_slave._1608_", "u_axi_slave._1609_",
+    "u_axi_slave._1610_", "u_axi_slave._1611_", "u_axi_slave._1612_",
+    "u_axi_slave._1613_", "u_axi_slave._1615_", "u_axi_slave._1616_",
+    "u_axi_slave._1617_", "u_axi_slave._1618_", "u_axi_slave._1619_",
+    "u_axi_slave._1620_", "u_axi_slave._1621_", "u_axi_slave._1624_",
+    "u_axi_slave._1625_", "u_axi_slave._1626_", "u_axi_slave._2105_",
+    "u_axi_slave._2106_", "u_axi_slave._2138_", "u_axi_slave._2139_",
+    "u_axi_slave._2141_", "u_axi_slave._2145_", "u_axi_slave._2146_",
+    "u_axi_slave.place9542"
+]
+reason = "the ERROR register of release 1.1 is added to the routed 1.0 top by a placement-preserving ECO; its new flops are clock-tree sinks, and the start cells that it leaves dead are removed"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,159 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the ``ERROR`` register (see the interface
+specification, section Error register) to the released 1.0 layout as an
+engineering change order. The 1.0 RTL, constraints, flow scripts and
+databases stay as they are, and ``make`` still rebuilds the 1.0 lane and
+top exactly. The lane does not change. The ECO changes only the AXI slave
+of the top, which stands in the middle fence of the spine, and starts from
+the routed 1.0 top after its timing ECO and before fill
+(``build/vidalia_dpc/5_eco.odb``), because fill and tap cells are start
+cells too. The layout has no spare cells, so new cells are placed on free
+sites and every metal layer of the signal routing may change.
+
+Source and synthesis
+--------------------
+
+The change is one patch, ``eco/error_register.patch``, for ``patch -p1``
+on the project. It holds the RTL of the register and the model, bench
+and bench settings that test it. ``make eco-source`` copies ``rtl/``,
+``model/``, ``tb/``, ``tests/`` and ``design.json`` to ``build/eco1/src``,
+applies the patch there, regenerates the copy's bench cases from its model
+and writes ``build/eco1/design.json`` with every path pointing into the
+copy. The ECO's sign-off configuration, ``signoff/vidalia_dpc_eco1.toml``,
+takes that file as its design.
+
+``make eco-synth`` synthesizes the copy with the 1.0 settings
+(``flow/vidalia_dpc/config.mk``, the same cells left out and the same
+thread count), with only the source files and include folder moved into
+the copy. ``make eco-determinism`` runs the same recipe on an unpatched
+copy and requires the 1.0 top synthesis back, apart from the source paths
+that Yosys writes into its attributes.
+
+Netlist difference
+------------------
+
+``make eco-diff`` compares the ECO synthesis with the 1.0 synthesis and
+writes the patch that the layout stages apply
+(``build/eco1/reports/patch.json``) and a readable list of it
+(``build/eco1/reports/netlist_diff.txt``). Registers are paired by name.
+Logic is paired by structure where it can be, and otherwise by function:
+random simulation proposes a start net for each new one, and z3 proves
+each pair over the shared ports and register states. Every module other
+than ``dpc_axi_slave`` must be proven equal to its 1.0 netlist, and the
+1.0 ``dpc_axi_slave`` with the patch applied must be proven equal to the
+ECO synthesis. Every name that the patch uses is checked against a
+netlist written from the start database.
+
+Synthesis runs ABC over every module, so the AXI decode comes out
+restructured even where its RTL did not change. Pairing by structure
+alone would add 716 cells. With the functional pairing the patch is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Cells added
+     - 134, of which 6 are the ``ERROR`` flops
+   * - Register inputs rewired
+     - 8 (``D`` of ``read_data[5:0]``, ``read_resp[1]`` and ``write_resp[1]``)
+   * - Start cells left without a load and removed
+     - 46, one of them a buffer that the 1.0 flow inserted
+
+Note that ``dpc_prefix`` also comes out of the ECO synthesis in another
+structure, although its RTL is unchanged. It is proven equal, and the
+layout keeps its 1.0 cells. Sign-off's equivalence check compares the
+layout with the ECO synthesis.
+
+Layout stages
+-------------
+
+Each stage writes a database of its own under ``build/eco1`` and, as the
+1.0 stages do, reruns only when the content of its inputs changes
+(``flow/vidalia_dpc_eco/layout.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Target
+     - What it does
+   * - ``eco-patch``
+     - Reads ``build/vidalia_dpc/5_eco.odb``, creates the added cells and
+       nets, rewires the listed pins and removes the dead cells
+       (``5_patch.odb``). Each new flop is the scan twin of the flop that
+       synthesis gave it, clocked from the nearest ``clk_cfg`` leaf that
+       already clocks the AXI slave. Every start cell is locked while the
+       new cells are legalized on free sites of the middle fence, near the
+       pins that they connect, and every start cell's place and
+       orientation is then compared with the start.
+   * - ``eco-route``
+     - Routes only the nets whose pins changed. They lose their wires and
+       are routed globally in incremental mode. For the detailed route
+       every other net is held as a special net with its own wire, so the
+       router cannot move it, and is released afterwards with its wire
+       compared entry for entry with the start (``5_patch_route.odb``). A
+       route that ends with a violation against a held net, or stops on a
+       pin without an access point, is run again with those nets routed
+       too, at most four times.
+   * - ``eco-timing``
+     - The 1.0 timing ECO steps, unchanged, on the routed patch
+       (``5_eco.odb``).
+   * - ``eco-final``
+     - Fill, the final database and the GDS with the lanes merged, as the
+       1.0 final stage does (``6_final.odb``, ``6_final.gds``), and a last
+       check that no start cell moved.
+   * - ``eco-handoff``
+     - The hand-off netlist, parasitics and timing views of the ECO top,
+       each timing view in a session of its own, for ``make handoff``.
+
+The six new flops join scan chain 5 of the top between
+``write_valid`` and ``read_resp[1]``, which are both AXI slave flops on
+``clk_cfg``. The chain grows by six flops, and its polarity stays as it
+was, since each scan flop inverts. ``build/eco1/reports/scan_chains.txt``
+gives the new chains, and the own check ``scan-shift`` shifts through them
+on the ECO top.
+
+What sign-off keeps
+-------------------
+
+The ECO's sign-off configuration includes the top's locked limits
+unchanged and compares the final layout with the start in its
+``[frozen]`` table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Class
+     - Kept
+     - Reason
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - yes
+     - The ECO adds no port and moves no pin.
+   * - ``placement``
+     - yes
+     - No start cell moves. The 46 start cells that the change leaves
+       without a load are removed, and are listed as exceptions.
+   * - ``clock_tree``
+     - yes
+     - The tree keeps its cells and places. The six new flops are new
+       sinks of ``clk_cfg`` leaves and are listed as exceptions.
+   * - layers ``M8``, ``M9``
+     - yes
+     - They carry only the power mesh.
+   * - ``netlist``, ``logic``
+     - no
+     - The ECO adds registers and the logic in front of them.
+   * - ``base_layers``
+     - no
+     - The ECO adds cells.
+   * - layers ``M1`` to ``M7``
+     - no
+     - The changed nets are routed on them.
+
+Its goals, set from the netlist difference before the ECO was run, bound
+the cells added (140), removed (46) and moved (0) and the nets routed
+again (350).
