@@ -16,7 +16,7 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: help lock bench mutants coverage ci-function early-lane early-top xcheck \
 	signoff signoff-lane signoff-top release release-lane release-top ci \
-	eco-bench signoff-eco1 own-checks-eco1 release-eco1
+	eco-bench signoff-eco1 own-checks-eco1 eco-paths-eco1 release-eco1
 
 help:
 	@echo "make bench          testbench on the RTL under signoff"
@@ -79,6 +79,9 @@ ECO_OWN = OWN_DIR=build/own-checks-eco1 OWN_TOP_NETLIST=build/signoff/vidalia_dp
 
 own-checks-eco1:
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN)
+
+eco-paths-eco1:
+	$(MAKE) --no-print-directory eco-paths $(ECO_OWN)
 
 # Everything from a clean checkout. The lane's sign-off runs beside the top's
 # flow, which needs only the lane's views, and the 1.0 top's sign-off beside

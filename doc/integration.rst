@@ -15,6 +15,12 @@ manifest. The manifest of each release is committed as
 ``runs/handoff-COMMIT.txt``, with the size, the SHA-256 checksum and the
 make target of every file.
 
+From release 1.1 the top that is handed off is the ECO top, which adds
+the ``ERROR`` register to the 1.0 layout (doc/eco.rst). Its views are
+written by ``eco-handoff``. The lane is the same as in 1.0. ``make
+handoff HANDOFF_RELEASE=1.0`` hands off the 1.0 top of the same build,
+whose views ``top-handoff`` writes.
+
 .. list-table::
    :header-rows: 1
 
@@ -23,19 +29,19 @@ make target of every file.
      - Make target
    * - Layout, lanes merged
      - ``vidalia_dpc.gds``, ``dpc_lane.gds``
-     - ``top-handoff``, ``lane-handoff``
+     - ``eco-handoff``, ``lane-handoff``
    * - Abstract
      - ``vidalia_dpc.lef``, ``dpc_lane.lef``
-     - ``top-handoff``, ``lane-handoff``
+     - ``eco-handoff``, ``lane-handoff``
    * - Timing
      - ``vidalia_dpc_{slow,typical,fast}.lib``, ``dpc_lane_{slow,typical,fast}.lib``
-     - ``top-handoff``, ``handoff-lane-views``
+     - ``eco-handoff``, ``handoff-lane-views``
    * - Netlist, without fill and tap cells
      - ``vidalia_dpc.v``, ``dpc_lane.v``
-     - ``top-handoff``, ``lane-handoff``
+     - ``eco-handoff``, ``lane-handoff``
    * - Parasitics
      - ``vidalia_dpc_{slow,fast}.spef``, ``dpc_lane_{slow,fast}.spef``
-     - ``top-handoff``, ``lane-handoff``
+     - ``eco-handoff``, ``lane-handoff``
    * - Constraints
      - ``vidalia_dpc_{slow,typical,fast}.{func,shift}.sdc``
      - ``handoff-sdc``
@@ -45,6 +51,9 @@ make target of every file.
    * - Clock latency at the port registers
      - ``port_latency.csv``, ``port_latency.rst``
      - ``handoff-latency``
+   * - Scan chains: length, polarity and order of each chain
+     - ``scan_chains.txt``
+     - ``eco-patch``
 
 The platform has one extraction rule set, so the slow and fast SPEF files
 hold the same parasitics, and the corners differ in their cells only. The
@@ -232,6 +241,16 @@ the balanced ``clk_core`` group and one for ``clk_cfg``, at SS and, for
 information, at FF. The copy from the release run is in
 doc/skew_schedule.rst. ``make handoff`` fails when a memory is missing or
 a pin is more than 20 ps off its intent.
+
+Scan
+----
+
+``scan_chains.txt`` in the hand-off gives each of the 32 chains with its
+length in flops, its polarity from ``scan_in`` to ``scan_out`` and its
+order, lane chains included. Release 1.1 adds the six ``ERROR`` flops to
+chain 5, between the AXI slave's ``write_valid`` and ``read_resp[1]``
+flops, so that chain grows from 766 to 772 flops and keeps its polarity
+(not inverted). Every other chain is as in release 1.0.
 
 Resets
 ------

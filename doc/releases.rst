@@ -86,3 +86,58 @@ list of known weaknesses.
    * - Recorded figures
      - ``runs/signoff.csv`` was last recorded before the closure work.
        The 1.0 figures lie within its 2% and the record check passes.
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 adds the ``ERROR`` register at offset 0x0C (interface
+specification, section Error register) as an ECO on the 1.0 layout
+(doc/eco.rst), and hands off lane timing views whose supplies are supply
+pins. It is not yet signed off: its release run, one ``make signoff``
+from a clean checkout of its commit followed by ``make release``, has not
+been made. Until then the 1.0 layout is the released one.
+
+What 1.1 closes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Cause of a refused write
+     - Software reads the cause of every SLVERR from ``ERROR``.
+   * - Lane timing views
+     - The hand-off's lane views list ``VDD`` and ``VSS`` as ``pg_pin``
+       groups. The top flow and sign-off read the views as written, which
+       give the same slack at every endpoint (doc/integration.rst).
+   * - Scan chain report
+     - ``scan_chains.txt`` is part of the hand-off, with each chain's
+       length and polarity, as the interface specification promises.
+
+Still open at 1.1
+~~~~~~~~~~~~~~~~~
+
+The items open at 1.0 stay open, apart from the lane timing views. The
+ECO adds these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Release run
+     - Not made. The ECO has passed sign-off only in a trial on a copy of
+       the release 1.0 build (runs/vidalia_dpc-eco1-trial.rst).
+   * - Memory clock trim
+     - The 1.0 clock trim is not idempotent, so the ECO's timing stage
+       leaves it out, and the memory clocks stay as released.
+   * - ECO synthesis
+     - The ECO synthesis also restructures ``dpc_prefix``, whose RTL did
+       not change. It is proven equal, and the layout keeps its 1.0
+       cells.
+   * - Mutant draw
+     - At draw seed 6 the mutants check fails with the 1.0 bench as with
+       the 1.1 bench (doc/verification.rst). The default draw passes.

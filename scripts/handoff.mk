@@ -17,11 +17,15 @@ HANDOFF_TOP_DIR = $(TOP_HANDOFF)
 HANDOFF_TOP_FILES = $(TOP_HANDOFF_FILES)
 HANDOFF_SIGNOFF = build/signoff/vidalia_dpc
 HANDOFF_TOP_TARGET = top-handoff
+HANDOFF_CHAINS = $(TOP_BUILD)/reports/scan_chains.txt
+HANDOFF_CHAINS_TARGET = top-scan
 else
 HANDOFF_TOP_DIR = $(ECO_HANDOFF)
 HANDOFF_TOP_FILES = $(ECO_HANDOFF_FILES)
 HANDOFF_SIGNOFF = build/signoff/vidalia_dpc_eco1
 HANDOFF_TOP_TARGET = eco-handoff
+HANDOFF_CHAINS = $(ECO_BUILD)/reports/scan_chains.txt
+HANDOFF_CHAINS_TARGET = eco-patch
 endif
 HANDOFF_FLAT = TOP_NETLIST=$(HANDOFF_SIGNOFF)/layout/final.v LANE_NETLIST=$(OWN_LANE_NETLIST) \
 	CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT)
@@ -60,6 +64,7 @@ handoff-views: $(HANDOFF_TOP_FILES) $(LANE_HANDOFF_FILES)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(addprefix $(LANE_HANDOFF)/,$(HANDOFF_LANE_VIEWS)) $(HANDOFF)/
 	cp $(addprefix $(HANDOFF_TOP_DIR)/,$(HANDOFF_TOP_VIEWS)) $(HANDOFF)/
+	cp $(HANDOFF_CHAINS) $(HANDOFF)/scan_chains.txt
 
 # Write the lane's timing views with supply pins
 # write_timing_model lists the lane's VDD and VSS as plain inputs. The top
@@ -139,5 +144,6 @@ handoff-readback:
 
 # List every file with its size, checksum and the target that wrote it
 handoff-manifest:
-	@$(call handoff_run,handoff_manifest,HANDOFF_TOP_TARGET=$(HANDOFF_TOP_TARGET) python3 scripts/handoff_manifest.py $(HANDOFF) \
+	@$(call handoff_run,handoff_manifest,HANDOFF_TOP_TARGET=$(HANDOFF_TOP_TARGET) \
+		HANDOFF_CHAINS_TARGET=$(HANDOFF_CHAINS_TARGET) python3 scripts/handoff_manifest.py $(HANDOFF) \
 		runs/handoff-$(shell git rev-parse --short HEAD).txt)

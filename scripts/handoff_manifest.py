@@ -16,7 +16,9 @@ check = "handoff_manifest"
 # The top's views come from the ECO top of release 1.1 (eco-handoff) unless
 # HANDOFF_TOP_TARGET names the 1.0 top's target.
 top_target = os.environ.get("HANDOFF_TOP_TARGET", "eco-handoff")
+chains_target = os.environ.get("HANDOFF_CHAINS_TARGET", "eco-patch")
 TARGETS = [
+    ("scan_chains.txt", chains_target, "the top's scan chains, lane chains included"),
     ("dpc_lane_*.lib", "handoff-lane-views", "supplies as pg_pin, unlike the view that the top flow reads"),
     ("dpc_lane*", "lane-handoff", ""),
     ("vidalia_dpc_*.func.sdc", "handoff-sdc", ""),

@@ -119,3 +119,15 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# Worst setup and hold paths into and out of the ERROR register of release 1.1
+# A report for the ECO top: run it with that top's netlist and parasitics.
+.PHONY: eco-paths
+eco-paths:
+	@status=0; \
+	for corner in slow:SS fast:FF; do \
+		$(call own_run,eco_paths_$${corner%%:*},PATHS_CORNER=$${corner%%:*} $(OWN_FLAT) \
+			TOP_SPEF=$(OWN_TOP_PARASITICS)/$${corner#*:}.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/$${corner#*:}.spef \
+			UNGATED_LIBERTY=$(OWN_LIBERTY) $(OWN_STA) scripts/eco_paths.tcl) || status=1; \
+	done; \
+	exit $$status

@@ -1,6 +1,7 @@
 # Vidalia-DPC ECO global routing
 
 source flow/vidalia_dpc/stage_settings.tcl
+source flow/vidalia_dpc_eco/hold_wires.tcl
 
 set eco_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
 set report_dir $eco_build/reports
@@ -54,6 +55,66 @@ if {[file exists $conflict_file]} {
     }
     close $channel
 }
+
+# Add the nets whose wires cross a new cell
+# The start routed some nets over sites that were free then. A held wire
+# keeps its place, and the router does not check it against the cells
+# under it, so it would short to a new cell's own M1 (the first trial's
+# LVS found six such shorts). Each net with an M1 shape or a via down to
+# M1 within 0.05 um of a new cell is routed again.
+package require json
+set channel [open $report_dir/patch.json]
+set patch [json::json2dict [read $channel]]
+close $channel
+set added {}
+foreach cell [dict get $patch cells_added] {
+    dict set added [string map {\\ ""} [dict get $cell name]] 1
+}
+set margin [ord::microns_to_dbu 0.05]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added [string map {\\ ""} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+if {[llength $boxes] != [dict size $added]} {
+    error "route: found [llength $boxes] of the [dict size $added] added cells"
+}
+proc crosses {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
+    }
+    return 0
+}
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || $net in $nets} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "segment"} {
+            lassign $shape - layer x0 y0 x1 y1
+            if {[$layer getName] ne "M1"} continue
+        } else {
+            lassign $shape - via x y
+            if {[[$via getBottomLayer] getName] ne "M1"} continue
+            set box [$via getBBox]
+            set x0 [expr {$x + [$box xMin]}]
+            set y0 [expr {$y + [$box yMin]}]
+            set x1 [expr {$x + [$box xMax]}]
+            set y1 [expr {$y + [$box yMax]}]
+        }
+        if {[crosses $boxes $x0 $y0 $x1 $y1]} {
+            lappend nets $net
+            incr crossing
+            puts "route: [$net getName] routed again, since its wire crosses a new cell"
+            break
+        }
+    }
+}
+puts "route: $crossing held nets cross a new cell"
 
 # Check that no other net lacks its wire
 foreach net [$block getNets] {
