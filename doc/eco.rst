@@ -94,10 +94,13 @@ Each stage writes a database of its own under ``build/eco1`` and, as the
        are routed globally in incremental mode. For the detailed route
        every other net is held as a special net with its own wire, so the
        router cannot move it, and is released afterwards with its wire
-       compared entry for entry with the start (``5_patch_route.odb``). A
-       route that ends with a violation against a held net, or stops on a
-       pin without an access point, is run again with those nets routed
-       too, at most four times.
+       compared entry for entry with the start (``5_patch_route.odb``).
+       A net whose start wire runs on M1, or drops a via to M1, within
+       0.05 um of a new cell is routed again too, because the router does
+       not check a held wire against the cells under it. A route that
+       ends with a violation against a held net, or stops on a pin without
+       an access point, is run again with those nets routed too, at most
+       four times.
    * - ``eco-timing``
      - The 1.0 timing ECO steps, unchanged, on the routed patch
        (``5_eco.odb``).

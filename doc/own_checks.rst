@@ -251,6 +251,18 @@ buffer instead of an inverter, 1 of 3 points differ, FAIL. With
 ``port_list.v``, which adds an output to ``dpc_axi_slave``, the port list
 differs, FAIL.
 
+Paths through the ERROR register
+--------------------------------
+
+``make eco-paths-eco1`` (``scripts/eco_paths.tcl``) reads both levels flat
+in functional mode, one corner a session, and reports the worst setup
+path at SS and the worst hold path at FF into and out of the six
+``ERROR`` flops of the ECO top, with each path in full in its log. It is a
+report for the release record and judges no limit, since sign-off times
+every path. It fails when a file is missing, when no flop matches
+``PATHS_REGISTER`` (seen with ``PATHS_REGISTER='u_axi_slave/no_such_flop*'``:
+no flop matches, FAIL) or when no constrained path is found.
+
 How the figures are measured
 ----------------------------
 

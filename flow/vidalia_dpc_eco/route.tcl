@@ -59,9 +59,12 @@ if {[file exists $conflict_file]} {
 # Add the nets whose wires cross a new cell
 # The start routed some nets over sites that were free then. A held wire
 # keeps its place, and the router does not check it against the cells
-# under it, so it would short to a new cell's own M1 (the first trial's
-# LVS found six such shorts). Each net with an M1 shape or a via down to
-# M1 within 0.05 um of a new cell is routed again.
+# under it, so it would short to a new cell's own metal (the first trial's
+# LVS found six such shorts). The cells' layouts hold more metal than
+# their abstracts, so a cell's whole outline counts on M1, and on M2 for
+# cells whose abstract has M2 (the scan flops). Each net with a shape
+# within 0.05 um of such an outline, or a via landing there, is routed
+# again.
 package require json
 set channel [open $report_dir/patch.json]
 set patch [json::json2dict [read $channel]]
@@ -71,16 +74,32 @@ foreach cell [dict get $patch cells_added] {
     dict set added [string map {\\ ""} [dict get $cell name]] 1
 }
 set margin [ord::microns_to_dbu 0.05]
-set boxes {}
+set outlines [dict create M1 {} M2 {}]
+set found 0
 foreach inst [$block getInsts] {
     if {![dict exists $added [string map {\\ ""} [$inst getName]]]} continue
+    incr found
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    set outline [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    dict lappend outlines M1 $outline
+    set master [$inst getMaster]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    foreach shape $shapes {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+            dict lappend outlines M2 $outline
+            break
+        }
+    }
 }
-if {[llength $boxes] != [dict size $added]} {
-    error "route: found [llength $boxes] of the [dict size $added] added cells"
+if {$found != [dict size $added]} {
+    error "route: found $found of the [dict size $added] added cells"
 }
+puts "route: [llength [dict get $outlines M1]] new cells guard M1, [llength [dict get $outlines M2]] of them M2 too"
 proc crosses {boxes x0 y0 x1 y1} {
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
@@ -94,19 +113,23 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     foreach shape [wire_shapes $wire] {
-        if {[lindex $shape 0] eq "segment"} {
+        if {[lindex $shape 0] in {segment rect}} {
             lassign $shape - layer x0 y0 x1 y1
-            if {[$layer getName] ne "M1"} continue
+            set layers [list [$layer getName]]
         } else {
             lassign $shape - via x y
-            if {[[$via getBottomLayer] getName] ne "M1"} continue
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
             set box [$via getBBox]
             set x0 [expr {$x + [$box xMin]}]
             set y0 [expr {$y + [$box yMin]}]
             set x1 [expr {$x + [$box xMax]}]
             set y1 [expr {$y + [$box yMax]}]
         }
-        if {[crosses $boxes $x0 $y0 $x1 $y1]} {
+        set hit 0
+        foreach name {M1 M2} {
+            if {$name in $layers && [crosses [dict get $outlines $name] $x0 $y0 $x1 $y1]} { set hit 1 }
+        }
+        if {$hit} {
             lappend nets $net
             incr crossing
             puts "route: [$net getName] routed again, since its wire crosses a new cell"
