@@ -6,6 +6,10 @@ SHELL := /bin/bash
 
 SIGNOFF_THREADS ?= 8
 
+# Set to --record in a release run whose figures have moved, so that the
+# sign-off runs of make signoff write their rows of runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 -include flow/dpc_lane/lane.mk
 -include flow/vidalia_dpc/top.mk
 -include scripts/signoff.mk
@@ -64,7 +68,7 @@ early-top: build/vidalia_dpc/1_synth.v
 
 # Full sign-off: the lane first, because the top's levels check reads its verdict
 signoff-lane: lane-final lane-handoff
-	signoff run signoff/dpc_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/dpc_lane
+	signoff run signoff/dpc_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/dpc_lane
 
 signoff-top: signoff-lane top-final top-handoff
 	signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc
@@ -93,9 +97,9 @@ signoff:
 	$(MAKE) --no-print-directory lane-final lane-handoff || exit 1; \
 	$(MAKE) --no-print-directory -j2 signoff-lane top-final top-handoff || status=1; \
 	if [ -f build/vidalia_dpc/6_final.gds ]; then \
-		signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc & top_run=$$!; \
+		signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/vidalia_dpc & top_run=$$!; \
 		if $(MAKE) --no-print-directory eco-final; then \
-			signoff run signoff/vidalia_dpc_eco1.toml -j $(SIGNOFF_THREADS) --out build/signoff/vidalia_dpc_eco1 || status=1; \
+			signoff run signoff/vidalia_dpc_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/vidalia_dpc_eco1 || status=1; \
 			$(MAKE) --no-print-directory own-checks $(ECO_OWN) || status=1; \
 		else status=1; echo "signoff: the ECO did not reach its GDS; its sign-off and the own checks did not run"; fi; \
 		wait $$top_run || status=1; \

@@ -128,9 +128,18 @@ ECO adds these:
 
    * - Item
      - State
+   * - ECO routing
+     - In the trial on a copy of the release 1.0 build
+       (runs/vidalia_dpc-eco1-trial.rst) sign-off passed 28 checks,
+       frozen, equivalence, timing and goals among them, and failed
+       routing, drc and lvs. The route holds every untouched net with its
+       wire, and the router checked its new wires against them only in
+       part: corner spacing on M2 and M3, end-of-line rules on M2, and
+       shorts where held wires ran over new cells. The stage now routes
+       the nets over new cells again; the spacing rules against held
+       wires are not yet covered.
    * - Release run
-     - Not made. The ECO has passed sign-off only in a trial on a copy of
-       the release 1.0 build (runs/vidalia_dpc-eco1-trial.rst).
+     - Not made, and not to be made until the ECO's sign-off passes.
    * - Memory clock trim
      - The 1.0 clock trim is not idempotent, so the ECO's timing stage
        leaves it out, and the memory clocks stay as released.

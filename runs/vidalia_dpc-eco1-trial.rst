@@ -37,32 +37,63 @@ Second layout: without the clock trim
 -------------------------------------
 
 The same routed database through the timing steps without the clock
-trim, with the dead cells listed as exceptions. Sign-off
-(``signoff run signoff/vidalia_dpc_eco1.toml -D layout=build/eco1-b``):
+trim, with the dead cells listed as exceptions. The timing steps swapped
+no cell, and the setup and hold figures of every mode and corner stayed
+those of 1.0. Sign-off (``signoff run signoff/vidalia_dpc_eco1.toml -D
+layout=build/eco1-b -j 6``, 18:38 to 19:42 UTC) passed 28 checks, among
+them frozen, equivalence with the ECO synthesis and with the RTL, the
+1.1 bench, gate-level simulation, coverage, mutants, crossings, slack in
+every mode and corner, clocks, power, IR drop, levels and every goal, and
+failed four:
 
 .. code-block:: text
 
-   PASS  frozen       9 of 9 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  bench        17 of 17 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  crossings    3 of 3 items passed
-   PASS  power        4 of 4 items passed
-   FAIL  lvs          6 of 7 items passed
+   PASS  frozen       9 of 9 items passed, 121 s
+   PASS  slack        42 of 42 items passed, 2169 s
+   PASS  goals        7 of 7 items passed, 0 s
+   FAIL  lvs          6 of 7 items passed, 1598 s
            fail shorts: 6 shorts: the inside of u_axi_slave/error_flags[1]$_SDFF_PN0_ to u_axi_slave/_1053_,
            net10303 to net6805, cfg_cell[4] to the inside of u_axi_slave/error_flags[2]$_SDFF_PN0_, ...
-   figures: cells_added=134 cells_removed=46 cells_resized=2 cells_moved=0 nets_rerouted=340
+   FAIL  drc          3 of 5 items passed, 3638 s
+           fail rule/M2.S.6: 19 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 27 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  routing      4 of 10 items passed, 3672 s
+           (corner spacing on M2 and M3, end-of-line keep-out and spacing on M2, shorts on M2)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for vidalia_dpc_eco1: run once with --record, and commit it
+   figures: cells_added=134 cells_removed=46 cells_resized=0 cells_moved=0 nets_rerouted=340
+            setup_slack_ns=0 hold_slack_ns=0.005347 power_mw=65.348
 
-The two resized cells are the memory clock buffers of the first layout's
-routed database, which the frozen check of this layout compares with
-the start by flavour only. A sign-off of the first layout's route with
-``--only frozen,placement,routing,slack`` failed ``routing`` with 58
-violations: corner spacing on M2 and M3, end-of-line keep-out and
-spacing on M2, and seven shorts on M2 between held wires and new scan
-flops.
+The record check needs a row that only the release run may write
+(``make signoff SIGNOFF_RECORD=--record``).
+
+.. list-table:: 1.0 against the second layout
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 release run
+     - ECO, second layout
+   * - Top setup WNS, func SS (sign-off)
+     - 0 ps at a lockup latch
+     - 0 ps at a lockup latch
+   * - Top hold WNS, func and shift FF (sign-off)
+     - +5.3 ps
+     - +5.3 ps
+   * - Top setup WNS, shift SS (sign-off)
+     - +788.7 ps
+     - +788.7 ps
+   * - Cells added, removed, resized, moved
+     - 
+     - 134, 46, 0, 0
+   * - Nets routed again
+     - 
+     - 340 (goal at most 350)
+
+Paths through the new register (``make eco-paths``, flat, functional
+mode): the worst setup path into it at SS keeps 461.5 ps (from
+``axi_awvalid`` to ``error_flags[4]``), the worst out of it 1359.3 ps
+(``error_flags[1]`` to ``read_data[1]``), and the worst hold path at FF
+10.5 ps (from ``error_flags[5]`` to the scan input of ``error_flags[2]``).
 
 Cause
 -----

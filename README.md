@@ -40,9 +40,10 @@ databases stay as they are, the change is the patch
 `eco/error_register.patch`, and `make eco-final` places and routes it on
 the routed 1.0 top. Its hand-off gives lane timing views with supply
 pins. The ECO has so far run only as a trial on a copy of the release
-1.0 build (`runs/vidalia_dpc-eco1-trial.rst`). Its release run has not
-been made, so 1.0 stays the released layout and every figure below is
-still the 1.0 run's.
+1.0 build (`runs/vidalia_dpc-eco1-trial.rst`), whose sign-off passed 28
+checks and failed routing, drc and lvs. Its release run has not been
+made, so 1.0 stays the released layout and every figure below is still
+the 1.0 run's.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -143,10 +144,12 @@ report, a review or a failing test, named in its commit message.
   branch. The ECO synthesis restructures `dpc_prefix`, whose RTL is
   unchanged; z3 proves it equal and the layout keeps the 1.0 cells. The
   netlist difference needs z3.
-- In the ECO's first trial, nets that the 1.0 route had laid over free
-  sites kept their wires while new cells were placed under them, and LVS
-  found six shorts. The route stage now routes again every net whose M1
-  wire crosses a new cell (doc/eco.rst).
+- The ECO's route holds every untouched net with its wire. In the trial
+  the router checked its new wires against the held ones only in part, so
+  sign-off found corner-spacing and end-of-line violations on M2 and M3,
+  and LVS six shorts where held wires ran over new cells. The route stage
+  now routes again every net whose wire crosses a new cell's metal; the
+  spacing against held wires is still open (doc/releases.rst).
 - Mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
