@@ -110,10 +110,26 @@ Third layout: nets over new cells routed again
 ----------------------------------------------
 
 ``flow/vidalia_dpc_eco/route.tcl`` now routes again every net whose wire
-on M1, or on M2 over a scan flop, comes within 0.05 um of a new cell:
-77 nets, which take in every net of the six LVS shorts. With them the
-route handles 364 nets. The spacing rules between new and held wires are
-not yet covered.
+comes within 0.05 um of a new cell's outline on M1, or on M2 for the scan
+flops, whose layouts hold M2 that their abstracts do not show: 77 nets,
+which take in every net of the six LVS shorts. This layout was built by
+``make eco-final ECO_BUILD=build/eco1-c`` from the patched copy on, the
+first run of the whole ECO chain from make (route in three attempts, the
+later two with the held nets of the router's last violations routed
+too). Sign-off with ``--only frozen,routing,lvs,drc,goals`` (-j 8, from
+19:42 UTC):
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 144 s
+   PASS  lvs          7 of 7 items passed, 590 s
+   FAIL  routing      5 of 7 items passed, 1556 s
+           fail rules/Corner_Spacing/M2: 21 ...: axi_awaddr[12] and port_net_axi_araddr_8_ at 207.462 257.409 um, ...
+           fail rules/Corner_Spacing/M3: 20 ...: clknet_leaf_2_clock_root_cfg_clk and net11018 at 190.467 207.677 um, ...
+
+The shorts and the end-of-line violations are gone, and 41 corner-spacing
+violations between new and held wires remain. The drc and goals results
+of this run were not in when this record was written.
 
 Still to do
 -----------
@@ -125,7 +141,9 @@ Still to do
   would keep the nets routed again near the 287 that the patch changes.
   The goal of at most 350 nets routed again was set before the ECO was
   run; the first layout gave 340 and the third routes 364.
-- The own checks on the ECO top: only ``scan-shift`` (every chain of both
-  levels shifts, 24,514 top flops) and ``cell-mix`` (pass, 124,077 placed
-  cells over all levels) have run, on the second layout.
+- The own checks on the ECO top ran on the second layout: ``scan-shift``
+  (every chain of both levels shifts, 24,514 top flops), ``cell-mix``
+  (pass, 124,077 placed cells over all levels), ``flat-timing``,
+  ``clock-insertion`` and ``skew-schedule`` passed; the rest had not ended
+  when this record was written.
 - The release run of 1.1.
