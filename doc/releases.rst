@@ -136,8 +136,9 @@ ECO adds these:
        wire, and the router checked its new wires against them only in
        part: corner spacing on M2 and M3, end-of-line rules on M2, and
        shorts where held wires ran over new cells. The stage now routes
-       the nets over new cells again, and with them LVS passes; 41
-       corner-spacing violations against held wires remain.
+       the nets over new cells again, and with them LVS passes; 40
+       corner-spacing violations against held wires remain, and the nets
+       routed again rise to 403, over the goal of 350.
    * - Release run
      - Not made, and not to be made until the ECO's sign-off passes.
    * - Memory clock trim

@@ -127,9 +127,20 @@ too). Sign-off with ``--only frozen,routing,lvs,drc,goals`` (-j 8, from
            fail rules/Corner_Spacing/M2: 21 ...: axi_awaddr[12] and port_net_axi_araddr_8_ at 207.462 257.409 um, ...
            fail rules/Corner_Spacing/M3: 20 ...: clknet_leaf_2_clock_root_cfg_clk and net11018 at 190.467 207.677 um, ...
 
-The shorts and the end-of-line violations are gone, and 41 corner-spacing
-violations between new and held wires remain. The drc and goals results
-of this run were not in when this record was written.
+   FAIL  drc          3 of 5 items passed, 2064 s
+           fail rule/M2.S.6: 21 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 19 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  goals        3 of 7 items passed
+           fail nets_rerouted: 403 (at most 350)
+   figures: cells_added=134 cells_removed=46 cells_resized=0 cells_moved=0 nets_rerouted=403
+            router_violations=41 drc_violations=40
+
+The shorts and the end-of-line violations are gone, and 40 corner-spacing
+violations between new and held wires remain (41 as the router counts
+them). The goals on bench figures and the die area had nothing to judge
+in a run limited to these checks. The nets routed again rose from 340 to
+403, over the goal of 350 set before the ECO was run, so this layout
+misses that goal; the second layout met it.
 
 Still to do
 -----------
