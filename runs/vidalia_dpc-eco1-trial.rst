@@ -89,6 +89,36 @@ The record check needs a row that only the release run may write
      - 
      - 340 (goal at most 350)
 
+The own checks on the second layout against the 1.0 release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 release run
+     - ECO, second layout
+   * - Flat hold WNS, FF, func and shift
+     - +5.0 ps
+     - +5.0 ps
+   * - Insertion delay, largest, flat SS
+     - 525.5 ps
+     - 528.4 ps
+   * - ``clk_core`` skew, flat SS
+     - 89.1 ps
+     - 89.1 ps
+   * - Memory clock offsets, SS
+     - -95.2 to -103.5 ps
+     - -95.2 to -103.5 ps
+   * - Hold-buffer area, SLVT share over all levels
+     - 2.33%, 17.77%
+     - 2.33%, 17.77%
+   * - Muted standard-cell power
+     - 11.33%
+     - 11.35% (7.3121 of 64.4187 mW)
+   * - Static IR drop, VDD and VSS
+     - 1.064%, 0.988%
+     - 1.064%, 0.988%
+
 Paths through the new register (``make eco-paths``, flat, functional
 mode): the worst setup path into it at SS keeps 461.5 ps (from
 ``axi_awvalid`` to ``error_flags[4]``), the worst out of it 1359.3 ps
@@ -152,9 +182,11 @@ Still to do
   would keep the nets routed again near the 287 that the patch changes.
   The goal of at most 350 nets routed again was set before the ECO was
   run; the first layout gave 340 and the third routes 364.
-- The own checks on the ECO top ran on the second layout: ``scan-shift``
-  (every chain of both levels shifts, 24,514 top flops), ``cell-mix``
-  (pass, 124,077 placed cells over all levels), ``flat-timing``,
-  ``clock-insertion`` and ``skew-schedule`` passed; the rest had not ended
-  when this record was written.
+- The own checks ran on the second layout (``make own-checks`` with the
+  ECO top's netlist, parasitics and database, folder
+  ``build/own-checks-eco1``). ``flat-timing``, ``clock-insertion``,
+  ``skew-schedule``, ``cell-mix``, ``muted-power``, ``ir-total`` and
+  ``scan-shift`` (every chain of both levels, 24,514 top flops) passed;
+  ``setup-margins`` had not ended when this record was written. They
+  must run again on the layout that passes sign-off.
 - The release run of 1.1.
