@@ -91,16 +91,16 @@ Each stage writes a database of its own under ``build/eco1`` and, as the
        orientation is then compared with the start.
    * - ``eco-route``
      - Routes only the nets whose pins changed. They lose their wires and
-       are routed globally in incremental mode. For the detailed route
-       every other net is held as a special net with its own wire, so the
-       router cannot move it, and is released afterwards with its wire
-       compared entry for entry with the start (``5_patch_route.odb``).
-       A net whose start wire runs on M1, or drops a via to M1, within
-       0.05 um of a new cell is routed again too, because the router does
-       not check a held wire against the cells under it. A route that
-       ends with a violation against a held net, or stops on a pin without
-       an access point, is run again with those nets routed too, at most
-       four times.
+       are routed globally in incremental mode, and the router's pin
+       access is found in the same session. A DRC check over the new cells
+       then names the held nets that clash with them, which are routed
+       too. For the detailed route every other net is held as a special
+       net whose wire is kept as exact boxes, so the router cannot move it.
+       A session of its own copies the routed wires back into the database
+       from before the hold (``5_patch_route.odb``), and a DRC check of the
+       real layout over the routed area names any held net in a violation.
+       Such nets, and nets of pins without an access point, are routed
+       again in the next attempt, at most six in all.
    * - ``eco-timing``
      - The 1.0 timing ECO steps, unchanged, on the routed patch
        (``5_eco.odb``).

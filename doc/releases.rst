@@ -135,10 +135,10 @@ ECO adds these:
        routing, drc and lvs. The route holds every untouched net with its
        wire, and the router checked its new wires against them only in
        part: corner spacing on M2 and M3, end-of-line rules on M2, and
-       shorts where held wires ran over new cells. The stage now routes
-       the nets over new cells again, and with them LVS passes; 40
-       corner-spacing violations against held wires remain, and the nets
-       routed again rise to 403, over the goal of 350.
+       shorts where held wires ran over new cells. A fourth layout, with
+       held wires kept as exact boxes and the real layout checked after
+       the route, passed frozen, routing, drc (on a sample of windows) and
+       lvs with 345 nets routed again; its full sign-off has not run.
    * - Release run
      - Not made, and not to be made until the ECO's sign-off passes.
    * - Memory clock trim

@@ -172,16 +172,43 @@ in a run limited to these checks. The nets routed again rose from 340 to
 403, over the goal of 350 set before the ECO was run, so this layout
 misses that goal; the second layout met it.
 
+Fourth layout: held wires as exact boxes, checked on the real layout
+---------------------------------------------------------------------
+
+The route stage of this commit replaces the outline guard of the third
+layout. The router read a held net's boxes as centre lines and extended
+them by half their width, which hid the corner spacing to them; the boxes
+are now exact stripes. Held nets that clash with new cells are found by a
+DRC check after global route (7 nets here, against the guard's 77), and
+after the release a DRC check of the real layout over the routed area
+sends any held net in a violation back to the route, since the router's
+own checker reports no short between a held and a routed net. A clean
+``make eco-final`` on another copy of the release 1.0 build took 38.4
+minutes with 4 threads (route 32.5 minutes in three attempts, timing 4.0,
+final 1.8) and gave the same databases and GDS twice. Sign-off of it with
+``--only frozen,routing,lvs,drc`` (57 minutes):
+
+.. code-block:: text
+
+   PASS  frozen, routing, drc, lvs
+   figures: cells_added=134 cells_removed=46 cells_moved=0 nets_rerouted=345
+            router_violations=0 drc_violations=0
+
+The drc deck ran on 227 of the die's 1,134 windows, and whether they
+cover the ECO area was not checked. Slack passed 42 of 42 items in an
+earlier run of the same route, with every worst figure as in 1.0. Scan
+shift passes through all 32 chains (24,514 top flops). The full sign-off
+and the other own checks were not run on this layout. The nets routed
+again, 345, are 5 under the goal of 350, and the count depends on which
+held nets the checks pull in. The patch stage stops on a patch that
+leaves a net undriven (``tests/cases/bad_eco_patch``: "_1609_ is left
+undriven").
+
 Still to do
 -----------
 
-- A check of the routed ECO with every net regular, whose violations
-  send both nets of each one back to the route, so that the router's
-  result and sign-off's routing check agree.
-- Placement of the new cells on sites that no start wire crosses, which
-  would keep the nets routed again near the 287 that the patch changes.
-  The goal of at most 350 nets routed again was set before the ECO was
-  run; the first layout gave 340 and the third routes 364.
+- A full sign-off and every own check on the fourth layout, in the
+  release run.
 - The own checks ran on the second layout (``make own-checks`` with the
   ECO top's netlist, parasitics and database, folder
   ``build/own-checks-eco1``). ``flat-timing``, ``clock-insertion``,

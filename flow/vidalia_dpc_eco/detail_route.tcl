@@ -53,29 +53,16 @@ puts "route: wrote $eco_build/route/5_patch_held.odb"
 
 # Name the held nets in the violations
 # They are routed again in the next attempt.
-if {![file exists $report_dir/5_patch_route_drc.rpt]} { error "route: the router wrote no DRC report" }
-set channel [open $report_dir/5_patch_route_drc.rpt]
-set text [read $channel]
-close $channel
-set violations [regexp -all -line {^\s*violation type} $text]
-set conflicts {}
-foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources]] {
-        regsub {^net:} $source "" name
-        if {[dict exists $held $name] && $name ni $conflicts} { lappend conflicts $name }
-    }
-}
-puts "route: $violations DRC violations, [llength $conflicts] held nets among their sources"
-if {$violations} {
+set routed [dict create]
+foreach net $nets { dict set routed [$net getName] 1 }
+set sorted [sort_violations $report_dir/5_patch_route_drc.rpt $routed [dict create]]
+puts "route: [dict get $sorted total] DRC violations, [llength [dict get $sorted held]] held nets among their sources"
+if {[dict get $sorted total]} {
     set channel [open $report_dir/5_route_conflict_nets.txt a]
-    foreach name $conflicts {
+    foreach name [dict get $sorted held] {
         puts $channel $name
         puts "route: held net $name is in a violation"
     }
     close $channel
-    if {[llength $conflicts]} {
-        error "route: $violations DRC violations; [llength $conflicts] held nets are routed again in the next attempt"
-    }
-    error "route: $violations DRC violations and none against a held net"
+    error "route: [dict get $sorted total] DRC violations after the detailed route"
 }

@@ -123,7 +123,9 @@ proc path_shapes {wire} {
 
 # Hold a net: special, with its shapes as special boxes
 # Returns the special wire, or "" for a net with no wire. The shapes are
-# checked against odb's path iterator first.
+# checked against odb's path iterator first. Each box is a stripe, since
+# the router reads a box of shape NONE as a centre line and extends it by
+# half its width at both ends, which hid corner spacing to the real end.
 proc hold_net {net} {
     set wire [$net getWire]
     $net setSpecial
@@ -147,11 +149,57 @@ proc hold_net {net} {
     foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {
             lassign $shape - via x y
-            odb::dbSBox_create $swire $via $x $y NONE
+            odb::dbSBox_create $swire $via $x $y STRIPE
         } else {
             lassign $shape - layer x0 y0 x1 y1
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
         }
     }
     return $swire
+}
+
+# Sort the violations of a router DRC report
+# A violation matters when one of its sources is a routed net or a new
+# cell. The held nets among its sources are returned to be routed again,
+# and one that names no held net is left for the caller as unresolved.
+# Violations among held nets and start cells alone were there before the
+# ECO, as the router's checker sees them, and are counted apart. So are
+# those that name one routed net and nothing else: the checker gives the
+# signed-off 1.0 top the same end-of-line keepouts on one net alone, which
+# sign-off's own routing check does not find, and no other net can be
+# moved for them.
+proc sort_violations {report routed new_cells} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set result [dict create total 0 before 0 alone {} unresolved {} held {}]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*violation type: (.*)$} $line -> type]} {
+            dict incr result total
+            continue
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set nets {}
+        set matters 0
+        set count [llength [split [string trim $sources]]]
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+                if {[dict exists $routed $name]} { set matters 1 } else { lappend nets $name }
+            } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+                if {[dict exists $new_cells $name]} { set matters 1 }
+            }
+        }
+        if {!$matters} {
+            dict incr result before
+        } elseif {$count == 1} {
+            dict lappend result alone "$type: [string trim $sources]"
+        } elseif {![llength $nets]} {
+            dict lappend result unresolved "$type: [string trim $sources]"
+        } else {
+            foreach name $nets {
+                if {$name ni [dict get $result held]} { dict lappend result held $name }
+            }
+        }
+    }
+    return $result
 }

@@ -51,24 +51,28 @@ $(ECO_BUILD)/5_patch.odb $(ECO_BUILD)/reports/5_patch_nets.txt $(ECO_BUILD)/repo
 	test -f $(ECO_BUILD)/5_patch.odb
 
 # The changed nets routed again, every other net held as it is
-# An attempt whose detailed route stops on a pin without an access point
-# (DRT-1231), or ends with violations against held nets, is followed by
-# another that routes those nets afresh too, at most four in all.
+# An attempt that stops on a pin without an access point (DRT-1231), or
+# finds a held net in a violation with the new cells or the routed nets,
+# is followed by another that routes those nets afresh too, at most six in
+# all.
+ECO_ROUTE_LOGS = $(ECO_BUILD)/logs/5_patch_route_$$attempt.log $(ECO_BUILD)/logs/5_patch_detail_route_$$attempt.log \
+	$(ECO_BUILD)/logs/5_patch_release_$$attempt.log
+
 $(ECO_BUILD)/5_patch_route.odb: $(ECO_BUILD)/route.hash
 	rm -f $(ECO_BUILD)/reports/5_route_access_pins.txt $(ECO_BUILD)/reports/5_route_conflict_nets.txt
-	for attempt in 1 2 3 4; do \
-		log=$(ECO_BUILD)/logs/5_patch_detail_route_$$attempt.log; \
-		$(TOP_OPENROAD) -log $(ECO_BUILD)/logs/5_patch_route_$$attempt.log flow/vidalia_dpc_eco/route.tcl || exit 1; \
-		$(TOP_OPENROAD) -log $$log flow/vidalia_dpc_eco/detail_route.tcl && break; \
-		[ $$attempt -lt 4 ] || exit 1; \
-		if grep -q 'DRT-1231' $$log; then \
-			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log \
-				>> $(ECO_BUILD)/reports/5_route_access_pins.txt; \
+	for attempt in 1 2 3 4 5 6; do \
+		rm -f $(ECO_ROUTE_LOGS); \
+		$(TOP_OPENROAD) -log $(ECO_BUILD)/logs/5_patch_route_$$attempt.log flow/vidalia_dpc_eco/route.tcl && \
+		$(TOP_OPENROAD) -log $(ECO_BUILD)/logs/5_patch_detail_route_$$attempt.log flow/vidalia_dpc_eco/detail_route.tcl && \
+		$(TOP_OPENROAD) -log $(ECO_BUILD)/logs/5_patch_release_$$attempt.log flow/vidalia_dpc_eco/release.tcl && break; \
+		[ $$attempt -lt 6 ] || exit 1; \
+		if grep -q 'DRT-1231' $(ECO_BUILD)/logs/5_patch_detail_route_$$attempt.log 2>/dev/null; then \
+			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+				$(ECO_BUILD)/logs/5_patch_detail_route_$$attempt.log >> $(ECO_BUILD)/reports/5_route_access_pins.txt; \
 		else \
-			grep -q '^route: held net .* is in a violation' $$log || exit 1; \
+			cat $(ECO_ROUTE_LOGS) 2>/dev/null | grep -q '^[a-z_]*: held net .* is in a violation' || exit 1; \
 		fi; \
 	done
-	$(TOP_OPENROAD) -log $(ECO_BUILD)/logs/5_patch_release.log flow/vidalia_dpc_eco/release.tcl
 	test -f $@
 
 # The 1.0 timing ECO steps on the patched top, without the clock trim

@@ -48,6 +48,7 @@ if {[file exists $conflict_file]} {
     foreach name [lsearch -all -inline -not [split [read $channel] "\n"] ""] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "route: no net $name in $conflict_file" }
+        if {[$net isSpecial]} { error "route: $name is a supply net, which the ECO cannot route" }
         if {$net ni $nets} {
             lappend nets $net
             puts "route: $name routed again, since the last attempt left a violation against it"
@@ -55,89 +56,6 @@ if {[file exists $conflict_file]} {
     }
     close $channel
 }
-
-# Add the nets whose wires cross a new cell
-# The start routed some nets over sites that were free then. A held wire
-# keeps its place, and the router does not check it against the cells
-# under it, so it would short to a new cell's own metal (the first trial's
-# LVS found six such shorts). The cells' layouts hold more metal than
-# their abstracts, so a cell's whole outline counts on M1, and on M2 for
-# cells whose abstract has M2 (the scan flops). Each net with a shape
-# within 0.05 um of such an outline, or a via landing there, is routed
-# again.
-package require json
-set channel [open $report_dir/patch.json]
-set patch [json::json2dict [read $channel]]
-close $channel
-set added {}
-foreach cell [dict get $patch cells_added] {
-    dict set added [string map {\\ ""} [dict get $cell name]] 1
-}
-set margin [ord::microns_to_dbu 0.05]
-set outlines [dict create M1 {} M2 {}]
-set found 0
-foreach inst [$block getInsts] {
-    if {![dict exists $added [string map {\\ ""} [$inst getName]]]} continue
-    incr found
-    set box [$inst getBBox]
-    set outline [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    dict lappend outlines M1 $outline
-    set master [$inst getMaster]
-    set shapes [$master getObstructions]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
-    }
-    foreach shape $shapes {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getName] eq "M2"} {
-            dict lappend outlines M2 $outline
-            break
-        }
-    }
-}
-if {$found != [dict size $added]} {
-    error "route: found $found of the [dict size $added] added cells"
-}
-puts "route: [llength [dict get $outlines M1]] new cells guard M1, [llength [dict get $outlines M2]] of them M2 too"
-proc crosses {boxes x0 y0 x1 y1} {
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
-    }
-    return 0
-}
-set crossing 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || $net in $nets} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [wire_shapes $wire] {
-        if {[lindex $shape 0] in {segment rect}} {
-            lassign $shape - layer x0 y0 x1 y1
-            set layers [list [$layer getName]]
-        } else {
-            lassign $shape - via x y
-            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            set box [$via getBBox]
-            set x0 [expr {$x + [$box xMin]}]
-            set y0 [expr {$y + [$box yMin]}]
-            set x1 [expr {$x + [$box xMax]}]
-            set y1 [expr {$y + [$box yMax]}]
-        }
-        set hit 0
-        foreach name {M1 M2} {
-            if {$name in $layers && [crosses [dict get $outlines $name] $x0 $y0 $x1 $y1]} { set hit 1 }
-        }
-        if {$hit} {
-            lappend nets $net
-            incr crossing
-            puts "route: [$net getName] routed again, since its wire crosses a new cell"
-            break
-        }
-    }
-}
-puts "route: $crossing held nets cross a new cell"
 
 # Check that no other net lacks its wire
 foreach net [$block getNets] {
@@ -188,4 +106,47 @@ pin_access
 
 write_db $eco_build/route/5_patch_global.odb
 puts "route: wrote $eco_build/route/5_patch_global.odb"
+
+# Check the held wires against the new cells
+# A new cell stands on free sites, but a held wire may pass over it on a
+# layer that the cell uses (M2 in the scan flops). The router cannot move a
+# held wire, so such a net is routed again in the next attempt.
+set start [odb::dbDatabase_create]
+odb::read_db $start build/vidalia_dpc/5_eco.odb
+set start_block [[$start getChip] getBlock]
+set new_cells [dict create]
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+foreach inst [$block getInsts] {
+    if {[$start_block findInst [$inst getName]] ne "NULL"} continue
+    dict set new_cells [$inst getName] 1
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+}
+odb::dbDatabase_destroy $start
+set routed [dict create]
+foreach net $nets { dict set routed [$net getName] 1 }
+set margin [ord::microns_to_dbu 1.0]
+drt::check_drc -output_file $report_dir/5_patch_cells_drc.rpt \
+    -box [list [expr {round($x0) - $margin}] [expr {round($y0) - $margin}] [expr {round($x1) + $margin}] [expr {round($y1) + $margin}]]
+set sorted [sort_violations $report_dir/5_patch_cells_drc.rpt $routed $new_cells]
+puts "route: [dict size $new_cells] new cells checked, [dict get $sorted total] violations in their area,\
+    [dict get $sorted before] of them there before the ECO, [llength [dict get $sorted held]] held nets on new cells"
+if {[llength [dict get $sorted unresolved]]} {
+    error "route: new cells in violations without a held net: [join [dict get $sorted unresolved] {; }]"
+}
+if {[llength [dict get $sorted held]]} {
+    set channel [open $report_dir/5_route_conflict_nets.txt a]
+    foreach name [dict get $sorted held] {
+        puts $channel $name
+        puts "route: held net $name is in a violation"
+    }
+    close $channel
+    error "route: [llength [dict get $sorted held]] held nets pass over new cells"
+}
 

@@ -148,8 +148,9 @@ report, a review or a failing test, named in its commit message.
   the router checked its new wires against the held ones only in part, so
   sign-off found corner-spacing and end-of-line violations on M2 and M3,
   and LVS six shorts where held wires ran over new cells. The route stage
-  now routes again every net whose wire crosses a new cell's metal; the
-  spacing against held wires is still open (doc/releases.rst).
+  now keeps held wires as exact boxes and checks the real layout after
+  the route; on that layout frozen, routing, drc and lvs pass with 345
+  nets routed again (goal 350), and its full sign-off has not run.
 - Mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
