@@ -15,12 +15,13 @@ SIGNOFF_RECORD ?=
 -include scripts/signoff.mk
 -include flow/vidalia_dpc_eco/eco.mk
 -include flow/vidalia_dpc_eco/layout.mk
+-include flow/vidalia_dpc_eco/picture.mk
 -include flow/vidalia_dpc_eco/handoff.mk
 -include scripts/handoff.mk
 
 .PHONY: help lock bench mutants coverage ci-function early-lane early-top xcheck \
 	signoff signoff-lane signoff-top release release-lane release-top ci \
-	eco-bench signoff-eco1 own-checks-eco1 eco-paths-eco1 release-eco1
+	eco-bench signoff-eco1 own-checks-eco1 eco-paths-eco1 eco-drc-windows release-eco1
 
 help:
 	@echo "make bench          testbench on the RTL under signoff"
@@ -31,6 +32,9 @@ help:
 	@echo "make top-final      top to GDS"
 	@echo "make eco-final      release 1.1: the ERROR register as an ECO on the routed 1.0 top"
 	@echo "make eco-bench      lock, design and bench of release 1.1 on the patched copy"
+	@echo "make eco-paths-eco1 worst setup and hold paths through the ERROR register, both modes, SS and FF"
+	@echo "make eco-picture    pictures of the routed ECO top and of its middle fence"
+	@echo "make eco-drc-windows which of sign-off's drc windows cover the ECO area, and the router's check there"
 	@echo "make signoff        both levels and the 1.1 ECO from a clean checkout to GDS, signoff and own checks"
 	@echo "make release        after make signoff: signoff's release bars on the lane and the ECO top, and the hand-off"
 	@echo "make ci             what CI runs on every landing"
@@ -87,6 +91,19 @@ own-checks-eco1:
 eco-paths-eco1:
 	$(MAKE) --no-print-directory eco-paths $(ECO_OWN)
 
+# Sign-off's sampled drc windows and the router's check over the ECO area
+# The router's check runs on the 1.0 top as well, to tell its own markers
+# from the ECO's.
+eco-drc-windows:
+	$(TOP_OPENROAD) -log build/eco1/logs/eco_area.log scripts/eco_area.tcl
+	python3 scripts/drc_windows.py build/signoff/vidalia_dpc_eco1/drc build/eco1/reports/eco_area.txt \
+		--out build/eco1/reports/drc_windows.txt
+	for database in build/vidalia_dpc/6_final build/eco1/6_final; do \
+		AREA_DB=$$database.odb AREA_FILE=build/eco1/reports/eco_area.txt \
+		AREA_REPORT=build/eco1/reports/area_drc_$$(echo $$database | tr / _).rpt \
+		$(TOP_OPENROAD) -log build/eco1/logs/area_drc_$$(echo $$database | tr / _).log scripts/eco_area_drc.tcl || exit 1; \
+	done
+
 # Everything from a clean checkout. The lane's sign-off runs beside the top's
 # flow, which needs only the lane's views, and the 1.0 top's sign-off beside
 # the ECO, which starts from the routed 1.0 top. Every part runs even when an
@@ -101,6 +118,9 @@ signoff:
 		if $(MAKE) --no-print-directory eco-final; then \
 			signoff run signoff/vidalia_dpc_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/vidalia_dpc_eco1 || status=1; \
 			$(MAKE) --no-print-directory own-checks $(ECO_OWN) || status=1; \
+			$(MAKE) --no-print-directory eco-paths $(ECO_OWN) || status=1; \
+			$(MAKE) --no-print-directory eco-picture || status=1; \
+			$(MAKE) --no-print-directory eco-drc-windows || status=1; \
 		else status=1; echo "signoff: the ECO did not reach its GDS; its sign-off and the own checks did not run"; fi; \
 		wait $$top_run || status=1; \
 	else status=1; echo "signoff: the top has no GDS; its sign-off, the ECO and the own checks did not run"; fi; \

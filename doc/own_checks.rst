@@ -254,14 +254,36 @@ differs, FAIL.
 Paths through the ERROR register
 --------------------------------
 
-``make eco-paths-eco1`` (``scripts/eco_paths.tcl``) reads both levels flat
-in functional mode, one corner a session, and reports the worst setup
-path at SS and the worst hold path at FF into and out of the six
-``ERROR`` flops of the ECO top, with each path in full in its log. It is a
-report for the release record and judges no limit, since sign-off times
-every path. It fails when a file is missing, when no flop matches
-``PATHS_REGISTER`` (seen with ``PATHS_REGISTER='u_axi_slave/no_such_flop*'``:
-no flop matches, FAIL) or when no constrained path is found.
+``make eco-paths-eco1`` (``scripts/eco_paths.tcl``) reads both levels flat,
+one corner and mode a session, and reports the worst setup and the worst
+hold path into and out of the six ``ERROR`` flops of the ECO top, in
+functional and shift mode at SS and FF, with each path in full in its
+log. It is a report for the release record and judges no limit, since
+sign-off times every path. It fails when a file is missing, when no flop
+matches ``PATHS_REGISTER`` (seen with
+``PATHS_REGISTER='u_axi_slave/no_such_flop*'``: no flop matches, FAIL) or
+when no constrained path is found.
+
+DRC windows over the ECO
+------------------------
+
+Sign-off's drc checks a sample of the top's windows, so ``make
+eco-drc-windows`` reports which of the sampled windows cover the ECO.
+``scripts/eco_area.tcl`` writes the boxes of the middle fence, of the new
+cells and of the wires of the nets routed again, and
+``scripts/drc_windows.py`` places each window that sign-off streamed
+(``build/signoff/vidalia_dpc_eco1/drc/window*.gds``) on the die's grid of
+windows of about 10 um and counts the windows of each box that were
+checked (``build/eco1/reports/drc_windows.txt``). A window's place is the
+grid cell whose small halo holds most of its shapes whole. The script
+fails on a folder without windows, a box file without the boxes it needs
+(seen with an empty folder and with a box file that has only the die:
+FAIL each), and on a window that no single grid cell explains.
+
+The same target runs the router's rule check (``scripts/eco_area_drc.tcl``)
+over the box that the ECO route checks after its release, on the 1.0 top
+and on the ECO top, so that markers that the 1.0 top already had are told
+apart from the ECO's. It reports the markers and judges nothing.
 
 How the figures are measured
 ----------------------------

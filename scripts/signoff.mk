@@ -126,8 +126,10 @@ own-checks:
 eco-paths:
 	@status=0; \
 	for corner in slow:SS fast:FF; do \
-		$(call own_run,eco_paths_$${corner%%:*},PATHS_CORNER=$${corner%%:*} $(OWN_FLAT) \
-			TOP_SPEF=$(OWN_TOP_PARASITICS)/$${corner#*:}.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/$${corner#*:}.spef \
-			UNGATED_LIBERTY=$(OWN_LIBERTY) $(OWN_STA) scripts/eco_paths.tcl) || status=1; \
+		for mode in func shift; do \
+			$(call own_run,eco_paths_$${mode}_$${corner%%:*},PATHS_CORNER=$${corner%%:*} PATHS_MODE=$$mode $(OWN_FLAT) \
+				TOP_SPEF=$(OWN_TOP_PARASITICS)/$${corner#*:}.spef LANE_SPEF=$(OWN_LANE_PARASITICS)/$${corner#*:}.spef \
+				UNGATED_LIBERTY=$(OWN_LIBERTY) $(OWN_STA) scripts/eco_paths.tcl) || status=1; \
+		done; \
 	done; \
 	exit $$status
