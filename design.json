@@ -39,7 +39,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],

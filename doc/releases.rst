@@ -149,5 +149,7 @@ ECO adds these:
        not change. It is proven equal, and the layout keeps its 1.0
        cells.
    * - Mutant draw
-     - At draw seed 6 the mutants check fails with the 1.0 bench as with
-       the 1.1 bench (doc/verification.rst). The default draw passes.
+     - At draw seed 6 the mutants check failed with the 1.0 bench as with
+       the 1.1 bench. Both benches now catch seven survivors of draw seeds
+       1 to 6 that a port can show, and the rest stand with their reasons
+       (doc/verification.rst). The check has not been run again.

@@ -30,12 +30,21 @@ change.
        the throughput, latency and power windows
    * - ``mute``
      - mute and unmute in mid-stream, a term write during the drain, a
-       mute shorter than the drain, invalid vectors tagged
+       mute shorter than the drain, invalid vectors tagged; 16 edges of
+       ``clk_core`` and ``clk_cfg`` with ``scan_mode`` high and
+       ``clk_scan`` low, in which the outputs must hold while vectors
+       arrive; then 36 edges of ``clk_scan`` at its own period with the
+       other clocks stopped, carrying the stream and a core reset, after
+       which ``CTRL.MUTE`` must keep the block muted
    * - ``tables``, ``terms``
-     - table rows written while muted, broadcast and per lane; moderate
-       and largest terms with saturation, a refused index, TERMS 1 to 3
+     - table rows written while muted, broadcast and per lane, and rows
+       0xFC and its eight neighbours one address bit away, all streamed;
+       moderate and largest terms with saturation, a refused index, TERMS
+       1 to 3
    * - ``axi``
-     - reset values, every register, strobes, back-pressure, errors
+     - reset values, every register, strobes, each staging word written
+       alone with the other three read back (each bit at 0 and at 1),
+       back-pressure, errors
    * - ``resets_core``, ``resets_cfg``, ``resets_both``
      - each reset and both together in mid-traffic, while drained and
        during a table write; a core reset in mid-traffic followed by an
@@ -45,7 +54,22 @@ change.
    * - ``tree_mixed``, ``tree_static``
      - drawn terms and rows, then their complements, and long streams
        that keep the words in range, so that most term and entry bits
-       toggle through the adder tree
+       toggle through the adder tree. ``tree_static`` then sets every
+       term to -1, so that each bit of a term row is its cell's mask bit
+       and the inputs of the first adder level follow the arcs of an
+       800-vector stream
+
+The first access after a reset is offered in the first ``clk_cfg``
+cycle after the pin rises, and the bench fails an acceptance that comes
+too early. After a configuration reset (alone or with the core reset) the
+earliest allowed is the fourth ``clk_cfg`` edge after the pin rises,
+because the two-stage synchronizer cannot release the slave before the
+second edge and the slave's readies are registers.
+
+``clk_scan`` is toggled only in ``mute``, at the 4 ns period that
+``design.json`` gives it. Its edges then clock both trees, so the
+configuration side takes an edge at every step of the model rather than at
+every second one. The master is idle through them.
 
 Mutants
 -------
@@ -101,6 +125,111 @@ opens, which no output shows. The design check holds the bench to the ports
 (it may not reach inside ``dut``), so a test of the gate enables
 themselves is not open to it.
 
+Survivors of six draws
+^^^^^^^^^^^^^^^^^^^^^^
+
+The mutants check was run on the patched RTL of release 1.1 with draw
+seeds 1 to 6 (signoff 1.6d, 2026-12-26, 570 to 770 s each). Seeds 1 to 5
+passed both items, and seed 6 failed with 23 of 30. Each survivor was
+then built from the check's own mutated RTL (``mutated.v`` and the
+``build.log.cmd`` of its folder) against the changed benches, and run
+with ``+signoff_mutant=``\ *N*. Every run passes with no mutant on. The
+1.0 bench was run the same way, on the mutated 1.1 RTL, since none of
+these mutants is in the error logic and its runs ``mute``, ``tables``,
+``resets_cfg``, ``resets_both``, ``sweep_cfg`` and ``tree_static`` never
+address 0x0C. Its ``axi`` run fails at 0x0C on that RTL in any case, so
+for mutant 8 of seed 6 only the added failures count. The table gives the
+new test and its first failure (1.1 bench), or the reason that the mutant
+stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 35 35
+
+   * - Seed, mutant
+     - Place
+     - Change
+     - Answer
+   * - 2, 13
+     - ``u_sram1`` address
+     - bit 1 stuck at 0, so that rows 0xFC and 0xFE share one word
+     - ``tables``: rows one address bit apart; "lane 1: dac_sel
+       0xfffffffffeffffff dac_bin 107, expected ... 97"
+   * - 2, 19
+     - lane 1, first term adder level, static rows of cells 23 to 25,
+       column 0
+     - carry term ``b & c`` stuck at 0
+     - ``trees`` (1.0: ``tree_static``): every term at -1; "lane 1: ...
+       dac_bin 219, expected ... 221"
+   * - 3, 21
+     - lane 4, first term adder level, static rows of cells 56 to 58,
+       column 6
+     - carry terms ``(a & b) | (a & c)`` stuck at 0
+     - as 2, 19; "lane 4: ... dac_bin 287, expected ... 415"
+   * - 3, 14
+     - ``u_core_clock_mux``, select inverter
+     - ``scan_mode`` stuck at 0, so that ``clk_core`` also clocks the core
+       tree in scan mode
+     - ``mute``: the scan hold; "cycle 950: lane 0: dac_sel
+       0x0000000000ff0000 dac_bin 153, expected 0xffffff0000000000 175"
+   * - 6, 8
+     - ``u_axi_slave.stage_data``
+     - bit 115 inverted whenever another staging word is written
+     - ``axi``: staging words alone; "transfer 28 from 0x002c: read
+       0xc3ad5a3c, expected 0xc3a55a3c"
+   * - 6, 15
+     - ``u_cfg_clock_mux``
+     - ``clk_scan`` stuck at 0, so that the configuration tree stops in
+       scan mode
+     - ``mute``: the core reset on ``clk_scan`` leaves ``CTRL.MUTE`` at 0;
+       "cycle 1016: lane 0: dac_sel 0x00000000ffffffff dac_bin 172,
+       expected 0xffffffff00000000 0"
+   * - 6, 17
+     - ``u_cfg_reset_sync``
+     - first stage stuck at 1, so that the slave leaves reset one
+       ``clk_cfg`` cycle early
+     - the earliest first access after a configuration reset, in
+       ``resets_cfg``, ``resets_both``, ``sweeps`` and ``error_resets``;
+       "transfer 48 after a reset accepted at 718, allowed after 718"
+   * - 1, 14; 3, 11; 4, 14; 4, 100; 5, 18; 6, 13; 6, 103
+     - ``datapath_enable`` of one lane
+     - ``run`` or the reset term stuck, or the reset inverted
+     - Stays, as mutants 15 and 16 above. The gate then opens while the
+       block is stopped or after a reset. While it is stopped, every input
+       of the lane comes from a stopped bank of the top and equals what the
+       lane already holds, and the only lane registers that can change
+       (table read data, term products) feed ``dac_bin`` alone, which a
+       tagged vector replaces by 0. Each of them is overwritten, in
+       pipeline order, before the first untagged vector after an unmute
+       reaches it.
+   * - 5, 15; 6, 18
+     - the top's ``datapath_enable``
+     - stuck at 1
+     - Stays, as mutant 16 above.
+   * - 4, 1
+     - lane 1, ``past_end[1]``
+     - ``end_sum[0]`` stuck at 0 in ``end_sum <= 1``
+     - Stays: equivalent. For an odd constant the compare does not depend
+       on bit 0.
+   * - 6, 2
+     - lane 6, ``past_end[23]``
+     - ``end_sum[2]`` stuck at 0 in ``end_sum <= 23``
+     - Stays: equivalent. Clearing bit 2 changes the compare only for an
+       end *E* with bit 2 set and 23 < *E* <= 27, and there is none.
+   * - 6, 11
+     - lane 7, second sum-tree level, triple 3, column 17
+     - ``a ^ b`` stuck at 1
+     - Stays: equivalent. Row *a* is the carry of three term rows whose
+       sum is below 2\ :sup:`17`, so its bit 17 is 0, and row *b* carries
+       bit 17 of the offset constant, so ``a ^ b`` is 1 for any terms and
+       table. A model of the tree gave no exception in 200,000 draws of
+       arbitrary 10-bit rows.
+
+The check also proved 3 mutants equivalent (seed 1) and set aside, by its
+rule for idle memory pins and scan mode, 2, 1, 0, 1, 2 and 1 mutants over
+seeds 1 to 6. With the answers above seed 6 catches 26 of 30 (the bar is
+26) by the runs listed, but the check itself has not been run again.
+
 Release 1.1 bench
 -----------------
 
@@ -150,9 +279,8 @@ A mutants run on the patched RTL (signoff 1.6d, 2026-12-26, before the
 release run) at the check's default draw caught 28 of 30
 (survivors 15 and 16, as in 1.0) and all 20 control mutants. Only two
 mutants of the new error logic were drawn over six draws, and both were
-caught. With draw seed 6 the check fails, 23 of 30 against a bar of 26,
-and the 1.0 bench on the 1.0 RTL gives the same seven survivors at that
-seed (a rotation compare bit, ``stage_data[115]``, a compressor sum bit,
-the datapath gate enable twice, ``clk_scan`` held at 0 and the first stage
-of the configuration reset synchronizer). They are listed as a weakness
-of the 1.0 bench, not of the change.
+caught. With draw seed 6 the check failed, 23 of 30 against a bar of 26,
+and the 1.0 bench on the 1.0 RTL gave the same seven survivors at that
+seed. Survivors of six draws, under Mutants, gives what now answers them.
+The ``trees`` run also ends with every term at -1, as ``tree_static``
+does.

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 0b493d3..77d73df 100644
+index 2864310..77c6444 100644
 --- a/design.json
 +++ b/design.json
 @@ -76,10 +76,10 @@
@@ -252,7 +252,7 @@ index e1113cd..bbcc93a 100644
          in_reset = not core_rst_n or self.core_reset_edges > 0
          mute = self.ctrl_after.get(edge - 2, 1)
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 40e6278..71275c4 100644
+index aaa4f7a..f4dcc49 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -6,8 +6,8 @@ import random
@@ -266,17 +266,18 @@ index 40e6278..71275c4 100644
  
  ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
  CASES = os.path.join(ROOT, "tests", "cases")
-@@ -94,6 +94,9 @@ class Op:
+@@ -99,6 +99,10 @@ class Op:
          self.plan = 0
          self.unsure = False
          self.expect = None
 +        self.link = NONE
 +        self.loose = False
 +        self.answer = None
++        self.edge = None
          self.__dict__.update(fields)
  
      def hex(self):
-@@ -102,6 +105,7 @@ class Op:
+@@ -107,6 +111,7 @@ class Op:
          word |= self.high << 192 | self.after << 176 | self.addr << 160
          word |= (self.data & 0xFFFFFFFF) << 128 | self.mask << 96
          word |= self.strb << 88 | self.resp << 80 | self.delay << 72
@@ -284,7 +285,7 @@ index 40e6278..71275c4 100644
          return f"{word:064x}"
  
  
-@@ -157,7 +161,7 @@ class Case:
+@@ -191,7 +196,7 @@ class Case:
      # Register transfers
      def op(self, read, addr, data=0, strb=0xF, at=None, offer=None, low=0, high=0,
             resp=None, expect=None, delay=0, early=False, unsure=False, after=None,
@@ -293,7 +294,7 @@ index 40e6278..71275c4 100644
          index = len(self.ops)
          chained = after is None
          if chained:
-@@ -173,7 +177,8 @@ class Case:
+@@ -207,7 +212,8 @@ class Case:
              mode, cycle, plan = MODE_ASAP, start, start + ACCEPT_EDGES
          op = Op(read=read, early=early, mode=mode, cycle=cycle, low=low, high=high,
                  after=after, addr=addr, data=data, strb=strb, resp=resp, delay=delay,
@@ -303,7 +304,7 @@ index 40e6278..71275c4 100644
          self.ops.append(op)
  
          # Estimate when the master is free again
-@@ -191,6 +196,18 @@ class Case:
+@@ -225,6 +231,18 @@ class Case:
      def read(self, addr, **options):
          return self.op(True, addr, **options)
  
@@ -322,7 +323,7 @@ index 40e6278..71275c4 100644
      def ctrl(self, mute, at=None):
          at = even_ceil(max(self.free + ACCEPT_EDGES, self.now)) if at is None else at
          self.write(CTRL, mute, at=at)
-@@ -273,18 +290,27 @@ class Case:
+@@ -314,18 +332,28 @@ class Case:
                  [(op.addr, op.data, op.strb, op.unsure) for op in writes],
                  [op.addr for op in reads])
              for op, resp in zip(writes, write_results):
@@ -330,6 +331,7 @@ index 40e6278..71275c4 100644
 -                    op.resp = resp
 -            for op, (resp, value) in zip(reads, read_results):
 +                op.answer = resp
++                op.edge = model.edge
 +            for op, (resp, value, mask) in zip(reads, read_results):
                  if op.resp is None:
                      op.resp = resp
@@ -345,7 +347,7 @@ index 40e6278..71275c4 100644
 +        for op in self.ops:
 +            if op.read or op.answer is None:
 +                continue
-+            ended = model.ended.get(op.plan, op.answer)
++            ended = model.ended.get(op.edge, op.answer)
 +            if op.resp is None:
 +                if ended is None and not op.loose:
 +                    raise ValueError(f"{self.name}: the response of the write at {op.plan} depends on an edge that the interface leaves open")
@@ -354,7 +356,7 @@ index 40e6278..71275c4 100644
          # Write the files
          folder = os.path.join(CASES, self.folder)
          os.makedirs(folder, exist_ok=True)
-@@ -567,7 +593,7 @@ def axi(terms):
+@@ -643,7 +671,7 @@ def axi(terms):
          case.write(TERM, 1 << 24 | 6 << 10 | terms << 16 | 0x55)
      case.write(STATUS, 0)
      case.write(INFO, 0)
@@ -363,7 +365,7 @@ index 40e6278..71275c4 100644
          case.write(addr, 0xFFFFFFFF)
          case.read(addr)
      case.read(TERM)
-@@ -631,7 +657,7 @@ def prepare(case, terms):
+@@ -707,7 +735,7 @@ def prepare(case, terms):
      case.wait_ops()
  
  
@@ -372,7 +374,7 @@ index 40e6278..71275c4 100644
      """Offer a transfer in the first clk_cfg cycle after the reset pins rise."""
      release = case.now - 1
      first_cfg = even_ceil(release + 1)
-@@ -639,9 +665,9 @@ def after_reset(case, domain, addr, data=None):
+@@ -718,9 +746,9 @@ def after_reset(case, domain, addr, data=None):
      offer = even_ceil(release)
      case.free = offer
      if data is None:
@@ -384,7 +386,7 @@ index 40e6278..71275c4 100644
      case.free = max(case.free, first_cfg + 6 + SIMPLE_COST)
      return op
  
-@@ -768,17 +794,8 @@ def resets_both(terms):
+@@ -847,17 +875,8 @@ def resets_both(terms):
      case.finish()
  
  
@@ -404,7 +406,7 @@ index 40e6278..71275c4 100644
      targets = []
      for kind in ("term", "table"):
          for delay in range(10):
-@@ -810,6 +827,19 @@ def sweep(terms, domain):
+@@ -889,6 +908,19 @@ def sweep(terms, domain):
      case.unmute()
      case.stream(40, RESET_ROWS + [0x00])
      case.mute(RESET_ROWS)
@@ -424,7 +426,7 @@ index 40e6278..71275c4 100644
      case.finish()
  
  
-@@ -836,40 +866,242 @@ def tree_values(seed):
+@@ -915,42 +947,42 @@ def tree_values(seed):
      return cells, tables
  
  
@@ -433,6 +435,39 @@ index 40e6278..71275c4 100644
 +def trees(terms):
 +    case = Case("trees", terms, 22)
      planner = Planner(case, terms)
+-
+-    # Load the drawn terms, or in the static style their complements, so that most bits of a term or entry are
+-    # 1 in one of the two runs. Static terms there are kept large and positive, because only those carry the
+-    # term rows into the upper columns where they meet the table rows.
+-    cells, tables = tree_values(TREE_SEED)
+-    for cell, values in enumerate(cells):
+-        if style == "static":
+-            static = 0x100 | ~values[2] & 0xFF
+-            rise = term_clip(values[0] + values[2] - static) if terms == 3 else ~values[0]
+-            values = [rise, ~values[1], static]
+-        planner.cell_terms[cell] = values
+-        for index in range(terms):
+-            case.load_term(cell, index, values[index])
+-
+-    # Load table rows for the middle two LSB quarters of every code
+-    stage = None
+-    for part, entries in zip((1, 2), tables):
+-        if style == "static":
+-            entries = [~entry for entry in entries]
+-        for code in range(64):
+-            row = code << 2 | part
+-            stage = case.load_row(row, entries, stage=stage)
+-            planner.tables[row] = entries
+-    case.read(TERM)
+-    case.wait_ops()
+-
+-    # Stream vectors whose words stay inside the range
+-    case.unmute()
+-    planner.stream(TREE_VECTORS)
+-    edge = case.ctrl(1)
+-    planner.stream(edge + 2 - case.now)
+-    if style == "static":
+-        tree_masks(case, planner, terms)
 +    for style in ("mixed", "static"):
 +        # Load the drawn terms, or in the static style their complements, so that most bits of a term or entry
 +        # are 1 in one of the two runs. Static terms there are kept large and positive, because only those
@@ -465,30 +500,14 @@ index 40e6278..71275c4 100644
 +        planner.stream(TREE_VECTORS)
 +        edge = case.ctrl(1)
 +        planner.stream(edge + 2 - case.now)
-+    case.finish()
++    tree_masks(case, planner, terms)
+     case.finish()
  
--    # Load the drawn terms, or in the static style their complements, so that most bits of a term or entry are
--    # 1 in one of the two runs. Static terms there are kept large and positive, because only those carry the
--    # term rows into the upper columns where they meet the table rows.
--    cells, tables = tree_values(TREE_SEED)
--    for cell, values in enumerate(cells):
--        if style == "static":
--            static = 0x100 | ~values[2] & 0xFF
--            rise = term_clip(values[0] + values[2] - static) if terms == 3 else ~values[0]
--            values = [rise, ~values[1], static]
--        planner.cell_terms[cell] = values
--        for index in range(terms):
--            case.load_term(cell, index, values[index])
  
--    # Load table rows for the middle two LSB quarters of every code
--    stage = None
--    for part, entries in zip((1, 2), tables):
--        if style == "static":
--            entries = [~entry for entry in entries]
--        for code in range(64):
--            row = code << 2 | part
--            stage = case.load_row(row, entries, stage=stage)
--            planner.tables[row] = entries
+@@ -971,6 +1003,208 @@ def tree_masks(case, planner, terms):
+     planner.stream(edge + 2 - case.now)
+ 
+ 
 +ERROR_ROWS = [0x80, 0xA0]
 +CLEAR_ALL = 0x3F
 +
@@ -583,7 +602,7 @@ index 40e6278..71275c4 100644
 +        refuse(case, addr, data, strb, 2)
 +    case.together((0, False, TERM, 1 << 24, 0xF), (0, True, 0x20C, 0, 0xF))
 +    case.read(ERROR)
-     case.read(TERM)
++    case.read(TERM)
 +    case.read(TABLE)
 +    case.stream_until(case.free + 8, ERROR_ROWS)
 +    case.mute(ERROR_ROWS)
@@ -664,9 +683,8 @@ index 40e6278..71275c4 100644
 +    case.core_reset(8, cfg=True)
 +    after_reset(case, "both", ERROR)
 +    case.load_term(6, 1, 0x3F5)
-     case.wait_ops()
- 
--    # Stream vectors whose words stay inside the range
++    case.wait_ops()
++
 +    # Core reset at edges around the answer of a term write, drained and
 +    # draining: where the interface leaves the order open, CORE must follow
 +    # the response
@@ -685,16 +703,17 @@ index 40e6278..71275c4 100644
 +        case.write(ERROR, CLEAR_ALL)
 +        case.load_term(11, 1, 0x0DD, lane=lane)
 +        case.wait_ops()
-     case.unmute()
--    planner.stream(TREE_VECTORS)
--    edge = case.ctrl(1)
--    planner.stream(edge + 2 - case.now)
++    case.unmute()
 +    case.stream(30, RESET_ROWS)
 +    case.mute(RESET_ROWS)
-     case.finish()
- 
- 
-@@ -884,10 +1116,10 @@ def main():
++    case.finish()
++
++
++
+ def main():
+     terms = design_terms()
+     workload(terms)
+@@ -982,10 +1216,10 @@ def main():
      resets_core(terms)
      resets_cfg(terms)
      resets_both(terms)
@@ -772,21 +791,19 @@ index abfd831..167a756 100644
      function [31:0] merge_bytes;
          input [31:0] old_word;
 diff --git a/tb/vidalia_dpc_tb.sv b/tb/vidalia_dpc_tb.sv
-index 6063c21..bc7fce1 100644
+index a48dc52..5249f4c 100644
 --- a/tb/vidalia_dpc_tb.sv
 +++ b/tb/vidalia_dpc_tb.sv
-@@ -4,8 +4,8 @@
+@@ -4,7 +4,7 @@
  
  module vidalia_dpc_tb;
  
--    localparam int MAX_CYCLES = 8192;
--    localparam int MAX_OPS = 512;
-+    localparam int MAX_CYCLES = 16384;
-+    localparam int MAX_OPS = 1024;
+-    localparam int MAX_CYCLES = 16384;
++    localparam int MAX_CYCLES = 32768;
+     localparam int MAX_OPS = 1024;
      localparam int MAX_REPORTS = 20;
      localparam logic [135:0] STIM_IDLE = {4'b0011, 132'b0};
- 
-@@ -17,6 +17,7 @@ module vidalia_dpc_tb;
+@@ -19,6 +19,7 @@ module vidalia_dpc_tb;
      localparam int RESP_SLVERR = 2;
      localparam int RESP_CORE_RESET = 8'h10;
      localparam int RESP_DROPPED = 8'h20;
@@ -794,7 +811,7 @@ index 6063c21..bc7fce1 100644
  
      // Ports
      logic         clk_core = 1'b0;
-@@ -92,6 +93,7 @@ module vidalia_dpc_tb;
+@@ -94,6 +95,7 @@ module vidalia_dpc_tb;
      logic [31:0]  info_mem [0:15];
  
      string test_name = "workload";
@@ -802,7 +819,7 @@ index 6063c21..bc7fce1 100644
      bit    verbose = 1'b0;
      real   period_ns = 0.8889;
      real   drive_ns;
-@@ -119,6 +121,7 @@ module vidalia_dpc_tb;
+@@ -127,6 +129,7 @@ module vidalia_dpc_tb;
      // Master state
      bit    op_started [0:MAX_OPS-1];
      bit    op_done [0:MAX_OPS-1];
@@ -810,7 +827,7 @@ index 6063c21..bc7fce1 100644
      int    next_op = 0;
      int    write_latency = 1;
      int    read_latency = 1;
-@@ -135,6 +138,8 @@ module vidalia_dpc_tb;
+@@ -143,6 +146,8 @@ module vidalia_dpc_tb;
      int    r_held = 0;
      logic [33:0] r_last = '0;
      logic [31:0] last_rdata = '0;
@@ -819,7 +836,7 @@ index 6063c21..bc7fce1 100644
  
      // Figures
      real   load_start_ns = -1.0;
-@@ -198,6 +203,10 @@ module vidalia_dpc_tb;
+@@ -206,6 +211,10 @@ module vidalia_dpc_tb;
          return int'(op_mem[i][79:72]);
      endfunction
  
@@ -830,7 +847,7 @@ index 6063c21..bc7fce1 100644
      // Cells of one lane that are on
      function automatic logic [63:0] cell_span(int start, int count);
          logic [127:0] ones;
-@@ -362,10 +371,21 @@ module vidalia_dpc_tb;
+@@ -374,10 +383,21 @@ module vidalia_dpc_tb;
      // Check a write response
      function automatic void finish_write(int accept_edge);
          int expected;
@@ -852,7 +869,7 @@ index 6063c21..bc7fce1 100644
          if (verbose) begin
              $display("[%s] transfer %0d write 0x%04h accepted %0d response %0d BRESP %0d", test_name, b_wait,
                       op_mem[b_wait][175:160], b_accept_edge - base, accept_edge - base, axi_bresp);
-@@ -374,6 +394,7 @@ module vidalia_dpc_tb;
+@@ -386,6 +406,7 @@ module vidalia_dpc_tb;
              fail($sformatf("transfer %0d to 0x%04h: BRESP %0d, expected %0d", b_wait,
                             op_mem[b_wait][175:160], axi_bresp, expected));
          end
@@ -860,7 +877,7 @@ index 6063c21..bc7fce1 100644
          op_done[b_wait] = 1'b1;
          b_wait = -1;
      endfunction
-@@ -389,6 +410,11 @@ module vidalia_dpc_tb;
+@@ -401,6 +422,11 @@ module vidalia_dpc_tb;
          end else if (expected != RESP_DROPPED && ((axi_rdata ^ op_mem[r_wait][159:128]) & mask) != 0) begin
              fail($sformatf("transfer %0d from 0x%04h: read 0x%08h, expected 0x%08h under mask 0x%08h",
                             r_wait, op_mem[r_wait][175:160], axi_rdata, op_mem[r_wait][159:128], mask));
@@ -872,7 +889,7 @@ index 6063c21..bc7fce1 100644
          end
          last_rdata = axi_rdata;
          op_done[r_wait] = 1'b1;
-@@ -417,6 +443,14 @@ module vidalia_dpc_tb;
+@@ -429,6 +455,14 @@ module vidalia_dpc_tb;
          if (checks_on && axi_awvalid && axi_wvalid && (axi_awready != axi_wready)) begin
              fail("AWREADY and WREADY differ");
          end
@@ -887,7 +904,7 @@ index 6063c21..bc7fce1 100644
  
          // Write response
          if (axi_bvalid && checks_on) begin
-@@ -629,7 +663,7 @@ module vidalia_dpc_tb;
+@@ -661,7 +695,7 @@ module vidalia_dpc_tb;
          string folder;
          string variant;
          int handle;
@@ -896,7 +913,7 @@ index 6063c21..bc7fce1 100644
          variant = $sformatf("%s/t%0d", folder, design_terms);
          handle = $fopen({variant, "/info.hex"}, "r");
          if (handle != 0) begin
-@@ -672,6 +706,7 @@ module vidalia_dpc_tb;
+@@ -704,6 +738,7 @@ module vidalia_dpc_tb;
          op_mem[0][191:176] = 16'hFFFF;
          op_mem[0][159:128] = 32'h1;
          op_mem[0][91:88] = 4'hF;
@@ -904,7 +921,7 @@ index 6063c21..bc7fce1 100644
          op_mem[1] = '0;
          op_mem[1][250:248] = 3'b101;
          op_mem[1][239:224] = 16'd28;
-@@ -679,10 +714,12 @@ module vidalia_dpc_tb;
+@@ -711,10 +746,12 @@ module vidalia_dpc_tb;
          op_mem[1][175:160] = 16'h0008;
          op_mem[1][159:128] = 32'h4450_0000;
          op_mem[1][127:96] = 32'hFFFF_0000;
@@ -917,7 +934,7 @@ index 6063c21..bc7fce1 100644
          end
  
          if (random_start) begin
-@@ -714,6 +751,7 @@ module vidalia_dpc_tb;
+@@ -746,6 +783,7 @@ module vidalia_dpc_tb;
          int period_ps;
          int random_case;
          void'($value$plusargs("test=%s", test_name));
@@ -925,7 +942,7 @@ index 6063c21..bc7fce1 100644
          verbose = $test$plusargs("verbose");
          void'($value$plusargs("period_ns=%f", period_ns));
          period_ps = int'(period_ns * 1000.0 + 0.5);
-@@ -728,7 +766,7 @@ module vidalia_dpc_tb;
+@@ -764,7 +802,7 @@ module vidalia_dpc_tb;
          begin
              string folder;
              int handle;

@@ -4,10 +4,12 @@
 
 module vidalia_dpc_tb;
 
-    localparam int MAX_CYCLES = 8192;
-    localparam int MAX_OPS = 512;
+    localparam int MAX_CYCLES = 16384;
+    localparam int MAX_OPS = 1024;
     localparam int MAX_REPORTS = 20;
     localparam logic [135:0] STIM_IDLE = {4'b0011, 132'b0};
+    // clk_scan period of design.json, for the edges that a case takes from clk_scan
+    localparam int SCAN_PERIOD_PS = 4000;
 
     localparam int MODE_ASAP = 0;
     localparam int MODE_AT = 1;
@@ -98,6 +100,10 @@ module vidalia_dpc_tb;
     real   fall_ns;
     real   sample_ns;
     real   rest_ns;
+    real   scan_drive_ns;
+    real   scan_fall_ns;
+    real   scan_sample_ns;
+    real   scan_rest_ns;
 
     // Run state
     int    edge_index = -1;
@@ -115,6 +121,8 @@ module vidalia_dpc_tb;
     int    cfg_hold = 0;
     int    core_fall_edge = -1;
     int    design_terms = 0;
+    bit    scan_next = 1'b0;
+    bit    scan_clock_next = 1'b0;
 
     // Master state
     bit    op_started [0:MAX_OPS-1];
@@ -291,11 +299,15 @@ module vidalia_dpc_tb;
         core_pin_before = core_rst_n;
         cycle = edge_index + 1 - base;
         noise = 1'b0;
+        scan_next = 1'b0;
+        scan_clock_next = 1'b0;
         if (in_case) begin
             line = cycle >= 0 && cycle < stim_count ? stim_mem[cycle] : STIM_IDLE;
             core_rst_n = line[132];
             cfg_rst_n = line[133];
             noise = line[134];
+            scan_next = line[135];
+            scan_clock_next = line[129];
             smp_valid = line[128];
             smp_data = line[127:0];
         end else if (random_start) begin
@@ -604,24 +616,44 @@ module vidalia_dpc_tb;
         if (cycle == int'(info_mem[8])) mute_end_ns = $realtime;
     endfunction
 
-    // One clk_core cycle
+    // One clk_core cycle, or one clk_scan cycle with clk_core and clk_cfg held low
     task automatic run_cycle();
+        bit from_scan;
+        from_scan = scan_clock_next;
         edge_index++;
-        clk_core = 1'b1;
-        clk_cfg = edge_index % 2 == 0;
+        if (from_scan) begin
+            if (!scan_mode) begin
+                fail("a clk_scan edge outside scan mode");
+            end
+            clk_scan = 1'b1;
+        end else begin
+            clk_core = 1'b1;
+            clk_cfg = edge_index % 2 == 0;
+        end
         mark_edge();
-        #(drive_ns);
+        #(from_scan ? scan_drive_ns : drive_ns);
         drive_inputs();
-        #(fall_ns);
+        #(from_scan ? scan_fall_ns : fall_ns);
         clk_core = 1'b0;
-        #(sample_ns);
+        clk_scan = 1'b0;
+
+        // Switch scan_mode while clk_core, clk_cfg and clk_scan are all low, so that neither tree sees an edge
+        if (from_scan || edge_index % 2 == 1) begin
+            if (scan_next != scan_mode) begin
+                $display("[%s] cycle %0d: scan_mode %0d", test_name, edge_index + 1 - base, scan_next);
+            end
+            scan_mode = scan_next;
+        end else if (scan_next != scan_mode) begin
+            fail("scan mode must start and end while clk_cfg is low");
+        end
+        #(from_scan ? scan_sample_ns : sample_ns);
         sample_outputs();
         if (edge_index % 2 == 1) begin
             sample_master();
         end else begin
             core_hold = !core_rst_n ? 2 : (core_hold > 0 ? core_hold - 1 : 0);
         end
-        #(rest_ns);
+        #(from_scan ? scan_rest_ns : rest_ns);
     endtask
 
     // Load the files of one case
@@ -721,6 +753,10 @@ module vidalia_dpc_tb;
         fall_ns = (period_ps / 2 - period_ps / 4) / 1000.0;
         sample_ns = ((period_ps * 9) / 10 - period_ps / 2) / 1000.0;
         rest_ns = (period_ps - (period_ps * 9) / 10) / 1000.0;
+        scan_drive_ns = (SCAN_PERIOD_PS / 4) / 1000.0;
+        scan_fall_ns = (SCAN_PERIOD_PS / 2 - SCAN_PERIOD_PS / 4) / 1000.0;
+        scan_sample_ns = ((SCAN_PERIOD_PS * 9) / 10 - SCAN_PERIOD_PS / 2) / 1000.0;
+        scan_rest_ns = (SCAN_PERIOD_PS - (SCAN_PERIOD_PS * 9) / 10) / 1000.0;
         $display("[%s] clk_core period %0d ps, clk_cfg period %0d ps", test_name, period_ps, 2 * period_ps);
 
         // Read the case header first for its start mode

@@ -155,7 +155,9 @@ report, a review or a failing test, named in its commit message.
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
   rule for a memory's idle pins. They change only when a gate opens, which
-  no output shows, and the bench may not reach inside the design.
+  no output shows, and the bench may not reach inside the design. Over
+  draw seeds 1 to 6 of release 1.1 the other survivors that a port can
+  show are caught by new bench phases, and three are equivalent.
 
 ## Targets and results
 
