@@ -506,8 +506,11 @@ synchronously.
      - Every AXI ready and valid output falls at once. The registers take
        their reset values, so ``CTRL.MUTE`` goes to 1 and the core drains
        and stops as for any mute, and from release 1.1 ``ERROR`` goes to 0. Terms and table contents are kept. No
-       transfer is accepted while the reset is asserted, nor in the
-       first ``clk_cfg`` cycle after its release.
+       transfer is accepted while the reset is asserted. The
+       synchronizer releases at the second ``clk_cfg`` edge after the pin
+       rises at the earliest, and the readies are registered, so no
+       transfer is accepted before the fourth ``clk_cfg`` edge after the
+       pin rises.
 
 Table memories have no reset. After power-up you must write every row
 that the samples can address, and every term that you do not want at 0,
