@@ -160,3 +160,20 @@ unchanged and compares the final layout with the start in its
 Its goals, set from the netlist difference before the ECO was run, bound
 the cells added (140), removed (46) and moved (0) and the nets routed
 again (350).
+
+How the layout is checked
+-------------------------
+
+Sign-off's drc runs the deck on a sample of windows of about 10 um, a
+fifth of the die. ``make eco-drc-windows`` reports which sampled windows
+cover the middle fence, the new cells and the wires of the nets routed
+again (``build/eco1/reports/drc_windows.txt``). The rest of that area is
+covered at the metal layers by the router's rule check, which sign-off's
+routing check runs over the whole die and the ECO route runs over the
+routed area after its release, and at the base layers by lvs, which
+holds each cell's layout to its library's. On the development build
+(``runs/vidalia_dpc-eco1-dev.rst``) the deck checked 51 of the middle
+fence's 136 windows and 14 of the 28 windows of the new cells.
+
+``make eco-picture`` draws the routed ECO top and a close view of the
+middle fence, with the new cells and the rerouted wires marked.

@@ -129,18 +129,18 @@ ECO adds these:
    * - Item
      - State
    * - ECO routing
-     - In the trial on a copy of the release 1.0 build
-       (runs/vidalia_dpc-eco1-trial.rst) sign-off passed 28 checks,
-       frozen, equivalence, timing and goals among them, and failed
-       routing, drc and lvs. The route holds every untouched net with its
-       wire, and the router checked its new wires against them only in
-       part: corner spacing on M2 and M3, end-of-line rules on M2, and
-       shorts where held wires ran over new cells. A fourth layout, with
-       held wires kept as exact boxes and the real layout checked after
-       the route, passed frozen, routing, drc (on a sample of windows) and
-       lvs with 345 nets routed again; its full sign-off has not run.
+     - The trial's first layouts failed routing, drc and lvs where held
+       wires met new ones (runs/vidalia_dpc-eco1-trial.rst). The route now
+       keeps held wires as exact boxes and checks the real layout after
+       the route. On a development build its layout passed every check of
+       sign-off but ``record`` (runs/vidalia_dpc-eco1-dev.rst), with 345
+       nets routed again against the goal of 350.
+   * - DRC sample
+     - Sign-off's drc checked 14 of the 28 windows of the new cells. The
+       router's rule check and lvs cover the rest of the ECO's area.
    * - Release run
-     - Not made, and not to be made until the ECO's sign-off passes.
+     - Not made yet. It records the ECO configuration in
+       ``runs/signoff.csv``, whose ``record`` check fails until then.
    * - Memory clock trim
      - The 1.0 clock trim is not idempotent, so the ECO's timing stage
        leaves it out, and the memory clocks stay as released.
@@ -150,6 +150,9 @@ ECO adds these:
        cells.
    * - Mutant draw
      - At draw seed 6 the mutants check failed with the 1.0 bench as with
-       the 1.1 bench. Both benches now catch seven survivors of draw seeds
-       1 to 6 that a port can show, and the rest stand with their reasons
-       (doc/verification.rst). The check has not been run again.
+       the 1.1 bench (23 of 30). Both benches now catch the seven
+       survivors of draw seeds 1 to 6 that a port can show, and seed 6
+       passes with 26 of 30 on the development build
+       (runs/vidalia_dpc-eco1-dev.rst). The enables of the datapath clock
+       gates and three equivalent compares and sums stay as survivors
+       (doc/verification.rst).

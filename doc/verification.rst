@@ -227,8 +227,9 @@ stays.
 
 The check also proved 3 mutants equivalent (seed 1) and set aside, by its
 rule for idle memory pins and scan mode, 2, 1, 0, 1, 2 and 1 mutants over
-seeds 1 to 6. With the answers above seed 6 catches 26 of 30 (the bar is
-26) by the runs listed, but the check itself has not been run again.
+seeds 1 to 6. Run again with the answers above, seed 6 caught 26 of 30
+(the bar is 26), seed 2 caught 30 and seed 3 caught 29, its survivor 11
+being a clock gate enable.
 
 Release 1.1 bench
 -----------------
@@ -282,5 +283,8 @@ mutants of the new error logic were drawn over six draws, and both were
 caught. With draw seed 6 the check failed, 23 of 30 against a bar of 26,
 and the 1.0 bench on the 1.0 RTL gave the same seven survivors at that
 seed. Survivors of six draws, under Mutants, gives what now answers them.
+With the new phases, on the development build of the ECO
+(runs/vidalia_dpc-eco1-dev.rst), the default draw caught 28 of 30 again,
+seed 2 caught 30, seed 3 caught 29 and seed 6 caught 26, the bar.
 The ``trees`` run also ends with every term at -1, as ``tree_static``
 does.

@@ -210,6 +210,14 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,359.2 (cells), 109,182 die
+   * - top, release 1.1 ECO on a development build (copy of the 1.0 release build), fourth layout (``vidalia_dpc-eco1-dev``)
+     - GDS, sign-off passes every check but ``record``
+     - met (0 ps at a borrowing latch)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,368.7 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

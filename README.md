@@ -39,11 +39,20 @@ as an ECO on the 1.0 layout (doc/eco.rst): the 1.0 RTL, flow and
 databases stay as they are, the change is the patch
 `eco/error_register.patch`, and `make eco-final` places and routes it on
 the routed 1.0 top. Its hand-off gives lane timing views with supply
-pins. The ECO has so far run only as a trial on a copy of the release
-1.0 build (`runs/vidalia_dpc-eco1-trial.rst`), whose sign-off passed 28
-checks and failed routing, drc and lvs. Its release run has not been
-made, so 1.0 stays the released layout and every figure below is still
-the 1.0 run's.
+pins. On a development build (a copy of the release 1.0 build with the
+ECO layout of `make eco-final`, `runs/vidalia_dpc-eco1-dev.rst`) the
+ECO's sign-off passed 31 checks, frozen and every goal among them, and
+failed only `record`, which the release run writes; every own check
+passed on the ECO top, and `make handoff` built and read back the 1.1
+views. The release run of 1.1 has not been made, so 1.0 stays the
+released layout and every figure below is still the 1.0 run's.
+
+Sign-off's drc checks a sample of windows. On the development build it
+checked 227 of the die's 1,134 windows, 51 of the middle fence's 136 and
+14 of the 28 that hold the new cells (`make eco-drc-windows`). The rest
+of the ECO's area is covered at the metal layers by the router's rule
+check, which sign-off's routing runs over the whole die, and at the
+cells' base layers by lvs.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -144,20 +153,25 @@ report, a review or a failing test, named in its commit message.
   branch. The ECO synthesis restructures `dpc_prefix`, whose RTL is
   unchanged; z3 proves it equal and the layout keeps the 1.0 cells. The
   netlist difference needs z3.
-- The ECO's route holds every untouched net with its wire. In the trial
-  the router checked its new wires against the held ones only in part, so
-  sign-off found corner-spacing and end-of-line violations on M2 and M3,
-  and LVS six shorts where held wires ran over new cells. The route stage
-  now keeps held wires as exact boxes and checks the real layout after
-  the route; on that layout frozen, routing, drc and lvs pass with 345
-  nets routed again (goal 350), and its full sign-off has not run.
+- The ECO's route holds every untouched net with its wire and routes
+  again the held nets that its checks find in a clash: 12 on the
+  development build, for 345 nets routed again against the goal of 350.
+  The count follows from those checks, so the margin is thin. The drc
+  deck did not check the window of the three router markers on
+  `u_axi_slave/eco1_net_102`, markers of the form that the 1.0 top also
+  has and that sign-off's routing check does not report.
 - Mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
   rule for a memory's idle pins. They change only when a gate opens, which
   no output shows, and the bench may not reach inside the design. Over
-  draw seeds 1 to 6 of release 1.1 the other survivors that a port can
-  show are caught by new bench phases, and three are equivalent.
+  draw seeds 1 to 6 of release 1.1 nine more such survivors stand, and
+  three equivalent compares and sums that the check could not prove in
+  its time; the seven that a port can show are caught by new bench
+  phases, and seed 6 now passes with 26 of 30, the bar exactly. On a
+  loaded machine the rule's proof for a memory's unused reads can run out
+  of time, and its mutant then counts as a survivor (the 1.0 default
+  draw gave 27 of 30 so on the development build).
 
 ## Targets and results
 
@@ -247,6 +261,7 @@ placement (`make eco-bench`). It prints `N passed, N failed` at the end.
 | `make eco-source`, `make eco-synth`, `make eco-diff` | release 1.1: the patched copy in `build/eco1/src`, its synthesis with the 1.0 settings, and the netlist difference against the 1.0 synthesis (doc/eco.rst) |
 | `make eco-final` | release 1.1: the ECO on the routed 1.0 top, from placement of the new cells to GDS |
 | `make eco-bench` | lock, design and bench of release 1.1 on the patched copy, as CI runs them |
+| `make eco-paths-eco1`, `make eco-drc-windows`, `make eco-picture` | release 1.1 reports on the ECO top: the worst setup and hold paths through the `ERROR` register, which of sign-off's drc windows cover the ECO with the router's check over its area, and the pictures (doc/own_checks.rst) |
 | `make signoff` | both levels and the 1.1 ECO from a clean checkout to GDS, then `signoff` on the lane, the 1.0 top and the ECO top, and the own scripts on the ECO top |
 | `make handoff` | after `make signoff`: the hand-off views of the ECO top and the lane in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, constraints of each mode and corner, skew schedule, port latency, scan chains), each read back, and the manifest `runs/handoff-COMMIT.txt` (doc/integration.rst); `HANDOFF_RELEASE=1.0` hands off the 1.0 top |
 | `make release` | after `make signoff`: `signoff run --release` on the lane and the ECO top, and `make handoff` |
