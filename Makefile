@@ -105,8 +105,9 @@ eco-drc-windows:
 	done
 
 # Everything from a clean checkout. The lane's sign-off runs beside the top's
-# flow, which needs only the lane's views, and the 1.0 top's sign-off beside
-# the ECO, which starts from the routed 1.0 top. Every part runs even when an
+# flow, which needs only the lane's views, the 1.0 top's sign-off beside
+# the ECO, which starts from the routed 1.0 top, and the ECO's reports
+# beside its own checks. Every part runs even when an
 # earlier one misses, so that one run gives every figure; the exit status
 # fails if any part failed.
 signoff:
@@ -117,10 +118,12 @@ signoff:
 		signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/vidalia_dpc & top_run=$$!; \
 		if $(MAKE) --no-print-directory eco-final; then \
 			signoff run signoff/vidalia_dpc_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/vidalia_dpc_eco1 || status=1; \
-			$(MAKE) --no-print-directory own-checks $(ECO_OWN) || status=1; \
-			$(MAKE) --no-print-directory eco-paths $(ECO_OWN) || status=1; \
+			$(MAKE) --no-print-directory own-checks $(ECO_OWN) & own_run=$$!; \
+			$(MAKE) --no-print-directory eco-paths $(ECO_OWN) & paths_run=$$!; \
 			$(MAKE) --no-print-directory eco-picture || status=1; \
 			$(MAKE) --no-print-directory eco-drc-windows || status=1; \
+			wait $$own_run || status=1; \
+			wait $$paths_run || status=1; \
 		else status=1; echo "signoff: the ECO did not reach its GDS; its sign-off and the own checks did not run"; fi; \
 		wait $$top_run || status=1; \
 	else status=1; echo "signoff: the top has no GDS; its sign-off, the ECO and the own checks did not run"; fi; \
