@@ -269,6 +269,10 @@ placement (`make eco-bench`). It prints `N passed, N failed` at the end.
 A release is one `make signoff` from a clean checkout with an empty
 `build/` folder, followed by `make release` on that build.
 
+Note that `make -n signoff` does not only print: its recipe calls make,
+so make runs it, and on a build that already has a top GDS it starts
+the sign-off runs of the 1.0 and the ECO top, which empty their folders.
+
 Make `build/` a link to a folder outside the checkout before a long run,
 because the databases are large. Every stage of both levels, and the
 lane's views for the top, reruns only when the content of its inputs
