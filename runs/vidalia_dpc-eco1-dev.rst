@@ -374,6 +374,20 @@ proof had not ended when its time ran out, so the mutant counted as a
 survivor. Seeds 1, 4 and 5 were not run again, since the new phases
 answer none of their survivors.
 
+Sign-off again with the new bench
+---------------------------------
+
+The whole sign-off of the ECO configuration ran once more on this build
+with the sources of commit 94e8b84 (the bench of commit 353e8f7), from
+02:30 to 03:46 UTC with 8 threads, beside a sign-off of the 1.0 top. It
+gave the same verdict: 31 checks passed, ``record`` failed for want of
+its row, and antenna and faults had nothing to judge. Its figures equal
+the first run's (134 cells added, 46 removed, none moved, 345 nets routed
+again, hold +5.3 ps at FF, no drc violation). The two runs were started
+by ``make -n signoff`` on this build, which runs them since the recipe
+calls make (README, Running), and they emptied the sign-off folders of
+the first runs; the figures above were read before that.
+
 What failed or went unchecked
 -----------------------------
 
