@@ -386,7 +386,9 @@ the first run's (134 cells added, 46 removed, none moved, 345 nets routed
 again, hold +5.3 ps at FF, no drc violation). The two runs were started
 by ``make -n signoff`` on this build, which runs them since the recipe
 calls make (README, Running), and they emptied the sign-off folders of
-the first runs; the figures above were read before that.
+the first runs; the figures above were read before that. The 1.0 top's
+sign-off beside it, on the release 1.0 layout with the new bench, gave
+SIGNOFF PASS (hold +5.3 ps at FF).
 
 What failed or went unchecked
 -----------------------------
