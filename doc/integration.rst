@@ -106,8 +106,8 @@ corner only, so use the file of the corner that you time.
 Each delay is the budget plus the clock latency of one reference register
 near the mean (minus it at outputs), with the late arrival in ``-max``
 and the early one in ``-min``. The header of each file names the register
-and gives its arrivals. For the functional mode in the release 1.0 run
-they are:
+and gives its arrivals. For the functional mode in the release 1.1 run
+(commit 04c7a6b) they are:
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +126,22 @@ they are:
      - 419.5 (1,003)
    * - SS
      - ``clk_cfg``
-     - ``u_axi_slave/stage_data[19]``
-     - 457.8
-     - 522.4
-     - 490.1 (213)
+     - ``u_axi_slave/stage_data[17]``
+     - 458.8
+     - 523.5
+     - 491.1 (219)
    * - TT
      - ``clk_core``
-     - ``u_output_bank/dac_sel[89]``
+     - ``u_output_bank/dac_sel[189]``
      - 296.2
      - 343.9
      - 320.0
    * - TT
      - ``clk_cfg``
-     - ``u_axi_slave/stage_data[104]``
-     - 336.6
-     - 383.0
-     - 359.8
+     - ``u_axi_slave/stage_data[42]``
+     - 337.3
+     - 383.8
+     - 360.6
    * - FF
      - ``clk_core``
      - ``u_output_bank/dac_sel[271]``
@@ -150,22 +150,25 @@ they are:
      - 265.5
    * - FF
      - ``clk_cfg``
-     - ``u_axi_slave/stage_data[125]``
-     - 265.9
-     - 301.6
-     - 283.7
+     - ``u_axi_slave/stage_data[11]``
+     - 266.4
+     - 302.3
+     - 284.3
 
-In scan shift, ``clk_scan`` refers to ``u_prefix/sum[4]`` at SS (428.9 and
-497.2 ps), ``u_prefix/prev_code[0]`` at TT (323.4 and 373.4 ps) and
-``u_output_bank/dac_sel[84]`` at FF (264.7 and 305.1 ps). The files set
+In scan shift, ``clk_scan`` refers to ``u_prefix/prev_code[0]`` at SS
+(429.2 and 497.6 ps), ``u_prefix/sample[92]`` at TT (324.1 and 374.2 ps)
+and ``u_output_bank/dac_sel[264]`` at FF (265.0 and 305.2 ps). The
+release 1.0 figures are in the 1.0 hand-off's constraints files
+(manifest ``runs/handoff-dac716d.txt``). The files set
 every clock propagated, so they are meant for the routed block only.
 
 ``make handoff`` reads each file back in a new ``sta`` session that never
 loads the sign-off helper, with the hand-off netlist, parasitics and lane
 views, and compares the worst setup and hold slack of every data port
 with those of the committed constraints. It fails on any difference over
-1 ps. In the release 1.0 run (commit dac716d) every port of every mode
-and corner agreed within 0.001 ps, and the output slacks equal sign-off's
+1 ps. In the release 1.1 run (commit 04c7a6b), as in the release 1.0
+run, every port of every mode and corner agreed within 0.001 ps
+(``runs/handoff-readback-04c7a6b.txt``), and the output slacks equal sign-off's
 (DAC setup 63.24 ps at SS, hold 38.31 ps at FF). An input delay given
 against a reference register gets no credit for clock reconvergence
 pessimism in OpenSTA, so the plain numbers lose nothing.
@@ -183,8 +186,9 @@ Port timing refers to the clock at the block's own registers, not at its
 clock pins. The interpolator's launch clock and the serializer's capture
 clock must arrive with the latency of the block's port registers, which
 ``make handoff`` measures flat for each release (``port_latency.rst``).
-In the release 1.0 run (commit dac716d) the late arrival of the rising
-edge was:
+In the release 1.1 run (commit 04c7a6b) the late arrival of the rising
+edge was as below. The sample and DAC banks are as in release 1.0; the
+AXI banks moved by up to 1.4 ps with the ``ERROR`` register's cells:
 
 .. list-table::
    :header-rows: 1
@@ -212,18 +216,18 @@ edge was:
      - 278.1 to 290.1
    * - AXI inputs
      - ``clk_cfg``
-     - 203
-     - 520.4
-     - 517.1 to 525.5
-     - 301.3
-     - 298.2 to 304.9
+     - 209
+     - 521.5
+     - 518.0 to 528.1
+     - 301.9
+     - 298.8 to 306.6
    * - AXI outputs
      - ``clk_cfg``
      - 40
-     - 520.0
-     - 517.1 to 525.5
-     - 300.5
-     - 298.2 to 304.9
+     - 521.4
+     - 518.0 to 528.1
+     - 301.3
+     - 298.8 to 306.6
 
 If your clock tree cannot match these, the block's latency can be moved
 within its 150 ps offset limit, which needs a new release.
