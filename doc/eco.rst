@@ -172,8 +172,9 @@ covered at the metal layers by the router's rule check, which sign-off's
 routing check runs over the whole die and the ECO route runs over the
 routed area after its release, and at the base layers by lvs, which
 holds each cell's layout to its library's. On the development build
-(``runs/vidalia_dpc-eco1-dev.rst``) the deck checked 51 of the middle
-fence's 136 windows and 14 of the 28 windows of the new cells.
+(``runs/vidalia_dpc-eco1-dev.rst``), and again in the release run of
+1.1 (``runs/vidalia_dpc-release-1.1.rst``), the deck checked 51 of the
+middle fence's 136 windows and 14 of the 28 windows of the new cells.
 
 ``make eco-picture`` draws the routed ECO top and a close view of the
 middle fence, with the new cells and the rerouted wires marked.

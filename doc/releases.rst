@@ -87,15 +87,20 @@ list of known weaknesses.
      - ``runs/signoff.csv`` was last recorded before the closure work.
        The 1.0 figures lie within its 2% and the record check passes.
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds the ``ERROR`` register at offset 0x0C (interface
-specification, section Error register) as an ECO on the 1.0 layout
-(doc/eco.rst), and hands off lane timing views whose supplies are supply
-pins. It is not yet signed off: its release run, one ``make signoff``
-from a clean checkout of its commit followed by ``make release``, has not
-been made. Until then the 1.0 layout is the released one.
+Commit 04c7a6b, built on 2026-12-27 (run record
+``runs/vidalia_dpc-release-1.1.rst``). Release 1.1 adds the ``ERROR``
+register at offset 0x0C (interface specification, section Error register)
+as an ECO on the 1.0 layout (doc/eco.rst), and hands off lane timing views
+whose supplies are supply pins. The lane, the 1.0 top and the ECO
+configuration pass sign-off, the lane and the ECO configuration also at
+the release bars, with ``signoff/pending`` empty and no ``tb/pending``;
+the ECO keeps its ``[frozen]`` classes and meets its goals, and every own
+check passes on the ECO top. The rebuilt lane and 1.0 top equal release
+1.0 byte for byte in the GDS. The figures are in the README's table of
+targets.
 
 What 1.1 closes
 ~~~~~~~~~~~~~~~
@@ -107,7 +112,14 @@ What 1.1 closes
    * - Item
      - State
    * - Cause of a refused write
-     - Software reads the cause of every SLVERR from ``ERROR``.
+     - Software reads the cause of every SLVERR from ``ERROR``. The bench
+       checks it at the ports, on the RTL and on the ECO's netlist.
+   * - ECO layout
+     - 134 cells added, 46 removed, none moved or resized, 345 nets
+       routed again against the goal of 350; ``ports``, ``clock_tree``,
+       ``placement``, ``pins``, ``pin_order``, ``outline`` and the layers
+       M8 and M9 kept. Setup and hold through the ``ERROR`` register are
+       met in both modes at SS and FF, worst hold +10.6 ps at FF.
    * - Lane timing views
      - The hand-off's lane views list ``VDD`` and ``VSS`` as ``pg_pin``
        groups. The top flow and sign-off read the views as written, which
@@ -115,12 +127,21 @@ What 1.1 closes
    * - Scan chain report
      - ``scan_chains.txt`` is part of the hand-off, with each chain's
        length and polarity, as the interface specification promises.
+   * - Recorded figures
+     - ``runs/signoff.csv`` holds the figures of the 1.1 release run for
+       the lane, the 1.0 top and the ECO configuration.
+   * - Mutant draw
+     - Both benches catch the seven survivors of draw seeds 1 to 6 that a
+       port can show (doc/verification.rst, Survivors of six draws).
 
 Still open at 1.1
 ~~~~~~~~~~~~~~~~~
 
-The items open at 1.0 stay open, apart from the lane timing views. The
-ECO adds these:
+The items open at 1.0 stay open, apart from the lane timing views and
+the recorded figures. Not part of 1.1: the ``clk_core`` trunk cells that
+the clock stage's setup repair swaps to SLVT (flat skew 89.1 ps), and the
+clock stage's port budgets measured before its repair. The ECO adds
+these:
 
 .. list-table::
    :header-rows: 1
@@ -129,18 +150,16 @@ ECO adds these:
    * - Item
      - State
    * - ECO routing
-     - The trial's first layouts failed routing, drc and lvs where held
-       wires met new ones (runs/vidalia_dpc-eco1-trial.rst). The route now
-       keeps held wires as exact boxes and checks the real layout after
-       the route. On a development build its layout passed every check of
-       sign-off but ``record`` (runs/vidalia_dpc-eco1-dev.rst), with 345
-       nets routed again against the goal of 350.
+     - The route holds untouched nets and routes again the held nets that
+       its checks find in a clash: 12 in the release run, which leaves 5
+       nets of margin under the goal of 350.
    * - DRC sample
-     - Sign-off's drc checked 14 of the 28 windows of the new cells. The
-       router's rule check and lvs cover the rest of the ECO's area.
-   * - Release run
-     - Not made yet. It records the ECO configuration in
-       ``runs/signoff.csv``, whose ``record`` check fails until then.
+     - Sign-off's drc checked 14 of the 28 windows of the new cells, and
+       not the window of three end-of-line keep-out markers of the
+       router's check on ``u_axi_slave/eco1_net_102``, of a form that the
+       1.0 top also has and that sign-off's routing check does not
+       report. The router's rule check and lvs cover the rest of the
+       ECO's area.
    * - Memory clock trim
      - The 1.0 clock trim is not idempotent, so the ECO's timing stage
        leaves it out, and the memory clocks stay as released.
@@ -148,11 +167,14 @@ ECO adds these:
      - The ECO synthesis also restructures ``dpc_prefix``, whose RTL did
        not change. It is proven equal, and the layout keeps its 1.0
        cells.
-   * - Mutant draw
-     - At draw seed 6 the mutants check failed with the 1.0 bench as with
-       the 1.1 bench (23 of 30). Both benches now catch the seven
-       survivors of draw seeds 1 to 6 that a port can show, and seed 6
-       passes with 26 of 30 on the development build
-       (runs/vidalia_dpc-eco1-dev.rst). The enables of the datapath clock
-       gates and three equivalent compares and sums stay as survivors
-       (doc/verification.rst).
+   * - Surviving mutants
+     - The enables of the datapath clock gates and three equivalent
+       compares and sums stay as survivors of draw seeds 1 to 6. The
+       default draw's mutant 10 was set aside by the check's rule in the
+       release run of 1.0 and counted as a survivor in the release run of
+       1.1 (27 of 30, bar 26); the cause of the difference was not found.
+   * - Concurrent records
+     - The 1.0 top's and the ECO configuration's sign-off both write
+       ``runs/signoff.csv`` with ``--record`` in one ``make signoff``; the
+       writes are not locked against each other. In the 1.1 run they
+       ended 47 minutes apart and the file holds all three row sets.

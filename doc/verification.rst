@@ -286,5 +286,14 @@ seed. Survivors of six draws, under Mutants, gives what now answers them.
 With the new phases, on the development build of the ECO
 (runs/vidalia_dpc-eco1-dev.rst), the default draw caught 28 of 30 again,
 seed 2 caught 30, seed 3 caught 29 and seed 6 caught 26, the bar.
+In the release run of 1.1 (commit 04c7a6b,
+runs/vidalia_dpc-release-1.1.rst) the default draw caught 27 of 30 on
+the 1.0 top and on the ECO top, and all 20 control mutants: mutants 15
+and 16 survived as in 1.0, and mutant 10, which the check had set aside
+by its rule for a memory's unused reads in the release run of 1.0, was
+not set aside and survived, with its proof left without a verdict at
+the 20 s CPU limit. The table under Mutants gives why no output shows
+it. Why the check takes its rule in some runs and not in others was not
+found.
 The ``trees`` run also ends with every term at -1, as ``tree_static``
 does.

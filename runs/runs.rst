@@ -218,6 +218,30 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,368.7 (cells), 109,182 die
+   * - lane, release 1.1: release run of 04c7a6b from a clean checkout, GDS equal to release 1.0's (``vidalia_dpc-release-1.1``)
+     - GDS, SIGNOFF PASS, also with ``--release``
+     - +35.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,567 (cells), 4,666 die
+   * - 1.0 top, rebuilt in the release run of 04c7a6b, GDS equal to release 1.0's (``vidalia_dpc-release-1.1``)
+     - GDS, SIGNOFF PASS
+     - met (0 ps at a borrowing latch)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,359.2 (cells), 109,182 die
+   * - ECO top, release 1.1: release run of 04c7a6b, layout equal to the development build's, hand-off read back (``vidalia_dpc-release-1.1``)
+     - GDS, SIGNOFF PASS, also with ``--release``
+     - met (0 ps at a borrowing latch)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,368.7 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

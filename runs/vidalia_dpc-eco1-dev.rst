@@ -368,11 +368,18 @@ With the new bench, on the same build (01:23 to 02:03 UTC):
 
 Survivor 10 of the 1.0 default draw, the reset term of a lane's memory
 row register enable stuck at 0, was set aside in the release run of
-1.0 by the rule for a memory's unused reads, whose proof then ended
-after 26 s. In this run, with the machine loaded by other runs, the same
-proof had not ended when its time ran out, so the mutant counted as a
-survivor. Seeds 1, 4 and 5 were not run again, since the new phases
-answer none of their survivors.
+1.0 by the check's rule for a memory's unused reads, without proof. In this
+run the rule did not set it aside: the bench ran on it and it survived,
+and its sequential proof (ABC ``dprove`` under a 20 s CPU limit) left an
+empty log, so it counted as a survivor. This was first put down to the
+machine's load, which a CPU-time limit does not feel. Read again after
+the release run of 1.1 (``runs/vidalia_dpc-release-1.1.rst``), the
+folders show the rule taken in the release run of 1.0 and in the first
+run of the ECO configuration with the new bench (01:44 UTC), and not
+taken in the 1.0 configuration's run above, in both sign-off runs of
+this build or in both tops of the 1.1 release run. Why the check takes
+its rule in some runs and not in others was not found. Seeds 1, 4 and 5 were not
+run again, since the new phases answer none of their survivors.
 
 Sign-off again with the new bench
 ---------------------------------

@@ -15,44 +15,46 @@ configuration slave.
 | Version | Commit | Date | Signed off by | What changed |
 |---|---|---|---|---|
 | 1.0 | dac716d | 2026-12-26 | release run of dac716d (`runs/vidalia_dpc-release-1.0.rst`): SIGNOFF PASS at both levels, also with `--release`, and every own check | first release to chip integration: hand-off views that stand alone (constraints with numeric port delays, a skew schedule row for each memory clock, clock latency at the port registers, every view read back, manifest `runs/handoff-dac716d.txt`) |
+| 1.1 | 04c7a6b | 2026-12-27 | release run of 04c7a6b (`runs/vidalia_dpc-release-1.1.rst`): SIGNOFF PASS for the lane, the 1.0 top and the ECO top, the lane and the ECO top also with `--release`, and every own check on the ECO top | the `ERROR` register (a sticky record of the cause of every SLVERR) as an ECO on the routed 1.0 top: 134 cells added, 46 removed, none moved, 345 nets routed again; lane timing views with supply pins and the scan chain report in the hand-off (manifest `runs/handoff-04c7a6b.txt`) |
 
 ![Routed lane partition (release run of commit dac716d)](runs/dpc_lane.png)
 
 ![Routed top (release run of commit dac716d, after the timing ECO), lanes in two rows beside the spine of memories and fences](runs/vidalia_dpc-final.png)
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean
-checkout of commit dac716d (2026-12-26, 07:13 to 10:56 UTC, 3 h 43 min, exit status 0)
-gave SIGNOFF PASS at both levels (lane 28 checks, top 31) and every own
-check passed. On that build `signoff run --release` gave SIGNOFF PASS at
-both levels with nothing open, and `make handoff` built and read back the
-views; these are the parts of `make release`, each started as soon as its
-inputs were final (run record `runs/vidalia_dpc-release-1.0.rst`, excerpt
-`runs/release-dac716d-excerpt.txt`). Its layouts equal those of the
-release run of commit d7a5197 (`runs/vidalia_dpc-closure.rst`) at both
-levels, byte for byte in the GDS. Every figure below comes from the 1.0
-run. What is closed and what is open at 1.0 is listed in
-doc/releases.rst.
+![Routed ECO top of release 1.1 (release run of commit 04c7a6b), the new cells in green and the wires of the nets routed again by layer](runs/vidalia_dpc_eco1-final.png)
 
-**Release 1.1 is in progress.** It adds the `ERROR` register, a sticky
-record of the cause of every SLVERR (doc/interface.rst, Error register),
-as an ECO on the 1.0 layout (doc/eco.rst): the 1.0 RTL, flow and
-databases stay as they are, the change is the patch
-`eco/error_register.patch`, and `make eco-final` places and routes it on
-the routed 1.0 top. Its hand-off gives lane timing views with supply
-pins. On a development build (a copy of the release 1.0 build with the
-ECO layout of `make eco-final`, `runs/vidalia_dpc-eco1-dev.rst`) the
-ECO's sign-off passed 31 checks, frozen and every goal among them, and
-failed only `record`, which the release run writes; every own check
-passed on the ECO top, and `make handoff` built and read back the 1.1
-views. The release run of 1.1 has not been made, so 1.0 stays the
-released layout and every figure below is still the 1.0 run's.
+**Status: signed off, release 1.1.** One `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit 04c7a6b
+(2026-12-27, 04:08 to 10:09 UTC, 6 h 1 min, exit status 0) gave SIGNOFF PASS for the lane (27
+checks), the 1.0 top (30) and the ECO configuration `vidalia_dpc_eco1`
+(31, `[frozen]` and every goal among them), with `record` writing
+`runs/signoff.csv`; every own check passed on the ECO top. On that build
+`signoff run --release` gave SIGNOFF PASS for the lane (28 checks) and the
+ECO configuration (32 checks) with nothing open, and `make handoff`
+built and read back the 1.1 views; these are the parts of `make
+release`, each started as soon as its inputs were final (run record
+`runs/vidalia_dpc-release-1.1.rst`, excerpt
+`runs/release-04c7a6b-excerpt.txt`). The rebuilt lane and 1.0 top equal
+release 1.0's GDS byte for byte, and the ECO layout equals the one that
+the development build judged (`runs/vidalia_dpc-eco1-dev.rst`). Every
+figure below comes from the 1.1 run. What 1.1 closes and leaves open is
+listed in doc/releases.rst.
 
-Sign-off's drc checks a sample of windows. On the development build it
-checked 227 of the die's 1,134 windows, 51 of the middle fence's 136 and
-14 of the 28 that hold the new cells (`make eco-drc-windows`). The rest
-of the ECO's area is covered at the metal layers by the router's rule
-check, which sign-off's routing runs over the whole die, and at the
-cells' base layers by lvs.
+Release 1.1 adds the `ERROR` register, a sticky record of the cause of
+every SLVERR (doc/interface.rst, Error register), as an ECO on the 1.0
+layout (doc/eco.rst): the 1.0 RTL, flow and databases stay as they are,
+the change is the patch `eco/error_register.patch`, and `make eco-final`
+places and routes it on the routed 1.0 top. Its hand-off gives lane
+timing views with supply pins. Release 1.0 (commit dac716d) stays
+reproducible from the same checkout: `make signoff` rebuilds it on the
+way, and `make handoff HANDOFF_RELEASE=1.0` hands it off.
+
+Sign-off's drc checks a sample of windows. In the 1.1 run it checked 227
+of the die's 1,134 windows, 51 of the middle fence's 136 and 14 of the 28
+that hold the new cells (`make eco-drc-windows`). The rest of the ECO's
+area is covered at the metal layers by the router's rule check, which
+sign-off's routing runs over the whole die, and at the cells' base layers
+by lvs.
 
 The RTL was frozen at commit 3c12ff5 and changed once since, at commit
 a52b725, for the reason that its message names: the muted-power analysis
@@ -154,8 +156,9 @@ report, a review or a failing test, named in its commit message.
   unchanged; z3 proves it equal and the layout keeps the 1.0 cells. The
   netlist difference needs z3.
 - The ECO's route holds every untouched net with its wire and routes
-  again the held nets that its checks find in a clash: 12 on the
-  development build, for 345 nets routed again against the goal of 350.
+  again the held nets that its checks find in a clash: 12 in the release
+  run of 1.1 as on the development build, for 345 nets routed again
+  against the goal of 350.
   The count follows from those checks, so the margin is thin. The drc
   deck did not check the window of the three router markers on
   `u_axi_slave/eco1_net_102`, markers of the form that the 1.0 top also
@@ -168,46 +171,54 @@ report, a review or a failing test, named in its commit message.
   draw seeds 1 to 6 of release 1.1 nine more such survivors stand, and
   three equivalent compares and sums that the check could not prove in
   its time; the seven that a port can show are caught by new bench
-  phases, and seed 6 now passes with 26 of 30, the bar exactly. On a
-  loaded machine the rule's proof for a memory's unused reads can run out
-  of time, and its mutant then counts as a survivor (the 1.0 default
-  draw gave 27 of 30 so on the development build).
+  phases, and seed 6 now passes with 26 of 30, the bar exactly. The
+  default draw's mutant 10, the reset term of a lane's table-row gate
+  enable stuck at 0, was set aside by the check's rule for a memory's
+  unused reads in the release run of 1.0. In the release run of 1.1 the
+  rule did not set it aside on either top, its sequential proof gave
+  no verdict within the check's 20 s CPU limit, and it counted as a
+  survivor: 27 of 30 against the bar of 26 (doc/verification.rst gives
+  why no output shows it). Why the check takes its rule in some runs and
+  not in others was not found.
 
 ## Targets and results
 
-Every figure comes from the release run of commit dac716d (release 1.0,
-`runs/vidalia_dpc-release-1.0.rst`): sign-off at each level, the own
-checks, `make handoff`, and the flow's own reports in that run's build.
-Sign-off and own-check figures are read on the routed layout. Figures
-that the flow reports are its own estimates and say so. Paths into or
-out of the table memories rest on its typical-only model and are
-estimates.
+Every figure comes from the release run of commit 04c7a6b (release 1.1,
+`runs/vidalia_dpc-release-1.1.rst`): sign-off at each level, the own
+checks on the ECO top, `make handoff`, and the flow's own reports in that
+run's build, which equal release 1.0's. Sign-off and own-check figures are
+read on the routed layout. Figures that the flow reports are its own
+estimates and say so. Paths into or out of the table memories rest on its
+typical-only model and are estimates. The run record compares every
+target with release 1.0.
 
-| Target | Limit | Measured in the 1.0 run |
+| Target | Limit | Measured in the 1.1 run |
 |---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks; PASS with `--release` |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks; PASS with `--release` |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks and `record` written; PASS with `--release`, 28 checks |
+| Top sign-off | SIGNOFF PASS | ECO top PASS, 31 checks and `record` written; PASS with `--release`, 32 checks; 1.0 top PASS, 30 checks and `record` written |
 | Lane setup / hold WNS | >= 0 | +35.5 / +5.0 ps (sign-off) |
 | Lane setup WNS at placement | >= -44 ps | +96.6 ps (flow, worst path group) |
 | Top setup / hold WNS | >= 0 | setup over flops and memories +53.8 ps func, +788.7 ps shift (sign-off reads 0 ps at a borrowing scan lockup latch); hold +5.3 ps in both modes |
-| Flat setup / hold WNS, both levels | >= 0 | setup over flops and memories +10.2 ps func, +788.7 ps shift; hold +5.0 ps in both modes |
+| Flat setup / hold WNS, both levels | >= 0 | setup over flops and memories +9.9 ps func, +788.7 ps shift; hold +5.0 ps in both modes |
+| Setup and hold through the `ERROR` register | >= 0 | setup +459.2 ps, hold +10.6 ps (worst of both modes at SS and FF, `make eco-paths`) |
+| ECO changes | goals of the ECO configuration | 134 cells added (<= 140), 46 removed (<= 46), 0 moved (0), 345 nets routed again (<= 350); `[frozen]` classes kept |
 | Throughput | 8 samples per cycle | 8 (bench `workload`) |
 | Port-to-port latency | <= 10 cycles | 8 (bench) |
-| Insertion delay, any flop or memory clock pin | <= 600 ps | 525.5 ps flat |
-| Port to lane clock pin | <= 300 ps (plan budget) | 245.2 to 268.7 ps (flow, final report) |
+| Insertion delay, any flop or memory clock pin | <= 600 ps | 528.1 ps flat |
+| Port to lane clock pin | <= 300 ps (plan budget) | 245.2 to 268.7 ps (flow, final report; the ECO keeps the tree) |
 | Lane clock pin to lane flop | <= 270 ps (plan budget) | 219.4 to 254.7 ps (lane flow, final report) |
 | Skew on clk_core | <= 100 ps | lane 35.3 ps (lane flow, final report); flat 89.1 ps |
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 95.2 to 103.5 ps early, flat, each pin in the skew schedule |
-| Clock latency at the port registers (SS / FF, mean) | reported | samples 473.1 / 294.3 ps, DAC outputs 443.9 / 284.3 ps, AXI 520.4 / 301.3 ps (doc/integration.rst) |
+| Clock latency at the port registers (SS / FF, mean) | reported | samples 473.1 / 294.3 ps, DAC outputs 443.9 / 284.3 ps, AXI inputs 521.5 / 301.9 ps, AXI outputs 521.4 / 301.3 ps (doc/integration.rst) |
 | Hand-off constraints against sign-off's | equal within 1 ps | within 0.001 ps at every port, mode and corner |
 | Hold buffers | < 10% of cell area | 2.33% over all levels |
-| SLVT share | <= 28% of cells | lane 18.08%; top 14.32%; all 17.77% |
-| Muted standard-cell power | <= 15% of full load | 11.33% (7.2940 of 64.4011 mW) |
+| SLVT share | <= 28% of cells | lane 18.08%; top 14.36%; all 17.77% |
+| Muted standard-cell power | <= 15% of full load | 11.35% (7.3122 of 64.4188 mW) |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.064%, VSS 0.988% (lane and top added) |
 | Lane starting utilization | 52% | 51.99% (floorplan) |
 | Die outline | lane <= 4,700 um2, top <= 110,000 um2 | lane 4,665.7 um2 (95.472 x 48.870 um); top 109,181.6 um2 (417.744 x 261.360 um) |
-| Top channels | <= 12 um | 10.512 um between every pair of lanes (floorplan check) |
-| Cells | 178,000 estimated | 12,338 a lane and 5,103 top at synthesis; 123,989 placed over all levels |
+| Top channels | <= 12 um | 10.512 um between every pair of lanes (floorplan check on the release 1.0 build; the rebuilt top's GDS equals it and the ECO freezes placement) |
+| Cells | 178,000 estimated | 12,338 a lane and 5,195 top at synthesis; 124,077 placed over all levels |
 | TERMS | 1 to 3, planned 2 | 3 (RTL parameter) |
 
 ## Documents
@@ -221,7 +232,7 @@ estimates.
 | doc/integration.rst | integration notes |
 | doc/design_review.rst | the review of the plan and the run that covers each finding |
 | doc/own_checks.rst | the project's own sign-off scripts and the hand-off read-back |
-| doc/skew_schedule.rst | the skew schedule of release 1.0, generated by `make handoff` |
+| doc/skew_schedule.rst | the skew schedule of release 1.1, generated by `make handoff` in its release run |
 | doc/eco.rst | release 1.1 as an ECO on the 1.0 layout: patch, synthesis, netlist difference, layout stages, what sign-off keeps |
 | doc/releases.rst | what each release closes and leaves open |
 | doc/verification.rst | the bench, its model and cases, and the mutants that survive the bench |
