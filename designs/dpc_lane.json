@@ -60,10 +60,10 @@
       "+test=resets_core",
       "+test=resets_cfg",
       "+test=resets_both",
-      "+test=sweep_core",
-      "+test=sweep_cfg",
-      "+test=tree_mixed",
-      "+test=tree_static"
+      "+test=sweeps",
+      "+test=trees",
+      "+test=errors",
+      "+test=error_resets"
     ]
   },
   "spec": "doc/specification.rst",

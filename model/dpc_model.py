@@ -16,12 +16,34 @@ SLVERR = 2
 CTRL = 0x00
 STATUS = 0x04
 INFO = 0x08
+ERROR = 0x0C
 TERM = 0x10
 TABLE = 0x14
 STAGE = (0x20, 0x24, 0x28, 0x2C)
 
 TERM_FIELDS = 0x011FFFFF
 TABLE_FIELDS = 0x000107FF
+
+# ERROR bits
+UNMUTED = 1 << 0
+STROBE = 1 << 1
+INDEX = 1 << 2
+WADDR = 1 << 3
+RADDR = 1 << 4
+CORE = 1 << 5
+ERROR_FIELDS = 0x3F
+
+# Drain and answer times in clk_core edges. STATUS.MUTED reads 1 from the
+# tenth edge after the one that sets CTRL.MUTE, and a term or table write
+# accepted once drained is answered two clk_cfg cycles later.
+DRAIN_EDGES = 10
+ANSWER_EDGES = 4
+# The interface does not say how soon after the drain a waiting write is
+# answered, so allow this many edges more
+ANSWER_SLACK = 4
+
+# Drain edge while unmuted
+NEVER = 1 << 30
 
 # Vectors taken in this many edges after a configuration reset may or may
 # not be tagged, because the interface leaves the exact edge open.
@@ -80,8 +102,10 @@ class DpcModel:
         self.core_reset_edges = 0
         self.cfg_window_end = -1
         self.cfg_prior_mute = 1
+        self.ended = {}
         self.reset_registers()
         self.reset_core()
+        self.drain = (-1, -1)
 
     # Reset state
     def reset_registers(self):
@@ -89,6 +113,11 @@ class DpcModel:
         self.term_reg = 0
         self.table_reg = 0
         self.stage = [0, 0, 0, 0]
+        self.error = 0
+        self.error_unsure = 0
+        self.error_set = 0
+        self.error_clear = 0
+        self.waiting = None
 
     def reset_core(self):
         self.pointer = 0
@@ -96,6 +125,7 @@ class DpcModel:
         self.ctrl = 1
         self.ctrl_after = {}
         self.pipe = [(mute_word(0), True)] * 7
+        self.drain = (self.edge + 1, self.edge + 1 + DRAIN_EDGES)
         for lane in range(LANES):
             for cell in range(CELLS):
                 self.term[lane][cell] = [0, 0, 0]
@@ -104,22 +134,41 @@ class DpcModel:
 
     # Register access
     def read(self, addr):
+        """Give the response, the data and the mask of the bits that the data fix."""
         offset = addr & 0xFFFC
         if offset == CTRL:
-            return OKAY, self.ctrl
+            return OKAY, self.ctrl, 0xFFFFFFFF
         # Give the settled STATUS, because MUTED and BUSY move at edges that
         # the interface leaves open. Cases mask the bits in transition.
         if offset == STATUS:
-            return OKAY, 1 if self.ctrl else 0
+            return OKAY, 1 if self.ctrl else 0, 0xFFFFFFFF
         if offset == INFO:
-            return OKAY, 0x44500000 | self.terms
+            return OKAY, 0x44500000 | self.terms, 0xFFFFFFFF
+        if offset == ERROR:
+            return OKAY, self.error, 0xFFFFFFFF & ~self.error_unsure
         if offset == TERM:
-            return OKAY, self.term_reg
+            return OKAY, self.term_reg, 0xFFFFFFFF
         if offset == TABLE:
-            return OKAY, self.table_reg
+            return OKAY, self.table_reg, 0xFFFFFFFF
         if offset in STAGE:
-            return OKAY, self.stage[STAGE.index(offset)]
-        return SLVERR, 0
+            return OKAY, self.stage[STAGE.index(offset)], 0xFFFFFFFF
+        self.error_set |= RADDR
+        return SLVERR, 0, 0xFFFFFFFF
+
+    def refusal(self, offset, data, strb):
+        """Give the ERROR bits of the causes for which a write is refused."""
+        if offset in (CTRL, ERROR) or offset in STAGE:
+            return 0
+        if offset not in (TERM, TABLE):
+            return WADDR
+        causes = 0
+        if not self.ctrl:
+            causes |= UNMUTED
+        if strb != 0xF:
+            causes |= STROBE
+        if offset == TERM and data >> 16 & 3 >= self.terms:
+            causes |= INDEX
+        return causes
 
     def write(self, addr, data, strb=0xF, unsure=False):
         offset = addr & 0xFFFC
@@ -127,21 +176,29 @@ class DpcModel:
         for byte in range(4):
             if strb >> byte & 1:
                 byte_mask |= 0xFF << (8 * byte)
+        causes = self.refusal(offset, data, strb)
+        if causes:
+            self.error_set |= causes
+            return SLVERR
         if offset == CTRL:
+            before = self.ctrl
             self.ctrl = (self.ctrl & ~byte_mask | data & byte_mask) & 1
+            if self.ctrl and not before:
+                self.drain = (self.edge + DRAIN_EDGES, self.edge + DRAIN_EDGES)
+            if not self.ctrl:
+                self.drain = (NEVER, NEVER)
             return OKAY
         if offset in STAGE:
             index = STAGE.index(offset)
             self.stage[index] = self.stage[index] & ~byte_mask | data & byte_mask
             return OKAY
-        if offset not in (TERM, TABLE):
-            return SLVERR
-        if strb != 0xF or not self.ctrl:
-            return SLVERR
+        if offset == ERROR:
+            if strb & 1:
+                self.error_clear |= data & ERROR_FIELDS
+            return OKAY
+        self.wait(addr, data)
         if offset == TERM:
             index = data >> 16 & 3
-            if index >= self.terms:
-                return SLVERR
             self.term_reg = data & TERM_FIELDS
             value = signed(data, 10)
             cell = data >> 10 & 0x3F
@@ -168,6 +225,32 @@ class DpcModel:
                 self.unsure_rows.discard((lane, row))
                 self.table[lane][row] = entries
         return OKAY
+
+    def wait(self, addr, data):
+        """Note the edges between which a term or table write can be answered."""
+        edge = self.edge
+        drain_first, drain_last = self.drain
+        first = max(edge + 2, drain_first)
+        last = edge + ANSWER_EDGES
+        if drain_last > edge:
+            last = drain_last + ANSWER_EDGES + ANSWER_SLACK
+        self.waiting = (edge, addr, data, first, last)
+
+    def end_write(self, cfg_edge):
+        """End a waiting write at the first clk_cfg edge that sees the core reset."""
+        if self.waiting is None:
+            return
+        edge, addr, data, first, last = self.waiting
+        self.waiting = None
+        if cfg_edge > last:
+            return
+        self.forget(addr, data)
+        if cfg_edge < first:
+            self.ended[edge] = SLVERR
+            self.error_set |= CORE
+        else:
+            self.ended[edge] = None
+            self.error_unsure |= CORE
 
     def forget(self, addr, data):
         """Mark the target of a dropped or failed term or table write."""
@@ -242,19 +325,29 @@ class DpcModel:
         """Advance one clk_core edge.
 
         writes and reads are the AXI transfers accepted at this edge, as
-        (addr, data, strb, unsure) and addr. Returns the outputs just after
-        the edge, whether they are defined, and the responses.
+        (addr, data, strb, unsure) and addr. Even edges are clk_cfg edges.
+        Returns the outputs just after the edge, whether they are defined,
+        the write responses, and for reads the response, the data and the
+        mask of the bits that the data fix.
         """
         self.edge += 1
         edge = self.edge
 
         # Apply resets
+        if self.waiting is not None and edge > self.waiting[4]:
+            self.waiting = None
         if not cfg_rst_n:
             if self.cfg_window_end < edge - 1:
                 self.cfg_prior_mute = self.ctrl_after.get(edge - 1, 1)
                 self.cfg_window_end = edge + CFG_RESET_WINDOW - 1
+            if self.waiting is not None:
+                self.forget(*self.waiting[1:3])
             self.reset_registers()
+            if self.drain[1] >= edge:
+                self.drain = (edge, edge + DRAIN_EDGES + CFG_RESET_WINDOW)
         if not core_rst_n:
+            if edge % 2 == 0:
+                self.end_write(edge)
             self.core_reset_edges = 3
             self.reset_core()
         elif self.core_reset_edges:
@@ -264,6 +357,12 @@ class DpcModel:
         read_results = [self.read(addr) for addr in reads]
         write_results = [self.write(*write) for write in writes]
         self.ctrl_after[edge] = self.ctrl
+
+        # Update ERROR, where a cause that sets a bit wins over a clear of it
+        self.error = self.error & ~self.error_clear | self.error_set
+        self.error_unsure &= ~(self.error_clear | self.error_set)
+        self.error_set = 0
+        self.error_clear = 0
 
         # Tag the vector
         in_reset = not core_rst_n or self.core_reset_edges > 0

@@ -6,8 +6,8 @@ import random
 import re
 import sys
 
-from dpc_model import (CTRL, INFO, LANES, SLVERR, STAGE, STATUS, TABLE, TERM,
-                       DpcModel, cell_span, pack_samples)
+from dpc_model import (CTRL, ERROR, INDEX, INFO, LANES, RADDR, SLVERR, STAGE, STATUS,
+                       STROBE, TABLE, TERM, WADDR, DpcModel, cell_span, pack_samples)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -99,6 +99,10 @@ class Op:
         self.plan = 0
         self.unsure = False
         self.expect = None
+        self.link = NONE
+        self.loose = False
+        self.answer = None
+        self.edge = None
         self.__dict__.update(fields)
 
     def hex(self):
@@ -107,6 +111,7 @@ class Op:
         word |= self.high << 192 | self.after << 176 | self.addr << 160
         word |= (self.data & 0xFFFFFFFF) << 128 | self.mask << 96
         word |= self.strb << 88 | self.resp << 80 | self.delay << 72
+        word |= self.link << 56
         return f"{word:064x}"
 
 
@@ -191,7 +196,7 @@ class Case:
     # Register transfers
     def op(self, read, addr, data=0, strb=0xF, at=None, offer=None, low=0, high=0,
            resp=None, expect=None, delay=0, early=False, unsure=False, after=None,
-           earliest=None, cost=None):
+           earliest=None, cost=None, link=None, loose=False):
         index = len(self.ops)
         chained = after is None
         if chained:
@@ -207,7 +212,8 @@ class Case:
             mode, cycle, plan = MODE_ASAP, start, start + ACCEPT_EDGES
         op = Op(read=read, early=early, mode=mode, cycle=cycle, low=low, high=high,
                 after=after, addr=addr, data=data, strb=strb, resp=resp, delay=delay,
-                plan=plan, unsure=unsure, expect=expect)
+                plan=plan, unsure=unsure, expect=expect, loose=loose,
+                link=NONE if link is None else self.ops.index(link))
         self.ops.append(op)
 
         # Estimate when the master is free again
@@ -224,6 +230,18 @@ class Case:
 
     def read(self, addr, **options):
         return self.op(True, addr, **options)
+
+    def together(self, *transfers):
+        """Plan transfers at fixed edges once the last one is done.
+
+        Each transfer is (edges after the first, read, addr, data, strb).
+        """
+        edge = even_ceil(max(self.free + ACCEPT_EDGES, self.now))
+        before = len(self.ops) - 1
+        ops = []
+        for later, read, addr, data, strb in transfers:
+            ops.append(self.op(read, addr, data, strb, at=edge + later, after=before))
+        return ops
 
     def ctrl(self, mute, at=None):
         at = even_ceil(max(self.free + ACCEPT_EDGES, self.now)) if at is None else at
@@ -314,17 +332,27 @@ class Case:
                 [(op.addr, op.data, op.strb, op.unsure) for op in writes],
                 [op.addr for op in reads])
             for op, resp in zip(writes, write_results):
-                if op.resp is None:
-                    op.resp = resp
-            for op, (resp, value) in zip(reads, read_results):
+                op.answer = resp
+                op.edge = model.edge
+            for op, (resp, value, mask) in zip(reads, read_results):
                 if op.resp is None:
                     op.resp = resp
                 if op.expect is None:
-                    op.data, op.mask = value, 0xFFFFFFFF
+                    op.data, op.mask = value, mask
                 else:
                     op.data, op.mask = op.expect
             (sel, words) = result
             expected.append((defined, sel, words))
+
+        # Answer writes, with SLVERR where a core reset ends them
+        for op in self.ops:
+            if op.read or op.answer is None:
+                continue
+            ended = model.ended.get(op.edge, op.answer)
+            if op.resp is None:
+                if ended is None and not op.loose:
+                    raise ValueError(f"{self.name}: the response of the write at {op.plan} depends on an edge that the interface leaves open")
+                op.resp = RESP_CORE_RESET if ended is None else ended
 
         # Write the files
         folder = os.path.join(CASES, self.folder)
@@ -643,7 +671,7 @@ def axi(terms):
         case.write(TERM, 1 << 24 | 6 << 10 | terms << 16 | 0x55)
     case.write(STATUS, 0)
     case.write(INFO, 0)
-    for addr in (0x0C, 0x18, 0x1C, 0x30, 0x3C, 0x100, 0xFFFC):
+    for addr in (0x34, 0x18, 0x1C, 0x30, 0x3C, 0x100, 0xFFFC):
         case.write(addr, 0xFFFFFFFF)
         case.read(addr)
     case.read(TERM)
@@ -707,7 +735,7 @@ def prepare(case, terms):
     case.wait_ops()
 
 
-def after_reset(case, domain, addr, data=None):
+def after_reset(case, domain, addr, data=None, **options):
     """Offer a transfer in the first clk_cfg cycle after the reset pins rise."""
     release = case.now - 1
     first_cfg = even_ceil(release + 1)
@@ -718,9 +746,9 @@ def after_reset(case, domain, addr, data=None):
     offer = even_ceil(release)
     case.free = offer
     if data is None:
-        op = case.read(addr, offer=offer, low=forbidden, high=first_cfg + 4)
+        op = case.read(addr, offer=offer, low=forbidden, high=first_cfg + 4, **options)
     else:
-        op = case.write(addr, data, offer=offer, low=forbidden, high=first_cfg + 4)
+        op = case.write(addr, data, offer=offer, low=forbidden, high=first_cfg + 4, **options)
     case.free = max(case.free, first_cfg + 6 + SIMPLE_COST)
     return op
 
@@ -847,17 +875,8 @@ def resets_both(terms):
     case.finish()
 
 
-def sweep(terms, domain):
-    case = Case(f"sweep_{domain}", terms, 19 if domain == "core" else 20)
-    prepare(case, terms)
-    case.load_rows([0x00], 6)
-    case.wait_ops()
-    case.unmute()
-    case.stream(20, RESET_ROWS + [0x00])
-    case.mute(RESET_ROWS)
-    case.noise(24)
-
-    # Assert the reset after each clk_core edge of a term write, then of a table write
+def sweep(case, domain):
+    """Assert the reset after each clk_core edge of a term write, then of a table write."""
     targets = []
     for kind in ("term", "table"):
         for delay in range(10):
@@ -889,6 +908,19 @@ def sweep(terms, domain):
     case.unmute()
     case.stream(40, RESET_ROWS + [0x00])
     case.mute(RESET_ROWS)
+
+
+def sweeps(terms):
+    case = Case("sweeps", terms, 19)
+    prepare(case, terms)
+    case.load_rows([0x00], 6)
+    case.wait_ops()
+    case.unmute()
+    case.stream(20, RESET_ROWS + [0x00])
+    case.mute(RESET_ROWS)
+    for domain in ("core", "cfg"):
+        case.noise(24)
+        sweep(case, domain)
     case.finish()
 
 
@@ -915,42 +947,42 @@ def tree_values(seed):
     return cells, tables
 
 
-def tree(terms, style, seed):
-    case = Case(f"tree_{style}", terms, seed)
+def trees(terms):
+    case = Case("trees", terms, 22)
     planner = Planner(case, terms)
+    for style in ("mixed", "static"):
+        # Load the drawn terms, or in the static style their complements, so that most bits of a term or entry
+        # are 1 in one of the two runs. Static terms there are kept large and positive, because only those
+        # carry the term rows into the upper columns where they meet the table rows.
+        cells, tables = tree_values(TREE_SEED)
+        for cell, values in enumerate(cells):
+            if style == "static":
+                static = 0x100 | ~values[2] & 0xFF
+                rise = term_clip(values[0] + values[2] - static) if terms == 3 else ~values[0]
+                values = [rise, ~values[1], static]
+            planner.cell_terms[cell] = values
+            for index in range(terms):
+                case.load_term(cell, index, values[index])
 
-    # Load the drawn terms, or in the static style their complements, so that most bits of a term or entry are
-    # 1 in one of the two runs. Static terms there are kept large and positive, because only those carry the
-    # term rows into the upper columns where they meet the table rows.
-    cells, tables = tree_values(TREE_SEED)
-    for cell, values in enumerate(cells):
-        if style == "static":
-            static = 0x100 | ~values[2] & 0xFF
-            rise = term_clip(values[0] + values[2] - static) if terms == 3 else ~values[0]
-            values = [rise, ~values[1], static]
-        planner.cell_terms[cell] = values
-        for index in range(terms):
-            case.load_term(cell, index, values[index])
+        # Load table rows for the middle two LSB quarters of every code
+        stage = None
+        for part, entries in zip((1, 2), tables):
+            if style == "static":
+                entries = [~entry for entry in entries]
+            for code in range(64):
+                row = code << 2 | part
+                stage = case.load_row(row, entries, stage=stage)
+                planner.tables[row] = entries
+        case.read(TERM)
+        case.wait_ops()
 
-    # Load table rows for the middle two LSB quarters of every code
-    stage = None
-    for part, entries in zip((1, 2), tables):
-        if style == "static":
-            entries = [~entry for entry in entries]
-        for code in range(64):
-            row = code << 2 | part
-            stage = case.load_row(row, entries, stage=stage)
-            planner.tables[row] = entries
-    case.read(TERM)
-    case.wait_ops()
-
-    # Stream vectors whose words stay inside the range
-    case.unmute()
-    planner.stream(TREE_VECTORS)
-    edge = case.ctrl(1)
-    planner.stream(edge + 2 - case.now)
-    if style == "static":
-        tree_masks(case, planner, terms)
+        # Stream vectors whose words stay inside the range
+        case.unmute()
+        planner.last_code = 32
+        planner.stream(TREE_VECTORS)
+        edge = case.ctrl(1)
+        planner.stream(edge + 2 - case.now)
+    tree_masks(case, planner, terms)
     case.finish()
 
 
@@ -971,6 +1003,208 @@ def tree_masks(case, planner, terms):
     planner.stream(edge + 2 - case.now)
 
 
+ERROR_ROWS = [0x80, 0xA0]
+CLEAR_ALL = 0x3F
+
+
+def refuse(case, addr, data, strb, read_at):
+    """Refuse a write with a read of ERROR read_at edges later, then read and clear what it set."""
+    case.together((0, False, addr, data, strb), (read_at, True, ERROR, 0, 0xF))
+    case.read(ERROR)
+    case.write(ERROR, CLEAR_ALL & ~RADDR)
+
+
+def raise_causes(case, over):
+    """Set STROBE, INDEX, WADDR and RADDR, and UNMUTED while unmuted."""
+    case.load_term(9, over, 0x155, strb=0b0111)
+    case.write(INFO, 0)
+    case.read(0x18)
+
+
+def errors(terms):
+    case = Case("errors", terms, 24)
+    over = min(terms, 3)
+
+    # Reset value, address aliases and reserved bits
+    case.read(ERROR)
+    case.read(ERROR | 3)
+    case.write(ERROR | 1, 0xFFFFFFFF)
+    case.read(ERROR | 2)
+
+    # A refused read sets RADDR at its edge, over a clear at the same edge
+    case.together((0, True, 0x18, 0, 0xF), (0, False, ERROR, RADDR, 0xF))
+    case.read(ERROR)
+    case.write(INFO, 0x44500000)
+    case.together((0, True, 0x1C, 0, 0xF), (0, False, ERROR, RADDR | WADDR, 0xF))
+    case.read(ERROR)
+    case.together((0, True, 0x30, 0, 0xF), (2, False, ERROR, RADDR, 0x1))
+    case.read(ERROR)
+    case.together((0, False, ERROR, RADDR, 0xF), (2, True, 0x800C, 0, 0xF))
+    case.read(ERROR)
+
+    # Each cause of a refused write alone, then two at once, with RADDR kept set
+    refusals = [
+        (TERM, 1 << 24 | 5 << 10 | 0x011, 0b1110),
+        (TABLE, 1 << 16 | 0x80, 0b0111),
+        (TABLE, 2 << 8 | 0x40, 0b0000),
+        (TERM, 1 << 24 | over << 16 | 7 << 10 | 0x022, 0xF),
+        (TERM, 3 << 16 | 2 << 18 | 8 << 10 | 0x033, 0xF),
+        (STATUS, 0, 0xF),
+        (INFO, 0x44500000, 0xF),
+        (0x38, 0xFFFFFFFF, 0x0),
+        (0x400C, CLEAR_ALL, 0xF),
+        (TERM, 2 << 18 | over << 16 | 0x044, 0b1011),
+    ]
+    for addr, data, strb in refusals:
+        refuse(case, addr, data, strb, 0)
+        refuse(case, addr, data, strb, 2)
+
+    # Reads of ERROR and clears at one edge
+    raise_causes(case, over)
+    case.together((0, False, ERROR, STROBE | WADDR, 0xF), (0, True, ERROR, 0, 0xF))
+    case.read(ERROR)
+    raise_causes(case, over)
+    case.together((0, False, ERROR, INDEX | RADDR, 0xF), (2, True, ERROR, 0, 0xF))
+    case.read(ERROR)
+    case.read(ERROR)
+
+    # Strobes and data of writes to ERROR
+    for strb in range(16):
+        if strb & 1:
+            raise_causes(case, over)
+        data = 0xFFFFFFC0 | case.rng.getrandbits(6) if strb % 3 else 0xFFFFFFFF
+        case.write(ERROR, data, strb=strb)
+        case.read(ERROR)
+    raise_causes(case, over)
+    case.write(ERROR, 0)
+    case.write(ERROR, 0xFFFFFFC0)
+    case.read(ERROR)
+    case.write(ERROR, CLEAR_ALL, strb=0b0001)
+    case.read(ERROR)
+
+    # Refused term and table writes while unmuted, then a set over a clear of UNMUTED
+    case.load_rows(ERROR_ROWS, 5)
+    case.wait_ops()
+    case.unmute()
+    unmuted = [
+        (TERM, 1 << 24 | 3 << 10 | 0x0F0, 0xF),
+        (TABLE, 1 << 16 | 0xA0, 0xF),
+        (TERM, 5 << 18 | over << 16 | 0x0F1, 0b0111),
+        (TABLE, 3 << 8 | 0x80, 0b1110),
+    ]
+    for addr, data, strb in unmuted:
+        refuse(case, addr, data, strb, 0)
+        refuse(case, addr, data, strb, 2)
+    case.together((0, False, TERM, 1 << 24, 0xF), (0, True, 0x20C, 0, 0xF))
+    case.read(ERROR)
+    case.read(TERM)
+    case.read(TABLE)
+    case.stream_until(case.free + 8, ERROR_ROWS)
+    case.mute(ERROR_ROWS)
+    case.read(ERROR)
+    case.finish()
+
+
+def set_all_but_core(case, over, rows):
+    """Set every ERROR bit but CORE while unmuted and streaming."""
+    case.unmute()
+    case.stream(10, rows)
+    raise_causes(case, over)
+    case.load_row(0x80, [3] * 16, lane=1)
+    case.stream_until(case.free, rows)
+
+
+def error_resets(terms):
+    case = Case("error_resets", terms, 25, random_start=True)
+    over = min(terms, 3)
+
+    # Both resets at the minimum length from a random start: ERROR reads 0
+    case.read(ERROR)
+    prepare(case, terms)
+
+    # Core reset alone in mid-traffic at the minimum length: ERROR keeps its value
+    set_all_but_core(case, over, RESET_ROWS)
+    case.stream(20, RESET_ROWS)
+    case.core_reset(8)
+    after_reset(case, "core", ERROR)
+    case.read(CTRL)
+    case.noise(12)
+
+    # Core reset in mid-traffic, then ERROR cleared in the first cycle
+    case.unmute()
+    case.stream(30, RESET_ROWS)
+    case.core_reset(8)
+    after_reset(case, "core", ERROR, RADDR | STROBE)
+    case.read(ERROR)
+    case.noise(12)
+
+    # Core reset while a term write waits for the drain: SLVERR and CORE
+    case.unmute()
+    case.stream(30, RESET_ROWS)
+    edge = case.mute(RESET_ROWS)
+    case.load_term(6, 0, 0x0AA, lane=3, at=edge + 6, after=len(case.ops) - 1)
+    case.noise_until(edge + 7)
+    case.core_reset(8)
+    after_reset(case, "core", ERROR)
+    case.load_term(6, 0, 0x011, lane=3)
+    case.wait_ops()
+
+    # Configuration reset alone in mid-traffic with every bit set: ERROR reads 0
+    set_all_but_core(case, over, RESET_ROWS)
+    case.read(ERROR)
+    case.stream(20, RESET_ROWS)
+    case.cfg_reset(8)
+    after_reset(case, "cfg", ERROR)
+    case.read(CTRL)
+    case.noise_until(case.free)
+
+    # Configuration reset while a table write waits: the write sets no bit,
+    # and a refusal in the first cycle sets its own
+    set_all_but_core(case, over, RESET_ROWS)
+    edge = case.mute(RESET_ROWS)
+    case.write(TABLE, 1 << 16 | 0x40, at=edge + 6, after=len(case.ops) - 1, resp=RESP_DROPPED)
+    case.noise_until(edge + 7)
+    case.cfg_reset(8)
+    after_reset(case, "cfg", INFO, 0)
+    case.read(ERROR)
+    case.load_rows([0x40], 6)
+    case.wait_ops()
+
+    # Both resets at the minimum length while a term write waits: no CORE
+    set_all_but_core(case, over, RESET_ROWS)
+    edge = case.mute(RESET_ROWS)
+    case.load_term(6, 1, 0x0BB, at=edge + 6, after=len(case.ops) - 1, resp=RESP_DROPPED)
+    case.noise_until(edge + 7)
+    case.core_reset(8, cfg=True)
+    after_reset(case, "both", ERROR)
+    case.load_term(6, 1, 0x3F5)
+    case.wait_ops()
+
+    # Core reset at edges around the answer of a term write, drained and
+    # draining: where the interface leaves the order open, CORE must follow
+    # the response
+    for lane, (drained, offset) in enumerate(((True, 1), (True, 2), (True, 4), (True, 5),
+                                              (False, 1), (False, 2), (False, 3), (False, 15))):
+        if drained:
+            edge = even_ceil(max(case.free + ACCEPT_EDGES, case.now))
+        else:
+            case.unmute()
+            case.stream(20, RESET_ROWS)
+            edge = case.mute(RESET_ROWS) + 6
+        target = case.load_term(11, 1, 0x0CC, lane=lane, at=edge, after=len(case.ops) - 1, loose=True)
+        case.noise_until(edge + offset)
+        case.core_reset(8)
+        after_reset(case, "core", ERROR, link=target)
+        case.write(ERROR, CLEAR_ALL)
+        case.load_term(11, 1, 0x0DD, lane=lane)
+        case.wait_ops()
+    case.unmute()
+    case.stream(30, RESET_ROWS)
+    case.mute(RESET_ROWS)
+    case.finish()
+
+
+
 def main():
     terms = design_terms()
     workload(terms)
@@ -982,10 +1216,10 @@ def main():
     resets_core(terms)
     resets_cfg(terms)
     resets_both(terms)
-    sweep(terms, "core")
-    sweep(terms, "cfg")
-    tree(terms, "mixed", 22)
-    tree(terms, "static", 23)
+    sweeps(terms)
+    trees(terms)
+    errors(terms)
+    error_resets(terms)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@
 
 module vidalia_dpc_tb;
 
-    localparam int MAX_CYCLES = 16384;
+    localparam int MAX_CYCLES = 32768;
     localparam int MAX_OPS = 1024;
     localparam int MAX_REPORTS = 20;
     localparam logic [135:0] STIM_IDLE = {4'b0011, 132'b0};
@@ -19,6 +19,7 @@ module vidalia_dpc_tb;
     localparam int RESP_SLVERR = 2;
     localparam int RESP_CORE_RESET = 8'h10;
     localparam int RESP_DROPPED = 8'h20;
+    localparam int NO_LINK = 16'hFFFF;
 
     // Ports
     logic         clk_core = 1'b0;
@@ -94,6 +95,7 @@ module vidalia_dpc_tb;
     logic [31:0]  info_mem [0:15];
 
     string test_name = "workload";
+    string cases_root = "tests/cases/";
     bit    verbose = 1'b0;
     real   period_ns = 0.8889;
     real   drive_ns;
@@ -127,6 +129,7 @@ module vidalia_dpc_tb;
     // Master state
     bit    op_started [0:MAX_OPS-1];
     bit    op_done [0:MAX_OPS-1];
+    logic [1:0] op_bresp [0:MAX_OPS-1];
     int    next_op = 0;
     int    write_latency = 1;
     int    read_latency = 1;
@@ -143,6 +146,8 @@ module vidalia_dpc_tb;
     int    r_held = 0;
     logic [33:0] r_last = '0;
     logic [31:0] last_rdata = '0;
+    bit    awready_before = 1'b0;
+    bit    arready_before = 1'b0;
 
     // Figures
     real   load_start_ns = -1.0;
@@ -204,6 +209,10 @@ module vidalia_dpc_tb;
 
     function automatic int op_delay(int i);
         return int'(op_mem[i][79:72]);
+    endfunction
+
+    function automatic int op_link(int i);
+        return int'(op_mem[i][71:56]);
     endfunction
 
     // Cells of one lane that are on
@@ -374,9 +383,20 @@ module vidalia_dpc_tb;
     // Check a write response
     function automatic void finish_write(int accept_edge);
         int expected;
+        int offset;
+        bit prompt;
         expected = op_resp(b_wait);
         if (expected == RESP_CORE_RESET) begin
             expected = core_fall_edge > b_accept_edge && core_fall_edge <= b_rise_edge ? RESP_SLVERR : RESP_OKAY;
+        end
+
+        // Refusals and register writes are answered at the accepting edge,
+        // unless a core reset met the write first
+        offset = int'(op_mem[b_wait][175:160]) & 16'hFFFC;
+        prompt = expected == RESP_SLVERR || (expected == RESP_OKAY && (offset == 0 || (offset >= 'h20 && offset <= 'h2C)));
+        if (prompt && !(core_fall_edge > b_accept_edge && core_fall_edge <= b_rise_edge) && b_rise_edge != b_accept_edge) begin
+            fail($sformatf("transfer %0d to 0x%04h: BVALID rose after edge %0d, accepted at %0d", b_wait,
+                           op_mem[b_wait][175:160], b_rise_edge - base, b_accept_edge - base));
         end
         if (verbose) begin
             $display("[%s] transfer %0d write 0x%04h accepted %0d response %0d BRESP %0d", test_name, b_wait,
@@ -386,6 +406,7 @@ module vidalia_dpc_tb;
             fail($sformatf("transfer %0d to 0x%04h: BRESP %0d, expected %0d", b_wait,
                            op_mem[b_wait][175:160], axi_bresp, expected));
         end
+        op_bresp[b_wait] = axi_bresp;
         op_done[b_wait] = 1'b1;
         b_wait = -1;
     endfunction
@@ -401,6 +422,11 @@ module vidalia_dpc_tb;
         end else if (expected != RESP_DROPPED && ((axi_rdata ^ op_mem[r_wait][159:128]) & mask) != 0) begin
             fail($sformatf("transfer %0d from 0x%04h: read 0x%08h, expected 0x%08h under mask 0x%08h",
                            r_wait, op_mem[r_wait][175:160], axi_rdata, op_mem[r_wait][159:128], mask));
+        end else if (expected != RESP_DROPPED && op_link(r_wait) != NO_LINK &&
+                     axi_rdata[5] != (op_bresp[op_link(r_wait)] == 2'(RESP_SLVERR))) begin
+            // ERROR.CORE must agree with the response of the write that the core reset met
+            fail($sformatf("transfer %0d: ERROR.CORE is %0d, but transfer %0d was answered %0d",
+                           r_wait, axi_rdata[5], op_link(r_wait), op_bresp[op_link(r_wait)]));
         end
         last_rdata = axi_rdata;
         op_done[r_wait] = 1'b1;
@@ -429,6 +455,14 @@ module vidalia_dpc_tb;
         if (checks_on && axi_awvalid && axi_wvalid && (axi_awready != axi_wready)) begin
             fail("AWREADY and WREADY differ");
         end
+        if (checks_on && axi_awready && awready_before) begin
+            fail("AWREADY high for a second clk_cfg cycle");
+        end
+        if (checks_on && axi_arready && arready_before) begin
+            fail("ARREADY high for a second clk_cfg cycle");
+        end
+        awready_before = axi_awready;
+        arready_before = axi_arready;
 
         // Write response
         if (axi_bvalid && checks_on) begin
@@ -661,7 +695,7 @@ module vidalia_dpc_tb;
         string folder;
         string variant;
         int handle;
-        folder = {"tests/cases/", test_name};
+        folder = {cases_root, test_name};
         variant = $sformatf("%s/t%0d", folder, design_terms);
         handle = $fopen({variant, "/info.hex"}, "r");
         if (handle != 0) begin
@@ -704,6 +738,7 @@ module vidalia_dpc_tb;
         op_mem[0][191:176] = 16'hFFFF;
         op_mem[0][159:128] = 32'h1;
         op_mem[0][91:88] = 4'hF;
+        op_mem[0][71:56] = 16'(NO_LINK);
         op_mem[1] = '0;
         op_mem[1][250:248] = 3'b101;
         op_mem[1][239:224] = 16'd28;
@@ -711,10 +746,12 @@ module vidalia_dpc_tb;
         op_mem[1][175:160] = 16'h0008;
         op_mem[1][159:128] = 32'h4450_0000;
         op_mem[1][127:96] = 32'hFFFF_0000;
+        op_mem[1][71:56] = 16'(NO_LINK);
         op_count = 2;
         for (int i = 0; i < MAX_OPS; i++) begin
             op_started[i] = 1'b0;
             op_done[i] = 1'b0;
+            op_bresp[i] = '0;
         end
 
         if (random_start) begin
@@ -746,6 +783,7 @@ module vidalia_dpc_tb;
         int period_ps;
         int random_case;
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("cases=%s", cases_root));
         verbose = $test$plusargs("verbose");
         void'($value$plusargs("period_ns=%f", period_ns));
         period_ps = int'(period_ns * 1000.0 + 0.5);
@@ -764,7 +802,7 @@ module vidalia_dpc_tb;
         begin
             string folder;
             int handle;
-            folder = {"tests/cases/", test_name, "/info.hex"};
+            folder = {cases_root, test_name, "/info.hex"};
             handle = $fopen(folder, "r");
             if (handle != 0) begin
                 $fclose(handle);
