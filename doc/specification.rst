@@ -246,7 +246,7 @@ forms the mute word by inverting its ``on`` mask, which is cells
 ``scan_mode`` input, because its clock gates open on ``scan_en`` alone.
 
 Reset of the lane opens every clock gate of the lane, the term branch gate
-included, and clears every term flop. L1 takes code 32, pointer 0 and the tag, and L5 takes the mute word
+and the write-register gate included, and clears every term flop. L1 takes code 32, pointer 0 and the tag, and L5 takes the mute word
 for pointer 0, so ``dac_sel`` shows cells 32 to 63 and ``dac_bin`` is 0
 from the first reset edge. L2 to L4 are not reset and fill from L1 within
 four edges, well inside the minimum reset length.
@@ -307,6 +307,14 @@ directly, which kept the branch's 192 gates and the tree buffers that feed
 them switching at full rate while muted: about 40% of the muted power on
 the second-pass netlists (Muted power: where it goes), against the
 requirement that muted power be no more than 15% of full load.
+
+The registers of the write bus (``write_enable``, the cell, index and
+value, 19 flops) sit behind their own gate
+(``u_term_bank/u_write_reg_gate``) on the ungated lane clock, which opens
+while ``cfg_we`` is 1, for the cycle after it that clears the registered
+write, and during reset. From release 1.0 to 1.1 they were clocked at full
+rate while muted, behind a balancing chain of 11 buffers that also set the
+worst insertion delay of the flat design (Muted power: where it goes).
 
 The top gates its banks in the same way, with one gate for each bank
 (``u_prefix_gate`` for T1 and T2, ``u_pointer_gate`` for the pointer and

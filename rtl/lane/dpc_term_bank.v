@@ -22,8 +22,27 @@ module dpc_term_bank #(
     genvar cell_index;
     genvar term;
 
+    // Gate the write-register branch
+    // The write bus registers hang off the ungated lane clock so that terms
+    // can be written while muted. This gate opens for a write on the bus,
+    // for the cycle after it, which clears the registered write, and during
+    // reset. In every other cycle the registered write enable would load
+    // the 0 that it holds, and the cell, term and data registers are read
+    // only in the cycle after a write, when the gate was open.
+    wire write_reg_enable;
+    wire write_reg_clk;
+
+    assign write_reg_enable = ~rst_n | cfg_we | write_enable;
+
+    dpc_clock_gate u_write_reg_gate (
+        .clk         (clk),
+        .enable      (write_reg_enable),
+        .test_enable (scan_en),
+        .gated_clk   (write_reg_clk)
+    );
+
     // Register the write bus
-    always @(posedge clk) begin
+    always @(posedge write_reg_clk) begin
         write_enable <= cfg_we;
         write_cell <= cfg_cell;
         write_term <= cfg_term;
