@@ -178,3 +178,69 @@ these:
        ``runs/signoff.csv`` with ``--record`` in one ``make signoff``; the
        writes are not locked against each other. In the 1.1 run they
        ended 47 minutes apart and the file holds all three row sets.
+
+Release 1.2
+-----------
+
+Release 1.2 rebuilds both levels from the RTL with the same function,
+ports, clocks, outline, pin plan, fences, memories and power grid. The
+``ERROR`` register is part of the RTL (interface specification, section
+Error register), so the default flow has no ECO. The build recovers power
+and clock margin that 1.1 left open.
+
+Targets of 1.2
+~~~~~~~~~~~~~~
+
+These targets were set before the 1.2 build. The sign-off limits stay as
+they are, and the power figure is also a goal of the top's configuration
+(``power_mw`` at most 62.0 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - 1.1
+     - 1.2
+   * - Muted standard-cell power, share of full load
+     - 11.35%
+     - at most 8.0%
+   * - Sign-off ``power_mw`` of the top
+     - 65.35 mW
+     - at most 62.0 mW
+   * - Full-load standard-cell power of the own check
+     - 64.42 mW
+     - below 64.42 mW
+   * - SLVT share of cells over all levels
+     - 17.77%
+     - at most 10%
+   * - Flat ``clk_core`` skew outside scheduled offsets
+     - 89.1 ps
+     - at most 60 ps
+   * - Insertion delay, any flop or memory clock pin
+     - 528.1 ps
+     - at most 600 ps
+   * - Memory clock offset
+     - 95.2 to 103.5 ps early
+     - 100 ps early within 20 ps, set by the clock stage or by a trim
+       that changes nothing when run on its own result
+   * - Clock cells changed after the tree stage
+     - root mux, driver and output bank gate chain swapped to SLVT
+     - none, apart from swaps that a named step makes on purpose
+   * - Setup and hold, every level and flat, both modes, every corner
+     - at least 0
+     - at least 0, each margin compared with 1.1 and any loss of more
+       than 5 ps explained
+   * - Hold buffers, IR drop, lane utilization, channels
+     - 2.33%, 1.064%, 51.99%, 10.512 um
+     - under 10% of cell area, within the rail budgets, 52%, at most
+       12 um
+
+The power work follows the record "Muted power: where it goes". The
+lane's write-register branch (19 registers behind a balancing chain of
+11 buffers, clocked at full rate while muted) gets a clock gate in the
+RTL, and a threshold-voltage stage on the routed lane swaps SLVT cells to
+LVT where every path through them keeps a guard band. The clock stage
+freezes the clock network once the tree is built, so later repair can
+neither swap nor move a clock cell, and measures its port budgets again
+in a session of its own on the repaired database.

@@ -90,3 +90,8 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a whole 32-bit word, so address bits 1:0 are ignored as the interface specifies"
+
+# Release 1.2 power target, against 65.35 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 62.0
