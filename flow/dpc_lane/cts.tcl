@@ -40,31 +40,68 @@ clock_report build/dpc_lane/reports/4_cts_tree.rpt
 detailed_placement
 estimate_parasitics -placement
 
-# Retime the port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc constraints/dpc_lane.func.sdc
-unset_case_analysis [get_ports $floorplan(scan_enable)]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+# Lift the early sinks
+# The builder hangs a few flops on an upper level of the tree, where they
+# take the clock about 15 ps ahead of every other flop and set the lane's
+# skew (two fall_mask flops on the first 1.2 build, 233 ps against 249 ps
+# for the next). Flops more than cts(early_gap) ahead of the first
+# percentile get one stage buffer for each net that they share.
+proc flop_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_full_name [get_lib_cells -of_objects [$pin instance]]]
+    if {![string match *SDF* $cell] && ![string match *DFF* $cell]} continue
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+set block [ord::get_db_block]
+set arrivals [flop_arrivals]
+set floor [lindex $arrivals [expr {[llength $arrivals] / 100}] 0]
+set groups [dict create]
+foreach item $arrivals {
+  lassign $item arrival name
+  if {$arrival >= $floor - $cts(early_gap)} break
+  set pin [get_pins $name]
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  dict lappend groups [[$iterm getNet] getName] $iterm
+  puts [format "cts: %s at %.1f ps, first percentile %.1f ps" $name $arrival $floor]
+}
+set index 0
+dict for {net_name iterms} $groups {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(early_buffer)] clkbuf_early_$index]
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_early_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr index
+}
+puts "cts: $index stage buffers in front of early flops"
+if {$index} {
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [flop_arrivals]
+  puts [format "cts: flops from %.1f to %.1f ps after the lift" [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+}
+clock_report build/dpc_lane/reports/4_tree.rpt
 
-# Repair setup at the slow corner and hold at the fast corner
-# Hold keeps 5 ps in hand, because flat timing of the top reads hold
-# inside a lane a few picoseconds worse than the lane alone.
-repair_design
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20
+# Freeze the clock network
+source flow/common/clock_freeze.tcl
+freeze_clock_network {clk}
 
-# Legalize
-# No optimize_mirroring: on one input it mirrored 4,710 cells in one run
-# and 4,708 in another, so two builds of one commit differed; without it
-# two runs gave equal databases.
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report and save
-clock_report build/dpc_lane/reports/4_cts.rpt
-write_db build/dpc_lane/4_cts.odb
-puts "cts: wrote build/dpc_lane/4_cts.odb"
+# Save the tree stage
+write_db build/dpc_lane/4_tree.odb
+puts "cts: wrote build/dpc_lane/4_tree.odb"

@@ -37,11 +37,8 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 # Keep the starting cell area for the floorplan check
 odb::dbDoubleProperty_create $block starting_cell_area_um2 $cell_area
 
-set core_area [expr {$cell_area / $floorplan(utilization)}]
-set rows [expr {round(sqrt($core_area / $floorplan(aspect)) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+set core_height [expr {$floorplan(core_rows) * $row_height}]
+set core_width [expr {$floorplan(core_sites) * $site_width}]
 set margin $floorplan(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

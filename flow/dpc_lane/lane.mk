@@ -70,14 +70,14 @@ lane-check: $(LANE_BUILD)/3_place.odb
 LANE_LATE := flow/dpc_lane/stage_settings.tcl $(LANE_VIEWS) constraints/dpc_lane.func.sdc
 LANE_SCAN_INPUTS := $(LANE_BUILD)/3_place.odb flow/dpc_lane/scan.tcl flow/common/scan_stitch.tcl \
 	$(LANE_LATE)
-LANE_CTS_INPUTS := $(LANE_BUILD)/3_scan.odb flow/dpc_lane/cts.tcl flow/dpc_lane/clock_report.tcl \
-	$(LANE_LATE)
+LANE_CTS_INPUTS := $(LANE_BUILD)/3_scan.odb flow/dpc_lane/cts.tcl flow/dpc_lane/cts_repair.tcl \
+	flow/dpc_lane/clock_report.tcl flow/common/clock_freeze.tcl scripts/clock_network.tcl $(LANE_LATE)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/4_cts.odb flow/dpc_lane/route.tcl flow/dpc_lane/clock_report.tcl \
-	$(LANE_LATE)
+	flow/common/clock_freeze.tcl $(LANE_LATE)
 LANE_FINAL_INPUTS := $(LANE_BUILD)/5_route.odb flow/dpc_lane/final.tcl flow/common/stream.py \
 	$(LANE_LATE)
 LANE_HANDOFF_INPUTS := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/dpc_lane/handoff.tcl \
-	flow/dpc_lane/clock_report.tcl flow/dpc_lane/write_views.tcl $(LANE_LATE)
+	flow/dpc_lane/clock_report.tcl flow/dpc_lane/write_views.tcl scripts/liberty_area.py $(LANE_LATE)
 LANE_HANDOFF := $(LANE_BUILD)/handoff
 LANE_HANDOFF_FILES := $(LANE_HANDOFF)/dpc_lane.v $(LANE_HANDOFF)/dpc_lane_slow.spef \
 	$(LANE_HANDOFF)/dpc_lane_fast.spef $(LANE_HANDOFF)/dpc_lane.gds $(LANE_HANDOFF)/dpc_lane.lef \
@@ -117,9 +117,18 @@ $(LANE_BUILD)/3_scan.odb: $(LANE_BUILD)/scan.hash
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/3_scan.log flow/dpc_lane/scan.tcl
 	test -f $@
 
-# Clock tree and repair against it
+# Clock tree, then repair against it in two sessions
+# The second repair session reads the port budgets on the repaired
+# database, which the first cannot do after its own repair.
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/cts.hash
-	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_cts.log flow/dpc_lane/cts.tcl
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_tree.log flow/dpc_lane/cts.tcl
+	CLOCK_DB=$(LANE_BUILD)/4_tree.odb CLOCK_PORTS=clk CLOCK_FILE=$(LANE_BUILD)/reports/4_tree_clock.txt \
+		$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_tree_clock.log scripts/clock_network.tcl
+	CTS_INPUT=$(LANE_BUILD)/4_tree.odb CTS_OUTPUT=$(LANE_BUILD)/4_repair.odb \
+		CTS_REPORT=$(LANE_BUILD)/reports/4_repair.rpt \
+		$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_repair.log flow/dpc_lane/cts_repair.tcl
+	CTS_INPUT=$(LANE_BUILD)/4_repair.odb CTS_OUTPUT=$@ CTS_REPORT=$(LANE_BUILD)/reports/4_cts.rpt \
+		$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_cts.log flow/dpc_lane/cts_repair.tcl
 	test -f $@
 
 # Global and detailed routing
@@ -153,3 +162,13 @@ $(LANE_HANDOFF_FILES) &: $(LANE_BUILD)/handoff.hash
 lane-picture: $(LANE_BUILD)/6_final.gds flow/dpc_lane/picture.py
 	klayout -zz -rd gds_file=$(LANE_BUILD)/6_final.gds -rd png_file=runs/dpc_lane.png \
 		-r flow/dpc_lane/picture.py
+
+# Clock cells changed between the tree stage and the final layout
+# Every clock cell keeps its master, place and nets after the tree stage,
+# so any change fails.
+.PHONY: lane-clock-changes
+lane-clock-changes: $(LANE_BUILD)/6_final.gds
+	CLOCK_DB=$(LANE_BUILD)/6_final.odb CLOCK_PORTS=clk CLOCK_FILE=$(LANE_BUILD)/reports/6_final_clock.txt \
+		$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/6_final_clock.log scripts/clock_network.tcl
+	python3 scripts/clock_network_diff.py $(LANE_BUILD)/reports/4_tree_clock.txt \
+		$(LANE_BUILD)/reports/6_final_clock.txt --report $(LANE_BUILD)/reports/6_clock_changes.txt

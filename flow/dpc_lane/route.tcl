@@ -5,6 +5,8 @@ source flow/dpc_lane/settings.tcl
 source flow/dpc_lane/stage_settings.tcl
 source flow/dpc_lane/views.tcl
 source flow/dpc_lane/clock_report.tcl
+source flow/common/clock_freeze.tcl
+keep_clock_gates
 set ::clock_tree_built 1
 read_sdc constraints/dpc_lane.func.sdc
 unset_case_analysis [get_ports $floorplan(scan_enable)]

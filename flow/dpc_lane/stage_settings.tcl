@@ -12,6 +12,8 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(cluster_size) 16
 set cts(cluster_diameter) 10
 set cts(wire_layer) M5
+set cts(early_gap) 8.0
+set cts(early_buffer) BUFx4_ASAP7_75t_L
 
 # Repair margins
 set cts(setup_margin) 10
