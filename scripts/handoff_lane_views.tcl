@@ -24,8 +24,11 @@ foreach path [list $lef_path $source_path] {
 set input [open $lef_path]
 set pin ""
 set supplies {}
+set sizes {}
 while {[gets $input line] >= 0} {
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+        lappend sizes [list $width $height]
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
         set pin $name
     } elseif {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line -> use]} {
         dict set supplies $pin [dict get {POWER primary_power GROUND primary_ground} $use]
@@ -40,6 +43,15 @@ if {[llength $power] != 1 || [llength $ground] != 1} {
     abandon "$lef_path has power pins {$power} and ground pins {$ground}, expected one of each"
 }
 puts "$check: $lef_path has power pin $power and ground pin $ground"
+
+# Take the outline of the abstract as the cell area
+# The abstract's size is the lane's die box, as write_abstract_lef gives it.
+if {[llength $sizes] != 1} {
+    abandon "$lef_path gives [llength $sizes] sizes, expected one"
+}
+lassign [lindex $sizes 0] width height
+set outline [string trimright [string trimright [format %.6f [expr {$width * $height}]] 0] .]
+puts "$check: $lef_path is $width x $height um, area $outline um2"
 
 # Read the view that write_timing_model gave
 set input [open $source_path]
@@ -67,7 +79,8 @@ set supplies_seen {}
 set pin_depth -1
 set pin_related 0
 set related_pins 0
-set area_fixed 0
+set area_lines 0
+set source_area ""
 foreach line $lines {
     set opens [regexp -all {\{} $line]
     set closes [regexp -all {\}} $line]
@@ -87,13 +100,13 @@ foreach line $lines {
         continue
     }
 
-    # Mark the model and end the area attribute
+    # Mark the model and give the cell its outline as area
     if {$depth == 1 && [regexp {^(\s*)comment\s*:} $line -> indent]} {
         set line "${indent}comment                        : \"dpc_lane timing model, supplies as pg_pin groups\";"
     }
-    if {[regexp {^(\s*area\s*:\s*[0-9.]+)\s*$} $line -> attribute]} {
-        set line "$attribute;"
-        incr area_fixed
+    if {$in_cell && $depth == 2 && [regexp {^(\s*area\s*:\s*)([0-9.]+)\s*;?\s*$} $line -> attribute source_area]} {
+        set line "$attribute$outline;"
+        incr area_lines
     }
 
     if {$depth == 1 && [regexp {^\s*cell\s*\(} $line]} {
@@ -151,6 +164,9 @@ foreach name [list $power $ground] {
 if {!$supplies_written || $related_pins == 0} {
     abandon "$source_path has no cell with signal pins"
 }
+if {$area_lines != 1} {
+    abandon "the cell in $source_path has $area_lines area attributes, expected one"
+}
 
 # Insert the supply voltages after the nominal one
 set index [lsearch -regexp $output_lines {^\s*nom_voltage\s*:}]
@@ -163,4 +179,4 @@ set output [open $temporary w]
 puts -nonewline $output [join $output_lines \n]
 close $output
 file rename -force $temporary $output_path
-puts "$check: wrote $output_path, $power (primary_power, $voltage V) and $ground (primary_ground) as pg_pin, $related_pins signal pins related to them"
+puts "$check: wrote $output_path, $power (primary_power, $voltage V) and $ground (primary_ground) as pg_pin, $related_pins signal pins related to them, area $outline um2 (source $source_area)"

@@ -91,6 +91,16 @@ foreach name {dpc_lane vidalia_dpc} {
         }
         set cell [$library find_liberty_cell $name]
         judge "[file tail $path]/cell" [expr {$cell ne "NULL" && $cell ne ""}] "library ${name}_$corner, cell $name"
+        if {$cell eq "NULL" || $cell eq "" || ![info exists size($name)]} continue
+
+        # Check that the cell area is the abstract's outline
+        # The timer holds the area in single precision, which at the top's
+        # size rounds to steps of 0.008 um2, so 0.01 um2 is allowed.
+        lassign $size($name) width height
+        set area [get_property $cell area]
+        set outline [expr {$width * $height}]
+        judge "[file tail $path]/area" [expr {abs($area - $outline) <= 0.01}] \
+            [format "%.3f um2, outline %.3f x %.3f um = %.3f um2" $area $width $height $outline]
     }
 }
 }

@@ -85,6 +85,15 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name dpc_lane_$corner -cell_name dpc_lane $view_dir/dpc_lane_$corner.lib
 puts "write_views: wrote $view_dir/dpc_lane_$corner.lib"
 
+# Give the cell the lane's outline as its area
+# write_timing_model gives the sum of the cell areas (2,566.9 um2 in
+# release 1.1, against an outline of 4,665.7 um2), which leaves out the
+# space between the cells.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+puts [exec python3 scripts/liberty_area.py $view_dir/dpc_lane_$corner.lib dpc_lane [format %.6f $outline]]
+
 # Write the abstract once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/dpc_lane.lef

@@ -58,6 +58,14 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name vidalia_dpc_$corner -cell_name vidalia_dpc $view_dir/vidalia_dpc_$corner.lib
 puts "write_views: wrote $view_dir/vidalia_dpc_$corner.lib"
 
+# Give the cell the top's outline as its area
+# write_timing_model gives the sum of the instance areas (lanes, memories
+# and cells, 32,903 um2 in release 1.1), which leaves out the channels.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+puts [exec python3 scripts/liberty_area.py $view_dir/vidalia_dpc_$corner.lib vidalia_dpc [format %.6f $outline]]
+
 # Write the abstract once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/vidalia_dpc.lef
