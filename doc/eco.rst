@@ -12,6 +12,13 @@ the routed 1.0 top after its timing ECO and before fill
 cells too. The layout has no spare cells, so new cells are placed on free
 sites and every metal layer of the signal routing may change.
 
+This document is the record of release 1.1 as commit 04c7a6b built it,
+and the folders, files and targets in the sections up to How the layout
+is checked are that commit's. From release 1.2 the ``ERROR`` register is in the RTL, and
+``eco/error_register.patch`` stays in the repository only as the record
+of this ECO. The last section tells you how to run the method for a later
+ECO on the 1.2 layout.
+
 Source and synthesis
 --------------------
 
@@ -178,3 +185,128 @@ middle fence's 136 windows and 14 of the 28 windows of the new cells.
 
 ``make eco-picture`` draws the routed ECO top and a close view of the
 middle fence, with the new cells and the rerouted wires marked.
+
+A later ECO on the 1.2 layout
+-----------------------------
+
+The method is kept for a later change to the routed 1.2 top. It starts
+from the head top of the same build: the routed database after the timing
+ECO (``build/vidalia_dpc/5_eco.odb``), its scan chain report and its
+synthesis. Run ``make signoff`` first. The targets are those of the
+sections above, and these variables choose the patch, the folders and the
+names. Give the same values to every ECO target that you run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO_PATCH``
+     - none
+     - The change, for ``patch -p1`` on the project: the RTL and the
+       model, bench and cases that test it. Every ECO target fails at once
+       without it.
+   * - ``ECO_NAME``
+     - ``eco``
+     - Prefix of the names of new cells and nets, and name of the own
+       checks' folder and of the pictures
+   * - ``ECO_BUILD``
+     - ``build/ECO_NAME``
+     - Folder of the copy, its synthesis, the patch and every layout stage
+   * - ``ECO_CONFIG``
+     - ``signoff/vidalia_dpc_ECO_NAME.toml``
+     - The ECO's sign-off configuration
+   * - ``ECO_MODULE``
+     - ``dpc_axi_slave``
+     - The one module that may change. Every other module must be proven
+       equal to the head synthesis.
+   * - ``ECO_START``
+     - ``build/vidalia_dpc/5_eco.odb``
+     - The start database
+   * - ``ECO_REGISTERS``
+     - none
+     - Pattern of the new flops whose paths ``eco-register-paths``
+       reports
+   * - ``ECO_PICTURE_FENCE``
+     - ``middle``
+     - Fence of the close view that ``eco-picture`` draws
+
+Write the patch in ``eco/`` and the configuration next. Start from the
+top's configuration, ``signoff/vidalia_dpc.toml``, and keep its includes,
+modes, macros and allowances. Set ``design`` to ``ECO_BUILD/design.json``,
+point ``synth``, ``odb`` and ``gds`` at the ECO's synthesis and final
+layout, and add a ``[frozen]`` table whose start is the start database,
+with the classes kept as the table of What sign-off keeps gives. Once the
+netlist difference has run, list its new flops and dead cells as
+exceptions and set the goals from its counts, before you run the layout.
+Release 1.1's configuration, ``signoff/vidalia_dpc_eco1.toml`` at commit
+04c7a6b, is a worked example. It is not kept in the head, because its
+exceptions name cells of the 1.0 synthesis (``u_axi_slave._1580_`` and
+others) whose names the 1.2 synthesis gives to other cells. A copy of it
+would excuse cells that the ECO must hold.
+
+Then run, with ``eco/change.patch`` standing for your patch::
+
+    make eco-bench ECO_PATCH=eco/change.patch ECO_NAME=change
+    make eco-diff ECO_PATCH=eco/change.patch ECO_NAME=change
+    make eco-signoff ECO_PATCH=eco/change.patch ECO_NAME=change ECO_REGISTERS='u_axi_slave/new_flags*'
+    make eco-release ECO_PATCH=eco/change.patch ECO_NAME=change
+    make handoff HANDOFF_ECO=1 ECO_PATCH=eco/change.patch ECO_NAME=change
+
+``eco-bench`` runs lock, design and bench on the patched copy.
+``eco-signoff`` takes the ECO to its GDS, runs the configuration's
+sign-off, and then runs the own checks on the ECO top (folder
+``build/own-checks-ECO_NAME``) beside the reports in ``ECO_REPORTS``:
+``eco-register-paths``, ``eco-picture`` and ``eco-drc-windows``. Every
+part runs even when an earlier one misses, and the target fails if any
+part failed. Take ``eco-register-paths`` out of ``ECO_REPORTS`` for a
+change that adds no flop. ``eco-release`` runs the release bars, and
+``make handoff`` with ``HANDOFF_ECO=1`` hands off the ECO top in place of
+the head top.
+
+Note these points before you start:
+
+* The timing stage leaves out the memory clock trim, as in release 1.1,
+  so the start's clock tree stays as it is.
+* ``eco-drc-windows`` counts the windows over the middle fence, the new
+  cells and the rerouted wires. A change outside the middle fence is
+  still covered by its new cells and wires.
+* ``make signoff`` and ``make release`` build and sign off the head top
+  alone. An ECO that becomes part of a release must be added to both, as
+  commit 04c7a6b did for release 1.1.
+
+Bad inputs
+~~~~~~~~~~
+
+``make eco-cases`` feeds the method its bad inputs, and passes only when
+each one is refused for its own reason. CI runs the four that need no
+layout (``make eco-netlist-cases``). The patch stage's case needs the
+routed head top and fails at once without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Case
+     - Input
+     - Refused with
+   * - ``no_patch``
+     - an ECO target run without ``ECO_PATCH``
+     - ``eco: FAIL no patch given``
+   * - ``applied_patch``
+     - ``eco/error_register.patch`` on the head, whose RTL holds it
+     - ``is already applied in the design``
+   * - ``other_module``
+     - ``tests/cases/bad_eco_diff/other_module.v``, whose ``dpc_config``
+       drives ``mute`` through a buffer instead of an inverter
+     - ``1 of 3 points differ``
+   * - ``port_list``
+     - ``tests/cases/bad_eco_diff/port_list.v``, which adds an output to
+       ``dpc_axi_slave``
+     - ``the port list of dpc_axi_slave differs``
+   * - ``bad_eco_patch``
+     - ``tests/cases/bad_eco_patch/patch.json``, which moves the ``D``
+       pin of ``ERROR`` flop 0 to a net that nothing drives
+     - ``is left undriven``

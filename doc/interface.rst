@@ -245,8 +245,8 @@ bits read as 0 and ignore writes.
      - ``ERROR``
      - RW1C
      - 0x0000_0000
-     - Sticky causes of SLVERR, added in release 1.1 (see Error
-       register). In release 1.0 this offset is not in the table.
+     - Sticky causes of SLVERR (see Error register). In release 1.0
+       this offset is not in the table.
    * - 0x10
      - ``TERM``
      - RW
@@ -307,7 +307,7 @@ is high for one cycle, so a new transfer is accepted at the earliest two
 cycles after the previous response was taken.
 
 ``axi_bvalid`` rises only once the write has taken effect. For ``CTRL``,
-the ``STAGE`` registers, ``ERROR`` (release 1.1) and every SLVERR that is
+the ``STAGE`` registers, ``ERROR`` and every SLVERR that is
 the cycle after acceptance. A ``TERM`` or ``TABLE`` write first waits for
 ``STATUS.MUTED``, and is answered once the term flops or the table row hold
 the new value, two ``clk_cfg`` cycles after acceptance when the block is
@@ -349,7 +349,7 @@ Responses and collisions
    * - Read or write of an offset not in the table
      - SLVERR
      - Nothing changes. A read returns 0.
-   * - Write to ``ERROR`` (release 1.1)
+   * - Write to ``ERROR``
      - OKAY
      - If ``axi_wstrb[0]`` is 1, each bit of ``ERROR`` whose
        ``axi_wdata`` bit is 1 is cleared and each bit whose ``axi_wdata``
@@ -372,18 +372,18 @@ Responses and collisions
        it targets is unspecified. No ``ERROR`` bit is set, and
        ``ERROR`` reads 0 after the reset.
 
-From release 1.1 every SLVERR also sets the ``ERROR`` bits of its causes,
-as the Error register section gives, and every row above stands as
-written. Only the offset 0x0C changes meaning: in release 1.0 a read or
-write of it is answered SLVERR.
+Every SLVERR also sets the ``ERROR`` bits of its causes, as the Error
+register section gives. In release 1.0, which has no ``ERROR``, every row
+above stands as written apart from the offset 0x0C, whose read or write
+is answered SLVERR.
 
 Error register
 ^^^^^^^^^^^^^^
 
-Added in release 1.1. ``ERROR`` keeps one sticky bit for each cause of
-SLVERR in the responses table. A response that has several causes (a
-``TERM`` write with ``CTRL.MUTE`` at 0 and a strobe at 0, say) sets the
-bit of each one. Bits 31:6 are reserved.
+``ERROR`` keeps one sticky bit for each cause of SLVERR in the responses
+table. A response that has several causes (a ``TERM`` write with
+``CTRL.MUTE`` at 0 and a strobe at 0, say) sets the bit of each one. Bits
+31:6 are reserved.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +411,11 @@ bit of each one. Bits 31:6 are reserved.
    * - 5
      - ``CORE``
      - a write that a core-domain reset ends before it has taken effect
+
+From release 1.2 ``ERROR`` is a register of the design's own RTL, built
+with the rest of the top. Release 1.1 added it to the routed 1.0 layout
+as an ECO, and both releases behave as this section describes. Release
+1.0 does not have it.
 
 A bit is set at the ``clk_cfg`` edge that raises the response it records
 (``axi_bvalid`` or ``axi_rvalid``), so the bit and the response rise
@@ -499,15 +504,15 @@ synchronously.
        from the first ``clk_core`` edge of the reset on. The configuration
        side sets ``CTRL.MUTE`` to 1, ends an outstanding write with
        SLVERR, and accepts no AXI transfer until the core domain is out of
-       reset. Table contents are kept. From release 1.1 ``ERROR`` keeps its
-       value, and ``ERROR.CORE`` is set if a write was ended.
+       reset. Table contents are kept. ``ERROR`` keeps its value, and
+       ``ERROR.CORE`` is set if a write was ended.
    * - ``cfg_rst_n``
      - 4 ``clk_cfg`` cycles
      - Every AXI ready and valid output falls at once. The registers take
        their reset values, so ``CTRL.MUTE`` goes to 1 and the core drains
-       and stops as for any mute, and from release 1.1 ``ERROR`` goes to 0. Terms and table contents are kept. No
-       transfer is accepted while the reset is asserted. The
-       synchronizer releases at the second ``clk_cfg`` edge after the pin
+       and stops as for any mute, and ``ERROR`` goes to 0. Terms and
+       table contents are kept. No transfer is accepted while the reset
+       is asserted. The synchronizer releases at the second ``clk_cfg`` edge after the pin
        rises at the earliest, and the readies are registered, so no
        transfer is accepted before the fourth ``clk_cfg`` edge after the
        pin rises.

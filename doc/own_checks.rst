@@ -225,44 +225,49 @@ views that it writes, and fails if any of them fails.
 ECO netlist difference
 ----------------------
 
+The ECO targets run only with a patch (``ECO_PATCH``), and their
+folders follow ``ECO_NAME`` (``build/ECO_NAME`` and
+``build/signoff/vidalia_dpc_ECO_NAME``). The Release 1.1 ECO document,
+section A later ECO on the 1.2 layout, gives every variable. ``make
+eco-own-checks`` runs the checks above on the ECO top, in
+``build/own-checks-ECO_NAME``.
+
 ``make eco-diff`` (``scripts/eco_diff.py``) compares the synthesis of the
-patched copy (``build/eco1/1_synth.v``) with the 1.0 top synthesis and
-writes the patch that the ECO stage applies to
+patched copy (``build/ECO_NAME/1_synth.v``) with the head top's synthesis
+and writes the patch that the ECO stage applies to
 ``build/vidalia_dpc/5_eco.odb``, with a readable
-``build/eco1/reports/netlist_diff.txt`` beside it. Registers are paired by
-name, logic cells by function and inputs, and the remaining cells by the
-function of their outputs, each such pair proven with z3 over the ports
-and register states. A module other than ``dpc_axi_slave`` may differ in
-structure only if z3 proves it equivalent, in which case the 1.0 netlist
-of it stays. The script fails on a changed port list, a cell that the kit
-does not have, a net with two drivers, a name that is not in the start
-database, and whenever the 1.0 ``dpc_axi_slave`` with the patch applied is
-not equivalent to the ECO synthesis.
+``build/ECO_NAME/reports/netlist_diff.txt`` beside it. Registers are
+paired by name, logic cells by function and inputs, and the remaining
+cells by the function of their outputs, each such pair proven with z3
+over the ports and register states. A module other than ``ECO_MODULE``
+(``dpc_axi_slave``) may differ in structure only if z3 proves it
+equivalent, in which case the start netlist of it stays. The script fails
+on a changed port list, a cell that the kit does not have, a net with two
+drivers, a name that is not in the start database, and whenever the start
+module with the patch applied is not equivalent to the ECO synthesis.
 
-You can run it on netlists alone by emptying ``ECO_DIFF_DATABASE``, as the
-two cases in ``tests/cases/bad_eco_diff`` are run::
+``make eco-cases`` runs the method's bad inputs, and passes only when each
+one is refused for its own reason. The script runs on netlists alone for
+the two cases in ``tests/cases/bad_eco_diff``. With ``other_module.v``,
+whose ``dpc_config`` drives ``mute`` through a buffer instead of an
+inverter, 1 of 3 points differ, FAIL. With ``port_list.v``, which adds an
+output to ``dpc_axi_slave``, the port list differs, FAIL. The patch stage
+stops on ``tests/cases/bad_eco_patch``, which leaves the ``D`` pin of an
+``ERROR`` flop on a net that nothing drives, FAIL.
 
-    make eco-diff ECO_DIFF_START=tests/cases/bad_eco_diff/start.v \
-        ECO_DIFF_NEW=tests/cases/bad_eco_diff/other_module.v \
-        ECO_DIFF_DATABASE= ECO_DIFF_REPORTS=build/eco-bad/other_module
+Paths through the ECO's registers
+---------------------------------
 
-With ``other_module.v``, whose ``dpc_config`` drives ``mute`` through a
-buffer instead of an inverter, 1 of 3 points differ, FAIL. With
-``port_list.v``, which adds an output to ``dpc_axi_slave``, the port list
-differs, FAIL.
-
-Paths through the ERROR register
---------------------------------
-
-``make eco-paths-eco1`` (``scripts/eco_paths.tcl``) reads both levels flat,
-one corner and mode a session, and reports the worst setup and the worst
-hold path into and out of the six ``ERROR`` flops of the ECO top, in
-functional and shift mode at SS and FF, with each path in full in its
-log. It is a report for the release record and judges no limit, since
-sign-off times every path. It fails when a file is missing, when no flop
-matches ``PATHS_REGISTER`` (seen with
-``PATHS_REGISTER='u_axi_slave/no_such_flop*'``: no flop matches, FAIL) or
-when no constrained path is found.
+``make eco-register-paths`` (``scripts/eco_paths.tcl``) reads both levels
+flat, one corner and mode a session, and reports the worst setup and the
+worst hold path into and out of the flops that ``ECO_REGISTERS`` matches
+on the ECO top, in functional and shift mode at SS and FF, with each path
+in full in its log. In release 1.1 it reported the six ``ERROR`` flops.
+It is a report for the release record and judges no limit, since sign-off
+times every path. It fails when no pattern is given, when a file is
+missing, when no flop matches the pattern (seen in release 1.1 with
+``PATHS_REGISTER='u_axi_slave/no_such_flop*'``, the script's own
+variable: no flop matches, FAIL) or when no constrained path is found.
 
 DRC windows over the ECO
 ------------------------
@@ -272,18 +277,18 @@ eco-drc-windows`` reports which of the sampled windows cover the ECO.
 ``scripts/eco_area.tcl`` writes the boxes of the middle fence, of the new
 cells and of the wires of the nets routed again, and
 ``scripts/drc_windows.py`` places each window that sign-off streamed
-(``build/signoff/vidalia_dpc_eco1/drc/window*.gds``) on the die's grid of
-windows of about 10 um and counts the windows of each box that were
-checked (``build/eco1/reports/drc_windows.txt``). A window's place is the
+(``build/signoff/vidalia_dpc_ECO_NAME/drc/window*.gds``) on the die's grid
+of windows of about 10 um and counts the windows of each box that were
+checked (``build/ECO_NAME/reports/drc_windows.txt``). A window's place is the
 grid cell whose small halo holds most of its shapes whole. The script
 fails on a folder without windows, a box file without the boxes it needs
 (seen with an empty folder and with a box file that has only the die:
 FAIL each), and on a window that no single grid cell explains.
 
 The same target runs the router's rule check (``scripts/eco_area_drc.tcl``)
-over the box that the ECO route checks after its release, on the 1.0 top
-and on the ECO top, so that markers that the 1.0 top already had are told
-apart from the ECO's. It reports the markers and judges nothing.
+over the box that the ECO route checks after its release, on the start
+top and on the ECO top, so that markers that the start top already had
+are told apart from the ECO's. It reports the markers and judges nothing.
 
 How the figures are measured
 ----------------------------

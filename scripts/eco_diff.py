@@ -14,7 +14,6 @@ import sys
 CHECK = "eco_diff"
 CONSTANT = {"0": ("const", 0), "1": ("const", 1)}
 OPAQUE = ("dpc_lane", "fakeram_256x128")
-PREFIX = "eco1"
 PATTERN_BITS = 16384
 CANDIDATES = 4
 
@@ -1000,8 +999,9 @@ class Database:
 # Patch
 
 class Patch:
-    def __init__(self, difference, path, database, start_path, eco_path):
+    def __init__(self, difference, path, database, start_path, eco_path, prefix):
         self.difference = difference
+        self.prefix = prefix
         self.path = path
         self.database = database
         self.start_path = start_path
@@ -1031,8 +1031,8 @@ class Patch:
                     raise Failure(f"new register {name} has the name of a start cell")
                 self.names[name] = name
             else:
-                self.names[name] = f"{PREFIX}_{number}"
-            self.nets[name] = f"{PREFIX}_net_{number}"
+                self.names[name] = f"{self.prefix}_{number}"
+            self.nets[name] = f"{self.prefix}_net_{number}"
             if len(kit.outputs(master)) != 1:
                 raise Failure(f"new cell {name} ({master}) has several outputs")
         self.skipped_buffers = [name for name in eco.cells
@@ -1201,7 +1201,7 @@ class Patch:
         self.database_only_dead = sorted(set(killed) - present)
         self.dead_names = killed
         say(f"{len(killed)} database cells become dead: {len(present)} from synthesis and "
-            f"{len(self.database_only_dead)} inserted by the 1.0 flow; {len(self.missing_dead)} dead "
+            f"{len(self.database_only_dead)} inserted by the layout flow; {len(self.missing_dead)} dead "
             f"synthesis cells were already removed from the database")
 
     def verilog(self, document):
@@ -1314,7 +1314,7 @@ def report_text(patch, database_path):
             f"  dead synthesis cells              {len(patch.dead)} ({len(patch.missing_dead)} already removed "
             f"in the database)",
             f"  dead database cells               {len(patch.dead_names)} ({len(patch.database_only_dead)} "
-            f"inserted by the 1.0 flow)",
+            f"inserted by the layout flow)",
             f"  database cells dead before        {len(patch.database_dead_before)}",
             f"  pins whose source differs         {len(patch.database_differences)} between synthesis and database",
         ]
@@ -1333,7 +1333,7 @@ def report_text(patch, database_path):
     lines += ["", "Dead cells"]
     if patch.database is not None:
         for name in patch.dead_names:
-            origin = "" if name[len(patch.path) + 1:] in start.cells else "  (inserted by the 1.0 flow)"
+            origin = "" if name[len(patch.path) + 1:] in start.cells else "  (inserted by the layout flow)"
             lines.append(f"  {name}  {patch.database.netlist.master(name)}{origin}")
         lines += ["", "Dead synthesis cells already removed in the database"]
         lines += [f"  {patch.flat(name)}  {start.master(name)}" for name in patch.missing_dead]
@@ -1401,7 +1401,7 @@ def run(arguments):
     if arguments.database:
         database = Database(arguments.database, kit)
         say(f"read {arguments.database} ({len(database.netlist.cells)} instances)")
-    patch = Patch(difference, path, database, arguments.start, arguments.eco)
+    patch = Patch(difference, path, database, arguments.start, arguments.eco, arguments.prefix)
     patch.structural_cone = structural_cone
     patch.build()
     say("cells added {cells_added}, registers added {registers_added}, pins reconnected "
@@ -1431,6 +1431,7 @@ def main():
     parser.add_argument("--start", required=True, help="synthesis of the start design")
     parser.add_argument("--eco", required=True, help="synthesis of the patched design")
     parser.add_argument("--module", default="dpc_axi_slave")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the new cells and nets")
     parser.add_argument("--database", help="netlist written from the start database")
     parser.add_argument("--liberty", nargs="+", required=True, help="the kit's Liberty files")
     parser.add_argument("--reports", required=True)

@@ -37,7 +37,7 @@ def place(path, source, root):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", default="", help="patch for patch -p1, none for a plain copy")
-    parser.add_argument("--out", required=True, help="build folder, for example build/eco1")
+    parser.add_argument("--out", required=True, help="build folder, for example build/eco")
     arguments = parser.parse_args()
 
     root = os.getcwd()
@@ -66,8 +66,13 @@ def main():
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0",
                                  "--no-backup-if-mismatch", "-r", "-", "-i", patch],
                                 cwd=source, capture_output=True, text=True)
-        for line in result.stdout.splitlines() + result.stderr.splitlines():
+        lines = result.stdout.splitlines() + result.stderr.splitlines()
+        for line in lines:
             print(f"{CHECK}: patch: {line}", flush=True)
+        files = sum(1 for line in lines if line.startswith("patching file "))
+        applied = sum(1 for line in lines if "previously applied" in line)
+        if result.returncode != 0 and files and applied == files:
+            fail(f"{arguments.patch} is already applied in the design, in every file that it changes")
         if result.returncode != 0:
             fail(f"{arguments.patch} does not apply to the copy (patch exit {result.returncode})")
         print(f"{CHECK}: applied {arguments.patch}", flush=True)

@@ -8,24 +8,24 @@ HANDOFF_WORK := build/handoff-work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 HANDOFF_RUN ?= build of commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
-# Top of the release handed off
-# Release 1.1 hands off the ECO top. HANDOFF_RELEASE=1.0 hands off the 1.0
-# top from the same build.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
+# Top handed off
+# The head top by default. HANDOFF_ECO=1 hands off the ECO top of the same
+# build instead, with the ECO's variables given as for its other targets.
+HANDOFF_ECO ?=
+ifeq ($(HANDOFF_ECO),1)
+HANDOFF_TOP_DIR = $(ECO_HANDOFF)
+HANDOFF_TOP_FILES = $(ECO_HANDOFF_FILES)
+HANDOFF_SIGNOFF = $(ECO_SIGNOFF)
+HANDOFF_TOP_TARGET = eco-handoff
+HANDOFF_CHAINS = $(ECO_BUILD)/reports/scan_chains.txt
+HANDOFF_CHAINS_TARGET = eco-patch
+else
 HANDOFF_TOP_DIR = $(TOP_HANDOFF)
 HANDOFF_TOP_FILES = $(TOP_HANDOFF_FILES)
 HANDOFF_SIGNOFF = build/signoff/vidalia_dpc
 HANDOFF_TOP_TARGET = top-handoff
 HANDOFF_CHAINS = $(TOP_BUILD)/reports/scan_chains.txt
 HANDOFF_CHAINS_TARGET = top-scan
-else
-HANDOFF_TOP_DIR = $(ECO_HANDOFF)
-HANDOFF_TOP_FILES = $(ECO_HANDOFF_FILES)
-HANDOFF_SIGNOFF = build/signoff/vidalia_dpc_eco1
-HANDOFF_TOP_TARGET = eco-handoff
-HANDOFF_CHAINS = $(ECO_BUILD)/reports/scan_chains.txt
-HANDOFF_CHAINS_TARGET = eco-patch
 endif
 HANDOFF_FLAT = TOP_NETLIST=$(HANDOFF_SIGNOFF)/layout/final.v LANE_NETLIST=$(OWN_LANE_NETLIST) \
 	CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT)
@@ -68,8 +68,8 @@ handoff-views: $(HANDOFF_TOP_FILES) $(LANE_HANDOFF_FILES)
 
 # Write the lane's timing views with supply pins
 # write_timing_model lists the lane's VDD and VSS as plain inputs. The top
-# flow keeps reading that copy, so that the frozen top rebuilds unchanged,
-# and the integrator's copy alone is rewritten.
+# flow and sign-off keep reading that copy, and the integrator's copy
+# alone is rewritten.
 handoff-lane-views: $(LANE_HANDOFF_FILES)
 	@mkdir -p $(HANDOFF)
 	@status=0; \

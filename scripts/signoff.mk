@@ -133,3 +133,11 @@ eco-paths:
 		done; \
 	done; \
 	exit $$status
+
+# Muted and full-load power by level and kind
+# A report outside own-checks: it reads the activity files and the log that
+# muted-power leaves, so run it after that target.
+.PHONY: power-split
+power-split:
+	@$(call own_run,power_split,$(OWN_SLOW) POWER_WORK=$(OWN_DIR)/power POWER_LOG=$(OWN_LOGS)/muted_power.log \
+		SPLIT_CSV=$(OWN_DIR)/power_split.csv SPLIT_RST=$(OWN_DIR)/power_split.rst $(OWN_STA) scripts/power_split.tcl)

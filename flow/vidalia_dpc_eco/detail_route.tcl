@@ -2,9 +2,7 @@
 
 source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc_eco/hold_wires.tcl
-
-set eco_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
-set report_dir $eco_build/reports
+source flow/vidalia_dpc_eco/folders.tcl
 
 read_db $eco_build/route/5_patch_global.odb
 set block [ord::get_db_block]
@@ -35,8 +33,9 @@ puts "route: [dict size $held] nets held"
 # Route in detail
 # The router cannot move a held net's wire, so a violation against one
 # stays to the last iteration, each of which takes minutes on the whole
-# die. The route ends after 8 iterations, two more than the 1.0 route
-# needed, and the held nets in what is left are routed in the next attempt.
+# die. The route ends after 8 iterations, two more than the release 1.0
+# top's route needed, and the held nets in what is left are routed in the
+# next attempt.
 set end_iteration 8
 file delete -force $report_dir/5_patch_route_drc.rpt
 detailed_route \

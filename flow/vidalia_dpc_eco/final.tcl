@@ -1,14 +1,12 @@
 # Vidalia-DPC ECO fill and final database
 
 source flow/vidalia_dpc_eco/compare.tcl
-
-set eco_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
-set report_dir $eco_build/reports
+source flow/vidalia_dpc_eco/folders.tcl
 
 read_db $eco_build/5_eco.odb
 
 # Fill every row
-# The same fill as the 1.0 final stage: plain filler cells of every
+# The same fill as the top's final stage: plain filler cells of every
 # flavour, no decap, taps where they are.
 set fill_cells {}
 foreach flavour {L R SL} {
@@ -20,7 +18,7 @@ check_placement -verbose
 report_design_area
 
 # Check that no start cell moved
-check_start_cells final build/vidalia_dpc/5_eco.odb
+check_start_cells final $start_file
 
 write_db $eco_build/6_final.odb
 write_def $eco_build/6_final.def

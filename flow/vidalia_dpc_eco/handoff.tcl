@@ -1,6 +1,7 @@
 # ECO top hand-off netlist, parasitics and final timing
 
-set top_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
+source flow/vidalia_dpc_eco/folders.tcl
+set top_build $eco_build
 set handoff $top_build/handoff
 set report_dir $top_build/reports
 file mkdir $handoff

@@ -164,10 +164,10 @@ proc hold_net {net} {
 # and one that names no held net is left for the caller as unresolved.
 # Violations among held nets and start cells alone were there before the
 # ECO, as the router's checker sees them, and are counted apart. So are
-# those that name one routed net and nothing else: the checker gives the
-# signed-off 1.0 top the same end-of-line keepouts on one net alone, which
-# sign-off's own routing check does not find, and no other net can be
-# moved for them.
+# those that name one routed net and nothing else: the checker gave the
+# signed-off release 1.0 top the same end-of-line keepouts on one net
+# alone, which sign-off's own routing check does not find, and no other
+# net can be moved for them.
 proc sort_violations {report routed new_cells} {
     set channel [open $report]
     set text [read $channel]

@@ -3,13 +3,16 @@
 package require json
 source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc_eco/compare.tcl
+source flow/vidalia_dpc_eco/folders.tcl
 
-set eco_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
-set report_dir $eco_build/reports
 file mkdir $report_dir
-set start_file build/vidalia_dpc/5_eco.odb
-set start_chains build/vidalia_dpc/reports/scan_chains.txt
-set patch_file [expr {[info exists ::env(ECO_PATCH_JSON)] ? $::env(ECO_PATCH_JSON) : "$report_dir/patch.json"}]
+foreach name {ECO_START_CHAINS ECO_PATCH_JSON} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        error "patch: $name is not set or cannot be read"
+    }
+}
+set start_chains $::env(ECO_START_CHAINS)
+set patch_file $::env(ECO_PATCH_JSON)
 
 read_db $start_file
 set db [ord::get_db]
@@ -83,7 +86,7 @@ set touched [dict create]
 set new_insts {}
 set ties [dict create]
 proc ref_net {ref} {
-    global block db touched ties new_insts group
+    global block db touched ties new_insts group eco_name
     if {[dict exists $ref new]} {
         set name [dict get $ref new]
         set net [$block findNet $name]
@@ -100,7 +103,7 @@ proc ref_net {ref} {
         set value [dict get $ref const]
         if {![dict exists $ties $value]} {
             set master [$db findMaster [dict get {0 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L} $value]]
-            set name [dict get {0 eco1_tie_low 1 eco1_tie_high} $value]
+            set name ${eco_name}_[dict get {0 tie_low 1 tie_high} $value]
             set tie [odb::dbInst_create $block $master $name]
             $group addInst $tie
             set net [odb::dbNet_create $block ${name}_net]

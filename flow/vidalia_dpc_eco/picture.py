@@ -7,7 +7,7 @@ import pya
 
 # Set the styles of the boxes and cell categories
 # Each entry is a layer, a colour, a dither pattern (0 solid, 1 hollow, 5
-# and 9 light hatches) and a frame width in pixels, as in the 1.0 picture.
+# and 9 light hatches) and a frame width in pixels, as in the top's picture.
 # The new cells get a fill that no category uses, in a dark frame.
 styles = {
     "tap_fill": (10, 0xe2e2e2, 0, 1),
@@ -165,7 +165,7 @@ else:
         fail(f"view '{view_name}' lies outside the die {die}")
 
 # Size the text, margins and legend from the frame
-# The whole view has the 3.2 um text and 6 um margin of the 1.0 picture,
+# The whole view has the 3.2 um text and 6 um margin of the top's picture,
 # and a close view keeps their ratio to the frame's height.
 text_size = 3.2 * (area.height() + 12.0) / (die.height() + 12.0)
 margin = 1.875 * text_size

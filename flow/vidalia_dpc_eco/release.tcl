@@ -3,10 +3,7 @@
 source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc_eco/compare.tcl
 source flow/vidalia_dpc_eco/hold_wires.tcl
-
-set eco_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
-set report_dir $eco_build/reports
-set start_file build/vidalia_dpc/5_eco.odb
+source flow/vidalia_dpc_eco/folders.tcl
 
 # Read the database from before the hold
 # Every held net keeps its wire and guides there, so only the routed

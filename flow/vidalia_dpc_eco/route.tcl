@@ -2,9 +2,7 @@
 
 source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc_eco/hold_wires.tcl
-
-set eco_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
-set report_dir $eco_build/reports
+source flow/vidalia_dpc_eco/folders.tcl
 
 read_db $eco_build/5_patch.odb
 set block [ord::get_db_block]
@@ -112,7 +110,7 @@ puts "route: wrote $eco_build/route/5_patch_global.odb"
 # layer that the cell uses (M2 in the scan flops). The router cannot move a
 # held wire, so such a net is routed again in the next attempt.
 set start [odb::dbDatabase_create]
-odb::read_db $start build/vidalia_dpc/5_eco.odb
+odb::read_db $start $start_file
 set start_block [[$start getChip] getBlock]
 set new_cells [dict create]
 set x0 1e12

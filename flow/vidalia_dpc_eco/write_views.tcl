@@ -3,7 +3,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/dpc_lane/views"}]
 set corner $::env(VIEW_CORNER)
-set top_build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco1"}]
+source flow/vidalia_dpc_eco/folders.tcl
+set top_build $eco_build
 set view_dir $top_build/handoff
 
 read_db $top_build/6_final.odb
@@ -58,6 +59,12 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name vidalia_dpc_$corner -cell_name vidalia_dpc $view_dir/vidalia_dpc_$corner.lib
 puts "write_views: wrote $view_dir/vidalia_dpc_$corner.lib"
+
+# Give the cell the top's outline as its area
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+puts [exec python3 scripts/liberty_area.py $view_dir/vidalia_dpc_$corner.lib vidalia_dpc [format %.6f $outline]]
 
 # Write the abstract once
 if {$corner eq "slow"} {

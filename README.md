@@ -248,7 +248,8 @@ The project needs these installed tools and uses them where they lie:
 - OpenROAD and OpenSTA, and OpenROAD-flow-scripts with its ASAP7 platform
   in `$FLOW_HOME` (synthesis only, the stages after it are the project's).
 - Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.
-- z3, for the equivalence proofs of the ECO's netlist difference.
+- z3 and GNU patch, for the ECO method: patch applies an ECO's patch to
+  a copy of the sources, and z3 proves the netlist difference.
 
 ## Running
 
@@ -257,11 +258,11 @@ The test command, which CI runs on every landing:
     bash .ci/run
 
 It runs `signoff` on the RTL (lock, design, bench, mutants, coverage),
-takes the lane through synthesis, floorplan and placement and holds it to
-the floorplan and scan targets, synthesizes the top, runs the early
-sign-off of both levels and the four-state run after reset, and runs
-lock, design and bench of release 1.1 on the patched copy beside the lane
-placement (`make eco-bench`). It prints `N passed, N failed` at the end.
+checks that the ECO method refuses its bad inputs (`make
+eco-netlist-cases`), takes the lane through synthesis, floorplan and
+placement and holds it to the floorplan and scan targets, synthesizes the
+top, and runs the early sign-off of both levels and the four-state run
+after reset. It prints `N passed, N failed` at the end.
 
 | Command | Does |
 |---|---|
@@ -269,20 +270,39 @@ placement (`make eco-bench`). It prints `N passed, N failed` at the end.
 | `bash scripts/run_bench.sh` | the same runs directly in Verilator, for development |
 | `make lane-final`, `make top-final` | one level to GDS |
 | `make top-eco` | the timing ECO on the routed top (a slew buffer where a routed pin needs one, memory clock trims and threshold-voltage swaps), which `make top-final` runs before fill |
-| `make eco-source`, `make eco-synth`, `make eco-diff` | release 1.1: the patched copy in `build/eco1/src`, its synthesis with the 1.0 settings, and the netlist difference against the 1.0 synthesis (doc/eco.rst) |
-| `make eco-final` | release 1.1: the ECO on the routed 1.0 top, from placement of the new cells to GDS |
-| `make eco-bench` | lock, design and bench of release 1.1 on the patched copy, as CI runs them |
-| `make eco-paths-eco1`, `make eco-drc-windows`, `make eco-picture` | release 1.1 reports on the ECO top: the worst setup and hold paths through the `ERROR` register, which of sign-off's drc windows cover the ECO with the router's check over its area, and the pictures (doc/own_checks.rst) |
-| `make signoff` | both levels and the 1.1 ECO from a clean checkout to GDS, then `signoff` on the lane, the 1.0 top and the ECO top, and the own scripts on the ECO top |
-| `make handoff` | after `make signoff`: the hand-off views of the ECO top and the lane in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, constraints of each mode and corner, skew schedule, port latency, scan chains), each read back, and the manifest `runs/handoff-COMMIT.txt` (doc/integration.rst); `HANDOFF_RELEASE=1.0` hands off the 1.0 top |
-| `make release` | after `make signoff`: `signoff run --release` on the lane and the ECO top, and `make handoff` |
+| `make signoff` | both levels from a clean checkout to GDS with their views, `signoff` on each, then the own scripts on the top beside the reports listed in `SIGNOFF_REPORTS` (the top's pictures), and after them the reports in `SIGNOFF_OWN_REPORTS`, which read what the own scripts write |
+| `make handoff` | after `make signoff`: the hand-off views of the top and the lane in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, constraints of each mode and corner, skew schedule, port latency, scan chains), each read back, and the manifest `runs/handoff-COMMIT.txt` (Integration notes) |
+| `make release` | after `make signoff`: `signoff run --release` on the lane and the top, and `make handoff`, side by side |
+| `make eco-cases` | the ECO method's bad inputs, each of which must be refused for its own reason; the patch stage's case needs the routed top |
+| `make eco-signoff ECO_PATCH=eco/NAME.patch` | an ECO on the routed top of the same build, from the patch to GDS, its sign-off, the own scripts and its reports (Release 1.1 ECO, section A later ECO on the 1.2 layout) |
+
+`make signoff` builds the lane first, because the top reads its views.
+The lane's sign-off then runs beside the top's flow, and the top's
+sign-off starts once both have ended, since its levels check reads the
+lane's verdict. Every part runs even when an earlier one misses, so that
+one run gives every figure, and the exit status fails if any part failed.
+Set `SIGNOFF_RECORD=--record` in a run whose figures have moved, so that
+both sign-off runs write their rows of `runs/signoff.csv`.
 
 A release is one `make signoff` from a clean checkout with an empty
-`build/` folder, followed by `make release` on that build.
+`build/` folder, followed by `make release` on that build. The head of
+`main` builds release 1.2. Releases 1.0 and 1.1 are rebuilt the same way
+from their own commits, dac716d and 04c7a6b, which hold the flow, the
+sign-off configurations and the hand-off of their time. At commit 04c7a6b
+`make signoff` rebuilds the 1.0 layout and places the `ERROR` register on
+it as an ECO, and `make release` hands off the ECO top. To rebuild
+release 1.1, for example:
+
+    git clone <repository> vidalia-dpc-1.1
+    cd vidalia-dpc-1.1
+    git checkout 04c7a6b
+    ln -s <empty folder on a large disk> build
+    make signoff
+    make release
 
 Note that `make -n signoff` does not only print: its recipe calls make,
 so make runs it, and on a build that already has a top GDS it starts
-the sign-off runs of the 1.0 and the ECO top, which empty their folders.
+the top's sign-off, which empties its folder.
 
 Make `build/` a link to a folder outside the checkout before a long run,
 because the databases are large. Every stage of both levels, and the
