@@ -1,6 +1,6 @@
 # dpc_lane fill and final database
 
-read_db build/dpc_lane/5_route.odb
+read_db build/dpc_lane/5_vt.odb
 source flow/dpc_lane/settings.tcl
 source flow/dpc_lane/stage_settings.tcl
 

@@ -74,7 +74,7 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/3_scan.odb flow/dpc_lane/cts.tcl flow/dpc_lane/
 	flow/dpc_lane/clock_report.tcl flow/common/clock_freeze.tcl scripts/clock_network.tcl $(LANE_LATE)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/4_cts.odb flow/dpc_lane/route.tcl flow/dpc_lane/clock_report.tcl \
 	flow/common/clock_freeze.tcl $(LANE_LATE)
-LANE_FINAL_INPUTS := $(LANE_BUILD)/5_route.odb flow/dpc_lane/final.tcl flow/common/stream.py \
+LANE_FINAL_INPUTS := $(LANE_BUILD)/5_vt.odb flow/dpc_lane/final.tcl flow/common/stream.py \
 	$(LANE_LATE)
 LANE_HANDOFF_INPUTS := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/dpc_lane/handoff.tcl \
 	flow/dpc_lane/clock_report.tcl flow/dpc_lane/write_views.tcl scripts/liberty_area.py $(LANE_LATE)
@@ -103,7 +103,7 @@ $(LANE_BUILD)/route.hash: $(LANE_BUILD)/4_cts.odb FORCE
 	@{ sha256sum $(LANE_ROUTE_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(LANE_BUILD)/final.hash: $(LANE_BUILD)/5_route.odb FORCE
+$(LANE_BUILD)/final.hash: $(LANE_BUILD)/5_vt.odb FORCE
 	@{ sha256sum $(LANE_FINAL_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
@@ -135,6 +135,51 @@ $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/cts.hash
 $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/route.hash
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_route.log flow/dpc_lane/route.tcl
 	test -f $@
+
+# Threshold-voltage recovery on the routed lane
+# Swap at the slow corner in functional mode, then check every mode and
+# corner in rounds until a whole round steps no cell back.
+LANE_VT := $(LANE_BUILD)/vt
+LANE_VT_INPUTS := $(LANE_BUILD)/5_route.odb flow/dpc_lane/vt_recover.tcl \
+	constraints/dpc_lane.func.sdc constraints/dpc_lane.shift.sdc
+LANE_VT_RUN = VT_INPUT=$(LANE_BUILD)/5_route.odb VT_DIR=$(LANE_VT) $(LANE_OPENROAD)
+
+.PHONY: lane-vt lane-vt-bad
+lane-vt: $(LANE_BUILD)/5_vt.odb
+
+$(LANE_BUILD)/vt.hash: $(LANE_BUILD)/5_route.odb FORCE
+	@{ sha256sum $(LANE_VT_INPUTS); echo '$(LANE_THREADS)'; } >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(LANE_BUILD)/5_vt.odb: $(LANE_BUILD)/vt.hash
+	@mkdir -p $(LANE_VT) $(LANE_BUILD)/logs
+	rm -f $(LANE_VT)/*.txt $(LANE_VT)/5_vt.spef $(LANE_VT)/changed
+	VT_STEP=swap $(LANE_VT_RUN) -log $(LANE_BUILD)/logs/5_vt_swap.log flow/dpc_lane/vt_recover.tcl
+	for round in 1 2 3; do \
+		rm -f $(LANE_VT)/changed; \
+		for run in func:SS shift:SS func:FF shift:FF func:TT shift:TT; do \
+			mode=$${run%:*}; corner=$${run#*:}; \
+			VT_STEP=check VT_MODE=$$mode VT_CORNER=$$corner $(LANE_VT_RUN) \
+				-log $(LANE_BUILD)/logs/5_vt_check_$${mode}_$$corner.log flow/dpc_lane/vt_recover.tcl || exit 1; \
+		done; \
+		test -f $(LANE_VT)/changed || break; \
+	done; \
+	test ! -f $(LANE_VT)/changed || { echo "lane-vt: cells still stepped back after three rounds"; exit 1; }
+	VT_STEP=apply VT_OUTPUT=$@ $(LANE_VT_RUN) -log $(LANE_BUILD)/logs/5_vt_apply.log flow/dpc_lane/vt_recover.tcl
+	test -f $@
+
+# Verify a swap list that breaks the setup guard, which must fail
+# The list takes every cell that the stage stopped at LVT on to RVT.
+lane-vt-bad: $(LANE_BUILD)/5_vt.odb
+	@mkdir -p $(LANE_BUILD)/vt-bad $(LANE_BUILD)/logs
+	awk 'NF == 3 && $$3 ~ /_L$$/ { sub(/_L$$/, "_R", $$3); print }' $(LANE_VT)/swaps.txt \
+		> $(LANE_BUILD)/vt-bad/swaps.txt
+	test -s $(LANE_BUILD)/vt-bad/swaps.txt || { echo "lane-vt-bad: no cell stopped at LVT to take on"; exit 1; }
+	! VT_STEP=verify VT_MODE=func VT_CORNER=SS VT_INPUT=$(LANE_BUILD)/5_route.odb VT_DIR=$(LANE_BUILD)/vt-bad \
+		VT_SWAPS=$(LANE_BUILD)/vt-bad/swaps.txt $(LANE_OPENROAD) \
+		-log $(LANE_BUILD)/logs/5_vt_bad.log flow/dpc_lane/vt_recover.tcl
+	grep -q "vt_recover: miss: setup" $(LANE_BUILD)/logs/5_vt_bad.log
+	@echo "lane-vt-bad: the verification failed on the bad swap list, as it must"
 
 # Fill, final database and GDS
 $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds &: $(LANE_BUILD)/final.hash
