@@ -650,51 +650,10 @@ legalize
 estimate_parasitics -placement
 tree_report $report_dir/4_cts_tree.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)
 
-# Retime the port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc constraints/vidalia_dpc.func.sdc
-input_hold_margin
-design_slew_limit
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+# Freeze the clock network
+source flow/common/clock_freeze.tcl
+freeze_clock_network {clk_core clk_cfg clk_scan}
 
-# Repair setup at the slow corner and hold at the fast corner
-# The slew margin covers long nets that extraction found slower than the
-# placement estimate.
-repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-hold_at_leaves {smp_*} $cts(hold_margin)
-hold_repair_outside {smp_*} -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-
-# Repair setup again
-# Hold buffers on the sample inputs can break setup on the same paths,
-# where sizing up the drivers ahead of them wins it back.
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-
-# Legalize
-# No optimize_mirroring: on one input it mirrored 4,710 cells in one run
-# and 4,708 in another, so two builds of one commit differed; without it
-# two runs gave equal databases.
-legalize
-check_placement -verbose
-estimate_parasitics -placement
-
-# Repair setup once more on the legal placement
-# Legalizing the repair and hold buffers moves them off the places that
-# repair timed. In the fourth pass that cost the sample paths up to 97 ps
-# of setup at the slow corner, which this round on the legal placement
-# wins back before the tree report.
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-legalize
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report and save
-tree_report $report_dir/4_cts.rpt $lane_views/dpc_lane_slow.latency $lane_flops $cts(sram_offset)
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_paths.txt
-report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >> $report_dir/4_cts_paths.txt
-write_db $top_build/4_cts.odb
-puts "cts: wrote $top_build/4_cts.odb"
+# Save the tree stage
+write_db $top_build/4_tree.odb
+puts "cts: wrote $top_build/4_tree.odb"

@@ -25,6 +25,8 @@
 #                    clock back to its scheduled offset by swapping the
 #                    flavour of the buffers that serve that memory alone,
 #                    then record the setup budget again
+#   ECO_STEP=trimcheck  functional mode, slow corner: run the trim again and
+#                    fail if it would change anything
 #   ECO_STEP=hold    ECO_MODE and ECO_CORNER: mend hold at that corner,
 #                    swapping only cells whose budget keeps the guard, and
 #                    charge each swap to its cell's budget
@@ -49,7 +51,11 @@ set eco(rounds) 6
 # routing moved the offsets by up to 13 ps more (fifth pass: u_sram4 from
 # -90.6 ps at the tree to -88.0 at global route and -75.4 routed, against
 # -100 +- 20). The trim measures the routed offsets and brings each one
-# to within 3 ps where the branch's own buffers allow it.
+# that stands more than 8 ps off to within 3 ps, where the branch's own
+# buffers allow it. The gap between the two leaves a trimmed branch alone
+# when the trim runs again: in release 1.1 a trim that chased 3 ps on
+# every branch swapped two more buffers when run on its own result.
+set eco(trim_window) 8.0
 set eco(trim_tolerance) 3.0
 
 # Slew repair
@@ -66,7 +72,7 @@ foreach name {ECO_STEP ECO_INPUT ECO_OUTPUT} {
     if {![info exists ::env($name)]} { error "eco: set $name (see top.mk)" }
 }
 set step $::env(ECO_STEP)
-if {$step ni {record clock hold check slew}} { error "eco: no step $step" }
+if {$step ni {record clock trimcheck hold check slew}} { error "eco: no step $step" }
 if {$step eq "hold"} {
     foreach name {ECO_MODE ECO_CORNER} {
         if {![info exists ::env($name)]} { error "eco: the hold step needs $name" }
@@ -261,14 +267,16 @@ proc flavour_step {master direction} {
     if {![llength [get_lib_cells -quiet */$target]]} { return "" }
     return $target
 }
-if {$step eq "clock"} {
-    source flow/vidalia_dpc/stage_settings.tcl
-    source flow/vidalia_dpc/tree_report.tcl
+# Trim every memory branch that stands outside the window
+# Clock cells are frozen after the tree stage, so each swapped buffer is
+# released for its swap and frozen again.
+proc trim_memory_clocks {} {
+    global eco cts scan lane_views block
     set lane_flops [lindex [exec awk {$1 == "chain" && NF == 8 {sum += $5} END {print sum}} $scan(lane_report)] 0]
     if {![string is integer -strict $lane_flops] || $lane_flops <= 0} { error "eco: no lane flops in $scan(lane_report)" }
     set lane_mean [dict get [lane_insertion $lane_views/dpc_lane_slow.latency] mean]
     set balanced [balanced_latency $lane_mean $lane_flops]
-    set target $cts(sram_offset)
+    set target [expr {[info exists ::env(ECO_TRIM_TARGET)] ? $::env(ECO_TRIM_TARGET) : $cts(sram_offset)}]
     set trims {}
     foreach index {0 1 2 3 4 5 6 7} {
         set clock_iterm [[$block findInst u_sram$index/u_ram] findITerm clk]
@@ -278,7 +286,7 @@ if {$step eq "clock"} {
         set offset [expr {[late_arrival $pin] - $balanced}]
         set start $offset
         set direction [expr {$offset > $target ? "faster" : "slower"}]
-        set candidates $buffers
+        set candidates [expr {abs($offset - $target) > $eco(trim_window) ? $buffers : {}}]
         while {abs($offset - $target) > $eco(trim_tolerance) && [llength $candidates]} {
             set inst [lindex $candidates 0]
             set old [[$inst getMaster] getName]
@@ -287,17 +295,20 @@ if {$step eq "clock"} {
                 set candidates [lrange $candidates 1 end]
                 continue
             }
+            set frozen [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             set sta_inst [sta::find_instance [$inst getName]]
             replace_cell $sta_inst $new
             set moved [expr {[late_arrival $pin] - $balanced}]
             if {abs($moved - $target) < abs($offset - $target)} {
                 puts [format "eco: u_sram%d: %s %s -> %s, offset %.1f -> %.1f ps" $index [$inst getName] $old $new $offset $moved]
-                lappend trims [list [$inst getName] $old $new]
+                lappend trims [list [$inst getName] $old $new memory_clock_trim]
                 set offset $moved
             } else {
                 replace_cell $sta_inst $old
                 set candidates [lrange $candidates 1 end]
             }
+            $inst setDoNotTouch $frozen
         }
         puts [format "eco: u_sram%d clock offset %.1f -> %.1f ps (intended %.1f, %d branch buffers)" \
             $index $start $offset $target [llength $buffers]]
@@ -305,11 +316,38 @@ if {$step eq "clock"} {
             error "eco: u_sram$index: a trim moved the balanced latency"
         }
     }
+    return $trims
+}
+if {$step in {clock trimcheck}} {
+    source flow/vidalia_dpc/stage_settings.tcl
+    source flow/vidalia_dpc/tree_report.tcl
+}
+if {$step eq "clock"} {
+    set trims [trim_memory_clocks]
     set channel [open $eco_dir/clock_trims.txt w]
-    foreach trim $trims { puts $channel $trim }
+    foreach trim $trims { puts $channel [join $trim " "] }
     close $channel
     puts "eco: [llength $trims] memory clock buffers swapped"
     record_budget
+}
+
+# Run the trim again on its own result
+# It must find nothing to change. Any swap that it would make is undone
+# and the step fails.
+if {$step eq "trimcheck"} {
+    set trims [trim_memory_clocks]
+    foreach trim [lreverse $trims] {
+        lassign $trim name old new
+        set inst [$block findInst $name]
+        set frozen [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [sta::find_instance $name] $old
+        $inst setDoNotTouch $frozen
+    }
+    if {[llength $trims]} {
+        error "eco: the trim run again on its own result would swap [llength $trims] buffers"
+    }
+    puts "eco: the trim run again on its own result changes nothing"
 }
 
 # Mend hold at this corner
@@ -335,8 +373,9 @@ if {$step eq "hold"} {
                 set inst [$pin instance]
                 set name [get_full_name $inst]
                 if {![dict exists $budget $name]} continue
-                set master [[sta::sta_to_db_inst $inst] getMaster]
-                if {[$master isSequential] || [$master isBlock]} continue
+                set db_inst [sta::sta_to_db_inst $inst]
+                set master [$db_inst getMaster]
+                if {[$master isSequential] || [$master isBlock] || [$db_inst isDoNotTouch]} continue
                 if {[slower [$master getName]] eq ""} continue
                 if {[dict get $budget $name] > $best_budget} {
                     set best $inst
@@ -513,7 +552,7 @@ report_checks -path_delay max -format full_clock_expanded > $eco_dir/${step}_${m
 # every wire that it reads: a database written after it failed sign-off's
 # routing and drc checks (M2 minimum area, corner spacing, V1 enclosure).
 # So that step passes its input on unchanged, and no other step extracts.
-if {$step eq "record"} {
+if {$step in {record trimcheck}} {
     file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
     puts "eco: copied $::env(ECO_INPUT) to $::env(ECO_OUTPUT) unchanged"
 } elseif {$step ne "slew"} {

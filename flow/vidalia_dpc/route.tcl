@@ -9,6 +9,8 @@ source flow/vidalia_dpc/corners.tcl
 source flow/vidalia_dpc/stage_settings.tcl
 source flow/vidalia_dpc/tree_report.tcl
 source $platform/setRC.tcl
+source flow/common/clock_freeze.tcl
+keep_clock_gates
 read_sdc constraints/vidalia_dpc.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]

@@ -12,6 +12,8 @@ set seq_library_dir $top_build/lib
 source flow/vidalia_dpc/corners.tcl
 source flow/vidalia_dpc/stage_settings.tcl
 source $platform/setRC.tcl
+source flow/common/clock_freeze.tcl
+keep_clock_gates
 set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)

@@ -38,7 +38,8 @@ lane-views: $(LANE_VIEW_FILES)
 # Each view reads the lane's hand-off parasitics, the typical one the slow
 # corner's, as the lane's own hand-off does.
 LANE_VIEW_SPEF := build/dpc_lane/handoff/dpc_lane_slow.spef build/dpc_lane/handoff/dpc_lane_fast.spef
-LANE_VIEWS_INPUTS := $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) flow/dpc_lane/write_views.tcl constraints/dpc_lane.func.sdc
+LANE_VIEWS_INPUTS := $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) flow/dpc_lane/write_views.tcl scripts/liberty_area.py \
+	constraints/dpc_lane.func.sdc
 LANE_LATENCY_INPUTS := $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) constraints/dpc_lane.func.sdc flow/vidalia_dpc/lane_latency.tcl
 
 $(LANE_VIEW_DIR)/views.hash: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) FORCE
@@ -120,15 +121,17 @@ TOP_LATE := flow/vidalia_dpc/stage_settings.tcl flow/vidalia_dpc/corners.tcl \
 	flow/vidalia_dpc/tree_report.tcl constraints/vidalia_dpc.func.sdc $(LANE_VIEW_FILES) $(LANE_LATENCY)
 TOP_SCAN_INPUTS := $(TOP_BUILD)/3_place.odb flow/vidalia_dpc/scan.tcl flow/vidalia_dpc/libraries.tcl \
 	flow/vidalia_dpc/stage_settings.tcl build/dpc_lane/reports/scan_chains.txt
-TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl $(TOP_LATE)
+TOP_CTS_INPUTS := $(TOP_BUILD)/3_scan.odb flow/vidalia_dpc/cts.tcl flow/vidalia_dpc/cts_repair.tcl \
+	flow/common/clock_freeze.tcl scripts/clock_network.tcl $(TOP_LATE)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl flow/vidalia_dpc/shift_hold.tcl \
-	flow/vidalia_dpc/detail_route.tcl flow/vidalia_dpc/port_report.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
+	flow/common/clock_freeze.tcl flow/vidalia_dpc/detail_route.tcl flow/vidalia_dpc/port_report.tcl \
+	constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
 TOP_ECO_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/eco.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/5_eco.odb flow/vidalia_dpc/final.tcl flow/common/stream.py \
 	flow/vidalia_dpc/wire_shapes.py \
 	build/dpc_lane/6_final.gds $(TOP_LATE)
 TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/vidalia_dpc/handoff.tcl \
-	flow/vidalia_dpc/write_views.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
+	flow/vidalia_dpc/write_views.tcl scripts/liberty_area.py constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 TOP_HANDOFF_FILES := $(TOP_HANDOFF)/vidalia_dpc.v $(TOP_HANDOFF)/vidalia_dpc_slow.spef \
 	$(TOP_HANDOFF)/vidalia_dpc_fast.spef $(TOP_HANDOFF)/vidalia_dpc.gds $(TOP_HANDOFF)/vidalia_dpc.lef \
@@ -173,9 +176,20 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/scan.hash
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_scan.log flow/vidalia_dpc/scan.tcl
 	test -f $@
 
-# Clock tree, lane trunk, memory schedule and repair
+# Clock tree, lane trunk and memory schedule, then repair in two sessions
+# The second repair session reads the port budgets on the repaired
+# database, which the first cannot do after its own repair.
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.hash
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/vidalia_dpc/cts.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_tree.log flow/vidalia_dpc/cts.tcl
+	CLOCK_DB=$(TOP_BUILD)/4_tree.odb CLOCK_PORTS='clk_core clk_cfg clk_scan' \
+		CLOCK_FILE=$(TOP_BUILD)/reports/4_tree_clock.txt \
+		$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_tree_clock.log scripts/clock_network.tcl
+	CTS_INPUT=$(TOP_BUILD)/4_tree.odb CTS_OUTPUT=$(TOP_BUILD)/4_repair.odb \
+		CTS_REPORT=$(TOP_BUILD)/reports/4_repair.rpt CTS_PATHS=$(TOP_BUILD)/reports/4_repair_paths.txt \
+		$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_repair.log flow/vidalia_dpc/cts_repair.tcl
+	CTS_INPUT=$(TOP_BUILD)/4_repair.odb CTS_OUTPUT=$@ \
+		CTS_REPORT=$(TOP_BUILD)/reports/4_cts.rpt CTS_PATHS=$(TOP_BUILD)/reports/4_cts_paths.txt \
+		$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/vidalia_dpc/cts_repair.tcl
 	test -f $@
 
 # Global routing and repair in each mode, then detailed routing
@@ -193,11 +207,12 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
 # Timing ECO on the routed database: threshold-voltage swaps with no new
 # wire, one mode and corner a session as sign-off judges them: record the
 # setup budget, buffer and route again any net whose routed slew is over
-# the limit, trim each memory clock to its scheduled offset, mend hold in
+# the limit, trim each memory clock to its scheduled offset and run the
+# trim again to show that it changes nothing, mend hold in
 # each mode at each corner on the last wires, and undo any swap on a path
 # that misses setup
-TOP_ECO_STEPS := record:func:SS slew:func:SS clock:func:SS hold:func:FF hold:func:TT hold:func:SS \
-	hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS
+TOP_ECO_STEPS := record:func:SS slew:func:SS clock:func:SS trimcheck:func:SS hold:func:FF hold:func:TT \
+	hold:func:SS hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.hash
 	@mkdir -p $(TOP_BUILD)/eco
 	input=$(TOP_BUILD)/5_route.odb; \
@@ -249,3 +264,26 @@ runs/vidalia_dpc-final.png: $(TOP_BUILD)/6_final.odb flow/vidalia_dpc/picture.tc
 top_picture = mkdir -p $(TOP_BUILD)/picture && \
 	PICTURE_DB=$(1) PICTURE_BOXES=$(TOP_BUILD)/picture/$(notdir $(1)).boxes $(TOP_OPENROAD) flow/vidalia_dpc/picture.tcl && \
 	klayout -b -r flow/vidalia_dpc/picture.py -rd boxes_file=$(TOP_BUILD)/picture/$(notdir $(1)).boxes -rd png_file=$(2)
+
+# Clock cells changed between the tree stage and the final layout
+# The memory clock trim is the one step that may swap a clock cell, and
+# each of its swaps is listed as its own.
+.PHONY: top-clock-changes
+top-clock-changes: $(TOP_BUILD)/6_final.gds
+	CLOCK_DB=$(TOP_BUILD)/6_final.odb CLOCK_PORTS='clk_core clk_cfg clk_scan' \
+		CLOCK_FILE=$(TOP_BUILD)/reports/6_final_clock.txt \
+		$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final_clock.log scripts/clock_network.tcl
+	python3 scripts/clock_network_diff.py $(TOP_BUILD)/reports/4_tree_clock.txt \
+		$(TOP_BUILD)/reports/6_final_clock.txt --allow $(TOP_BUILD)/eco/clock_trims.txt \
+		--report $(TOP_BUILD)/reports/6_clock_changes.txt
+
+# Run the trim check against a schedule 30 ps off, which must fail
+.PHONY: top-trimcheck-bad
+top-trimcheck-bad: $(TOP_BUILD)/5_eco.odb
+	@mkdir -p $(TOP_BUILD)/eco-bad
+	cp $(TOP_BUILD)/eco/5_eco.spef $(TOP_BUILD)/eco/setup_budget.txt $(TOP_BUILD)/eco-bad/
+	! ECO_STEP=trimcheck ECO_TRIM_TARGET=-70.0 ECO_DIR=$(TOP_BUILD)/eco-bad ECO_INPUT=$< \
+		ECO_OUTPUT=$(TOP_BUILD)/eco-bad/trimcheck.odb \
+		$(TOP_OPENROAD) flow/vidalia_dpc/eco.tcl > $(TOP_BUILD)/logs/5_trimcheck_bad.log 2>&1
+	grep "would swap" $(TOP_BUILD)/logs/5_trimcheck_bad.log
+	@echo "top-trimcheck-bad: the trim check failed on a schedule 30 ps off, as it must"
