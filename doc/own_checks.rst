@@ -164,6 +164,56 @@ through one of them misses at the fast corner, flat, in either mode. With
 200 ps, it read -159.1 ps through ``XNOR2x2_ASAP7_75t_R`` on the release
 build of commit d30de88, FAIL.
 
+Flow reports and their bad inputs
+---------------------------------
+
+``make signoff`` also runs these reports of the flow beside the own
+checks. Each one fails the run when it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Target and script
+     - What it shows
+     - Seen to fail
+   * - ``lane-clock-changes``, ``top-clock-changes``,
+       ``scripts/clock_network.tcl`` and ``scripts/clock_network_diff.py``
+     - Every clock-network cell (buffers, inverters, root muxes and clock
+       gates from the clock ports to the register clock pins) whose
+       master, place or clock net changed between the tree stage and the
+       final layout. Swaps that the memory clock trim lists in
+       ``build/vidalia_dpc/eco/clock_trims.txt`` are shown as made by that
+       step. Any other change fails. Report in
+       ``build/LEVEL/reports/6_clock_changes.txt``.
+     - with ``tests/cases/bad_clock_network``, which takes the root mux
+       and the driver to SLVT, moves a leaf buffer, adds a buffer and
+       rewires an output: 5 unexplained changes, FAIL. On release 1.1's
+       top the report finds the four trim swaps and one leaf buffer that
+       the legalizer moved at global route, FAIL.
+   * - ``lane-vt-bad``, ``flow/dpc_lane/vt_recover.tcl``
+     - The threshold-voltage stage's own verification, run on a swap list
+       that takes every cell the stage stopped at LVT on to RVT. It must
+       report a setup miss under the 36 ps guard.
+     - by design: the target passes only when the verification fails.
+       On release 1.1's lane the 18 such cells put paths from
+       ``u_input.pointer[0]`` at -64.8 ps, 68 misses.
+   * - ``top-trimcheck-bad``, ``flow/vidalia_dpc/eco.tcl``
+     - The timing ECO's trimcheck step, which runs the memory clock trim
+       again on the trim's own result and fails if the trim would swap a
+       buffer. The bad input is a schedule 30 ps off (-70 ps).
+     - by design: on release 1.1's routed top the trim would swap 21
+       buffers against the wrong schedule, FAIL, and changed nothing
+       against the right one.
+   * - ``power-split``, ``scripts/power_split.tcl``
+     - The own check's muted and full-load standard-cell power split by
+       level and kind (clock buffers, logic, flops and clock gates of the
+       lanes, the top's clock buffers and the rest of the top), with the
+       lanes' SLVT leakage and the term-write and write-register branches
+       as extra rows. It fails unless its totals equal the own check's.
+     - with ``tests/cases/bad_power_split``, whose activity file has a
+       line cut short, FAIL; and without activity files, FAIL
+
 Hand-off read-back
 ------------------
 

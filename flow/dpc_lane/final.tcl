@@ -8,6 +8,8 @@ source flow/dpc_lane/stage_settings.tcl
 # Plain filler cells only. Decap cells carry M1 shapes that can break
 # spacing to wires once the lane is routed. Taps stay where they are.
 filler_placement $final(fill_cells)
+source flow/common/clock_release.tcl
+release_clock_network
 global_connect
 check_placement -verbose
 report_design_area

@@ -74,7 +74,7 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/3_scan.odb flow/dpc_lane/cts.tcl flow/dpc_lane/
 	flow/dpc_lane/clock_report.tcl flow/common/clock_freeze.tcl scripts/clock_network.tcl $(LANE_LATE)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/4_cts.odb flow/dpc_lane/route.tcl flow/dpc_lane/clock_report.tcl \
 	flow/common/clock_freeze.tcl $(LANE_LATE)
-LANE_FINAL_INPUTS := $(LANE_BUILD)/5_vt.odb flow/dpc_lane/final.tcl flow/common/stream.py \
+LANE_FINAL_INPUTS := $(LANE_BUILD)/5_vt.odb flow/dpc_lane/final.tcl flow/common/clock_release.tcl flow/common/stream.py \
 	$(LANE_LATE)
 LANE_HANDOFF_INPUTS := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/dpc_lane/handoff.tcl \
 	flow/dpc_lane/clock_report.tcl flow/dpc_lane/write_views.tcl scripts/liberty_area.py $(LANE_LATE)

@@ -15,6 +15,8 @@ foreach flavour {L R SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fill_cells
+source flow/common/clock_release.tcl
+release_clock_network
 global_connect
 check_placement -verbose
 report_design_area

@@ -127,7 +127,7 @@ TOP_ROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/vidalia_dpc/route.tcl flow/vidal
 	flow/common/clock_freeze.tcl flow/vidalia_dpc/detail_route.tcl flow/vidalia_dpc/port_report.tcl \
 	constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
 TOP_ECO_INPUTS := $(TOP_BUILD)/5_route.odb flow/vidalia_dpc/eco.tcl constraints/vidalia_dpc.shift.sdc $(TOP_LATE)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/5_eco.odb flow/vidalia_dpc/final.tcl flow/common/stream.py \
+TOP_FINAL_INPUTS := $(TOP_BUILD)/5_eco.odb flow/vidalia_dpc/final.tcl flow/common/clock_release.tcl flow/common/stream.py \
 	flow/vidalia_dpc/wire_shapes.py \
 	build/dpc_lane/6_final.gds $(TOP_LATE)
 TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/vidalia_dpc/handoff.tcl \
