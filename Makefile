@@ -86,7 +86,7 @@ signoff-top: signoff-lane top-final top-handoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-final lane-handoff || exit 1; \
-	$(MAKE) --no-print-directory -j2 signoff-lane top-final top-handoff || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-lane top-final top-handoff || status=1; \
 	if [ -f build/vidalia_dpc/6_final.gds ]; then \
 		signoff run signoff/vidalia_dpc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/vidalia_dpc || status=1; \
 		$(MAKE) --no-print-directory own-checks & own_run=$$!; \
