@@ -15,11 +15,11 @@ manifest. The manifest of each release is committed as
 ``runs/handoff-COMMIT.txt``, with the size, the SHA-256 checksum and the
 make target of every file.
 
-From release 1.1 the top that is handed off is the ECO top, which adds
-the ``ERROR`` register to the 1.0 layout (doc/eco.rst). Its views are
-written by ``eco-handoff``. The lane is the same as in 1.0. ``make
-handoff HANDOFF_RELEASE=1.0`` hands off the 1.0 top of the same build,
-whose views ``top-handoff`` writes.
+From release 1.2 the top that is handed off is the one that the flow
+builds from the RTL, with the ``ERROR`` register in it, and its views are
+written by ``top-handoff``. In release 1.1 the top was the ECO top on the
+1.0 layout (doc/eco.rst). An ECO top of a later ECO is handed off with
+``make handoff HANDOFF_ECO=1``.
 
 .. list-table::
    :header-rows: 1
@@ -29,19 +29,19 @@ whose views ``top-handoff`` writes.
      - Make target
    * - Layout, lanes merged
      - ``vidalia_dpc.gds``, ``dpc_lane.gds``
-     - ``eco-handoff``, ``lane-handoff``
+     - ``top-handoff``, ``lane-handoff``
    * - Abstract
      - ``vidalia_dpc.lef``, ``dpc_lane.lef``
-     - ``eco-handoff``, ``lane-handoff``
+     - ``top-handoff``, ``lane-handoff``
    * - Timing
      - ``vidalia_dpc_{slow,typical,fast}.lib``, ``dpc_lane_{slow,typical,fast}.lib``
-     - ``eco-handoff``, ``handoff-lane-views``
+     - ``top-handoff``, ``handoff-lane-views``
    * - Netlist, without fill and tap cells
      - ``vidalia_dpc.v``, ``dpc_lane.v``
-     - ``eco-handoff``, ``lane-handoff``
+     - ``top-handoff``, ``lane-handoff``
    * - Parasitics
      - ``vidalia_dpc_{slow,fast}.spef``, ``dpc_lane_{slow,fast}.spef``
-     - ``eco-handoff``, ``lane-handoff``
+     - ``top-handoff``, ``lane-handoff``
    * - Constraints
      - ``vidalia_dpc_{slow,typical,fast}.{func,shift}.sdc``
      - ``handoff-sdc``
@@ -53,7 +53,7 @@ whose views ``top-handoff`` writes.
      - ``handoff-latency``
    * - Scan chains: length, polarity and order of each chain
      - ``scan_chains.txt``
-     - ``eco-patch``
+     - ``top-scan``
 
 The platform has one extraction rule set, so the slow and fast SPEF files
 hold the same parasitics, and the corners differ in their cells only. The

@@ -49,15 +49,18 @@ change.
      - each reset and both together in mid-traffic, while drained and
        during a table write; a core reset in mid-traffic followed by an
        unmute at the first edge at which the slave takes a transfer
-   * - ``sweep_core``, ``sweep_cfg``
-     - a reset in each cycle of a command
-   * - ``tree_mixed``, ``tree_static``
+   * - ``sweeps``
+     - a core reset and a configuration reset in each cycle of a command
+       (``sweep_core`` and ``sweep_cfg`` up to release 1.0)
+   * - ``trees``
      - drawn terms and rows, then their complements, and long streams
        that keep the words in range, so that most term and entry bits
-       toggle through the adder tree. ``tree_static`` then sets every
-       term to -1, so that each bit of a term row is its cell's mask bit
-       and the inputs of the first adder level follow the arcs of an
-       800-vector stream
+       toggle through the adder tree; then every term at -1, so that
+       each bit of a term row is its cell's mask bit and the inputs of
+       the first adder level follow the arcs of an 800-vector stream
+       (``tree_mixed`` and ``tree_static`` up to release 1.0)
+   * - ``errors``, ``error_resets``
+     - the ``ERROR`` register, listed under Release 1.1 bench
 
 The first access after a reset is offered in the first ``clk_cfg``
 cycle after the pin rises, and the bench fails an acceptance that comes
@@ -234,16 +237,14 @@ being a clock gate enable.
 Release 1.1 bench
 -----------------
 
-The bench of release 1.1 is part of ``eco/error_register.patch`` and runs
-on the patched copy (``make eco-bench``, and in every sign-off run of
-``signoff/vidalia_dpc_eco1.toml``). The copy's model keeps ``ERROR`` as
-the interface specification gives it, and its cases are generated into
-``build/eco1/src/tests/cases`` when the copy is made. The bench takes the
-folder of its cases from ``+cases=``, which ``scripts/eco_source.py``
-adds to every run. Sign-off allows twelve bench runs, so the two sweep
-runs are merged into ``sweeps`` and the two tree runs into ``trees``, with
-the same scenarios and new random values. The ``axi`` run moves its
-unmapped offset from 0x0C to 0x34.
+The bench of release 1.1 came with the ``ERROR`` register in
+``eco/error_register.patch``. In release 1.1 it ran on the patched copy of
+the sources. From release 1.2 the patch is applied in the repository, so
+the bench, the model and the cases below are the project's own and every
+``make bench`` runs them. Sign-off allows twelve bench runs, so the two
+sweep runs of 1.0 are merged into ``sweeps`` and the two tree runs into
+``trees``, with the same scenarios and new random values. The ``axi`` run
+moves its unmapped offset from 0x0C to 0x34.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +298,9 @@ it. Why the check takes its rule in some runs and not in others was not
 found.
 The ``trees`` run also ends with every term at -1, as ``tree_static``
 does.
+
+On the 1.2 RTL, with the write-register gate, ``make ci-function``
+(signoff 1.6d, 2026-12-27) passed lock, design, bench (17 of 17),
+coverage and mutants. The default draw caught 28 of 30, with survivors 15
+and 16 as before, and set mutant 10 aside by its rule, so the rule was
+taken again in this run.
