@@ -1,13 +1,14 @@
 # Vidalia-DPC top timing ECO on the routed top
 #
-# Mends the last hold misses and memory clock offsets of the routed top
-# without a new wire. A cell on a failing hold path that has setup slack to
-# give takes the next slower flavour of the same cell (SLVT to LVT, LVT to
-# RVT). The flavours share outline, pins and metal, so the routing and
-# every other cell stay as they are. Only the slew step, for the few pins
-# whose routed slew is over the limit, adds buffers and routes their nets
-# again; with no such pin it changes nothing. It runs before the clock trim
-# and the hold steps, so that those are chosen on the last wires.
+# Mends the last hold misses, lane clock arrivals and memory clock offsets
+# of the routed top without a new wire. A cell on a failing hold path that
+# has setup slack to give takes the next slower flavour of the same cell
+# (SLVT to LVT, LVT to RVT). The flavours share outline, pins and metal, so
+# the routing and every other cell stay as they are. Only the slew step,
+# for the few pins whose routed slew is over the limit, adds buffers and
+# routes their nets again; with no such pin it changes nothing. It runs
+# before the clock trims and the hold steps, so that those are chosen on
+# the last wires.
 #
 # Each session loads one mode and one corner, as sign-off does: the port
 # budgets follow the mean clock arrival, whose reference register depends
@@ -21,12 +22,14 @@
 #                    whose routed slew is over the limit, route the changed
 #                    nets again, extract and record the budget again (the
 #                    one step that changes wires)
-#   ECO_STEP=clock   functional mode, slow corner: bring each memory's
-#                    clock back to its scheduled offset by swapping the
-#                    flavour of the buffers that serve that memory alone,
-#                    then record the setup budget again
-#   ECO_STEP=trimcheck  functional mode, slow corner: run the trim again and
-#                    fail if it would change anything
+#   ECO_STEP=clock   functional mode, slow corner: bring each lane's
+#                    clock pin to the arrival that centres its flops on the
+#                    top's flops, then each memory's clock back to its
+#                    scheduled offset, by swapping the flavour of the
+#                    buffers that serve that branch alone, then record the
+#                    setup budget again
+#   ECO_STEP=trimcheck  functional mode, slow corner: run both trims again
+#                    and fail if they would change anything
 #   ECO_STEP=hold    ECO_MODE and ECO_CORNER: mend hold at that corner,
 #                    swapping only cells whose budget keeps the guard, and
 #                    charge each swap to its cell's budget
@@ -57,6 +60,18 @@ set eco(rounds) 6
 # every branch swapped two more buffers when run on its own result.
 set eco(trim_window) 8.0
 set eco(trim_tolerance) 3.0
+
+# Lane clock trim
+# The lane trunk branches are balanced in the same whole stages, and in
+# the first 1.2 build the routed lane clock pins stood from 255.1 to
+# 280.0 ps, which put the flat clk_core skew at 61.3 ps. The trim brings
+# each lane pin that stands more than 5 ps off its target to within 3 ps.
+# One flavour step on a lane buffer moves the pin by 4 to 8 ps faster or
+# 7 to 14 ps slower, so 3 ps is about as near as one step lands. With
+# every lane within 5 ps of its target, the flat skew is at most the 36.5
+# ps that the lane's own flops span plus 10 ps.
+set eco(lane_window) 5.0
+set eco(lane_tolerance) 3.0
 
 # Slew repair
 # Sign-off judges each pin's slew against its Liberty limit (320 ps at the
@@ -232,16 +247,131 @@ if {$step eq "record"} {
     write_pairs $swap_file {}
 }
 
+# Swap branch buffers until a clock pin stands within the tolerance
+# The pin's late arrival less the reference is brought towards the target.
+# A pin that is late takes faster flavours (RVT to LVT, LVT to SLVT), and
+# an early one slower ones, one buffer at a time in the order given, each
+# kept only if it brings the pin nearer. Clock cells are frozen after the
+# tree stage, so each swapped buffer is released for its swap and frozen
+# again.
+proc flavour_step {master direction} {
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} { return "" }
+    set order {R L SL}
+    set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} { return "" }
+    set target ${base}_ASAP7_75t_[lindex $order $index]
+    if {![llength [get_lib_cells -quiet */$target]]} { return "" }
+    return $target
+}
+proc trim_clock_pin {label pin buffers reference target window tolerance step} {
+    set value [expr {[late_arrival $pin] - $reference}]
+    set direction [expr {$value > $target ? "faster" : "slower"}]
+    set candidates [expr {abs($value - $target) > $window ? $buffers : {}}]
+    set trims {}
+    while {abs($value - $target) > $tolerance && [llength $candidates]} {
+        set inst [lindex $candidates 0]
+        set old [[$inst getMaster] getName]
+        set new [flavour_step $old $direction]
+        if {$new eq ""} {
+            set candidates [lrange $candidates 1 end]
+            continue
+        }
+        set frozen [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set sta_inst [sta::find_instance [$inst getName]]
+        replace_cell $sta_inst $new
+        set moved [expr {[late_arrival $pin] - $reference}]
+        if {abs($moved - $target) < abs($value - $target)} {
+            puts [format "eco: %s: %s %s -> %s, %.1f -> %.1f ps" $label [$inst getName] $old $new $value $moved]
+            lappend trims [list [$inst getName] $old $new $step]
+            set value $moved
+        } else {
+            replace_cell $sta_inst $old
+            set candidates [lrange $candidates 1 end]
+        }
+        $inst setDoNotTouch $frozen
+    }
+    return [list $trims $value]
+}
+
+# Target arrival of every lane clock pin
+# The target centres the lane's flops on the top's clk_core flops: the
+# midpoint of the top flops' late arrivals less the midpoint of the lane's
+# own insertion. No lane trunk buffer drives a top flop, so the trim finds
+# the same target when it runs again on its own result.
+proc lane_clock_target {} {
+    set arrivals {}
+    foreach pin [dict get [clock_sinks clk_core] flops] { lappend arrivals [late_arrival $pin] }
+    set top_min [tcl::mathfunc::min {*}$arrivals]
+    set top_max [tcl::mathfunc::max {*}$arrivals]
+    set insertion [lane_insertion $::lane_views/dpc_lane_slow.latency]
+    set lane_min [dict get $insertion min]
+    set lane_max [dict get $insertion max]
+    set target [expr {($top_min + $top_max) / 2.0 - ($lane_min + $lane_max) / 2.0}]
+    return [list $target $top_min $top_max $lane_min $lane_max]
+}
+
+# Buffers of one lane's trunk, from its clock pin back
+# The lane's balancing stages come first and then its trunk buffers. A
+# trunk net also feeds the lane's lockup latch stage and one memory branch,
+# which move with the lane. The memory trim runs after this one and sets
+# the memories again.
+proc lane_buffers {index} {
+    set buffers {}
+    set net [[[$::block findInst u_lane$index] findITerm clk] getNet]
+    while {$net ne "NULL" && $net ne ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {![regexp "^clock_(balance_)?lane${index}_" [$driver getName]]} break
+        if {[llength [$net getBTerms]]} { error "eco: lane $index clock net [$net getName] reaches a port" }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [[$iterm getInst] getName]
+            if {![regexp "^(u_lane$index|clock_lockup_lane$index|clock_sram\[0-9\]+_0|clock_(balance_)?lane${index}_.*)\$" $load]} {
+                error "eco: lane $index clock net [$net getName] also feeds $load"
+            }
+        }
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $buffers
+}
+
+# Trim every lane clock pin that stands outside the window
+proc trim_lane_clocks {} {
+    global eco
+    lassign [lane_clock_target] target top_min top_max lane_min lane_max
+    puts [format "eco: lane clock target %.1f ps, top flops %.1f to %.1f ps, lane insertion %.1f to %.1f ps" \
+        $target $top_min $top_max $lane_min $lane_max]
+    set trims {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        set pin [get_pins u_lane$index/clk]
+        set buffers [lane_buffers $index]
+        if {![llength $buffers]} { error "eco: no buffer serves u_lane$index" }
+        set start [late_arrival $pin]
+        lassign [trim_clock_pin u_lane$index $pin $buffers 0.0 $target \
+            $eco(lane_window) $eco(lane_tolerance) lane_clock_trim] swapped arrival
+        lappend trims {*}$swapped
+        puts [format "eco: u_lane%d clock arrival %.1f -> %.1f ps (target %.1f, %d trunk buffers)" \
+            $index $start $arrival $target [llength $buffers]]
+    }
+    if {abs([lindex [lane_clock_target] 0] - $target) > 0.05} {
+        error "eco: a lane trim moved the top flops"
+    }
+    return $trims
+}
+
 # Trim the memory clocks to their scheduled offset
 # The offset is measured as the tree stage and the final report measure
 # it: the late arrival at the memory's clock pin less the balanced
 # latency over every clk_core flop, each lane counted as its clock pin
-# plus its own mean insertion once for each of its flops. Only buffers
-# that drive nothing but the next buffer of the branch, or the memory,
-# are swapped: every other clock pin keeps its arrival. A memory that is
-# late takes faster flavours (RVT to LVT, LVT to SLVT), and an early one
-# slower ones, one buffer at a time from the memory back, each kept only
-# if it brings the offset nearer.
+# plus its own mean insertion once for each of its flops. The lane trim
+# moves that latency, so this trim runs after it. Only buffers that drive
+# nothing but the next buffer of the branch, or the memory, are swapped,
+# from the memory back: every other clock pin keeps its arrival.
 proc branch_buffers {iterm} {
     set buffers {}
     set net [$iterm getNet]
@@ -258,18 +388,6 @@ proc branch_buffers {iterm} {
     }
     return $buffers
 }
-proc flavour_step {master direction} {
-    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} { return "" }
-    set order {R L SL}
-    set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
-    if {$index < 0 || $index >= [llength $order]} { return "" }
-    set target ${base}_ASAP7_75t_[lindex $order $index]
-    if {![llength [get_lib_cells -quiet */$target]]} { return "" }
-    return $target
-}
-# Trim every memory branch that stands outside the window
-# Clock cells are frozen after the tree stage, so each swapped buffer is
-# released for its swap and frozen again.
 proc trim_memory_clocks {} {
     global eco cts scan lane_views block
     set lane_flops [lindex [exec awk {$1 == "chain" && NF == 8 {sum += $5} END {print sum}} $scan(lane_report)] 0]
@@ -277,39 +395,17 @@ proc trim_memory_clocks {} {
     set lane_mean [dict get [lane_insertion $lane_views/dpc_lane_slow.latency] mean]
     set balanced [balanced_latency $lane_mean $lane_flops]
     set target [expr {[info exists ::env(ECO_TRIM_TARGET)] ? $::env(ECO_TRIM_TARGET) : $cts(sram_offset)}]
+    puts [format "eco: memory clock offsets against a balanced latency of %.1f ps" $balanced]
     set trims {}
     foreach index {0 1 2 3 4 5 6 7} {
         set clock_iterm [[$block findInst u_sram$index/u_ram] findITerm clk]
         set pin [get_pins u_sram$index/u_ram/clk]
         set buffers [branch_buffers $clock_iterm]
         if {![llength $buffers]} { error "eco: no buffer serves u_sram$index alone" }
-        set offset [expr {[late_arrival $pin] - $balanced}]
-        set start $offset
-        set direction [expr {$offset > $target ? "faster" : "slower"}]
-        set candidates [expr {abs($offset - $target) > $eco(trim_window) ? $buffers : {}}]
-        while {abs($offset - $target) > $eco(trim_tolerance) && [llength $candidates]} {
-            set inst [lindex $candidates 0]
-            set old [[$inst getMaster] getName]
-            set new [flavour_step $old $direction]
-            if {$new eq ""} {
-                set candidates [lrange $candidates 1 end]
-                continue
-            }
-            set frozen [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            set sta_inst [sta::find_instance [$inst getName]]
-            replace_cell $sta_inst $new
-            set moved [expr {[late_arrival $pin] - $balanced}]
-            if {abs($moved - $target) < abs($offset - $target)} {
-                puts [format "eco: u_sram%d: %s %s -> %s, offset %.1f -> %.1f ps" $index [$inst getName] $old $new $offset $moved]
-                lappend trims [list [$inst getName] $old $new memory_clock_trim]
-                set offset $moved
-            } else {
-                replace_cell $sta_inst $old
-                set candidates [lrange $candidates 1 end]
-            }
-            $inst setDoNotTouch $frozen
-        }
+        set start [expr {[late_arrival $pin] - $balanced}]
+        lassign [trim_clock_pin u_sram$index $pin $buffers $balanced $target \
+            $eco(trim_window) $eco(trim_tolerance) memory_clock_trim] swapped offset
+        lappend trims {*}$swapped
         puts [format "eco: u_sram%d clock offset %.1f -> %.1f ps (intended %.1f, %d branch buffers)" \
             $index $start $offset $target [llength $buffers]]
         if {abs([expr {[late_arrival $pin] - [balanced_latency $lane_mean $lane_flops]}] - $offset) > 0.05} {
@@ -323,19 +419,21 @@ if {$step in {clock trimcheck}} {
     source flow/vidalia_dpc/tree_report.tcl
 }
 if {$step eq "clock"} {
-    set trims [trim_memory_clocks]
+    set lane_trims [trim_lane_clocks]
+    puts "eco: [llength $lane_trims] lane clock buffers swapped"
+    set memory_trims [trim_memory_clocks]
+    puts "eco: [llength $memory_trims] memory clock buffers swapped"
     set channel [open $eco_dir/clock_trims.txt w]
-    foreach trim $trims { puts $channel [join $trim " "] }
+    foreach trim [concat $lane_trims $memory_trims] { puts $channel [join $trim " "] }
     close $channel
-    puts "eco: [llength $trims] memory clock buffers swapped"
     record_budget
 }
 
-# Run the trim again on its own result
-# It must find nothing to change. Any swap that it would make is undone
-# and the step fails.
+# Run both trims again on their own result
+# They must find nothing to change. Any swap that they would make is
+# undone and the step fails.
 if {$step eq "trimcheck"} {
-    set trims [trim_memory_clocks]
+    set trims [concat [trim_lane_clocks] [trim_memory_clocks]]
     foreach trim [lreverse $trims] {
         lassign $trim name old new
         set inst [$block findInst $name]
@@ -345,9 +443,9 @@ if {$step eq "trimcheck"} {
         $inst setDoNotTouch $frozen
     }
     if {[llength $trims]} {
-        error "eco: the trim run again on its own result would swap [llength $trims] buffers"
+        error "eco: the trims run again on their own result would swap [llength $trims] buffers"
     }
-    puts "eco: the trim run again on its own result changes nothing"
+    puts "eco: the trims run again on their own result change nothing"
 }
 
 # Mend hold at this corner

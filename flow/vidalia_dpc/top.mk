@@ -207,10 +207,10 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
 # Timing ECO on the routed database: threshold-voltage swaps with no new
 # wire, one mode and corner a session as sign-off judges them: record the
 # setup budget, buffer and route again any net whose routed slew is over
-# the limit, trim each memory clock to its scheduled offset and run the
-# trim again to show that it changes nothing, mend hold in
-# each mode at each corner on the last wires, and undo any swap on a path
-# that misses setup
+# the limit, trim each lane clock to the top's flops and each memory clock
+# to its scheduled offset and run both trims again to show that they
+# change nothing, mend hold in each mode at each corner on the last wires,
+# and undo any swap on a path that misses setup
 TOP_ECO_STEPS := record:func:SS slew:func:SS clock:func:SS trimcheck:func:SS hold:func:FF hold:func:TT \
 	hold:func:SS hold:shift:FF hold:shift:TT hold:shift:SS check:func:SS
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.hash
@@ -266,8 +266,8 @@ top_picture = mkdir -p $(TOP_BUILD)/picture && \
 	klayout -b -r flow/vidalia_dpc/picture.py -rd boxes_file=$(TOP_BUILD)/picture/$(notdir $(1)).boxes -rd png_file=$(2)
 
 # Clock cells changed between the tree stage and the final layout
-# The memory clock trim is the one step that may swap a clock cell, and
-# each of its swaps is listed as its own.
+# The lane and memory clock trims are the only steps that may swap a clock
+# cell, and each of their swaps is listed under its own step.
 .PHONY: top-clock-changes
 top-clock-changes: $(TOP_BUILD)/6_final.gds
 	CLOCK_DB=$(TOP_BUILD)/6_final.odb CLOCK_PORTS='clk_core clk_cfg clk_scan' \
