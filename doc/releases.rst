@@ -244,3 +244,36 @@ LVT where every path through them keeps a guard band. The clock stage
 freezes the clock network once the tree is built, so later repair can
 neither swap nor move a clock cell, and measures its port budgets again
 in a session of its own on the repaired database.
+
+State before the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first development build (``runs/vidalia_dpc-1.2-dev.rst``) meets the
+muted-power target (6.83%), the own check's full-load figure (58.09 mW),
+the SLVT target (1.40% over all levels), the insertion delay (539.6 ps),
+the memory offsets (93.3 to 103.0 ps early, trimmed by an idempotent
+trim) and the clock-change report, and every margin stays at least 0. Two
+targets are missed on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Target
+     - Best figure
+     - What limits it, and the next attempt
+   * - Sign-off ``power_mw`` at most 62.0 mW
+     - 63.91 mW
+     - Sign-off reads power at the typical corner, where the
+       threshold-voltage stage saves little, and the memories take
+       53.39 mW of the total, so the standard cells must come down from
+       10.53 to 8.61 mW. Half of a lane's clock-buffer power (0.134 of
+       0.266 mW) is in 17 BUFx12f delay buffers that balance the datapath
+       gate against the term gates. Smaller delay cells at the lane's tree
+       stage are the next attempt.
+   * - Flat ``clk_core`` skew at most 60 ps
+     - 61.6 ps
+     - The lane clock pins stood 24.9 ps apart after routing. The lane
+       clock trim of commit 2e85c21 gives 45.7 ps in the flow's estimate
+       on the same routed top. Sign-off and the own checks are still to
+       run on it.

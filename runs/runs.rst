@@ -242,6 +242,22 @@ each level are the flow's own estimates.
      - 0
      - 0
      - 1,368.7 (cells), 109,182 die
+   * - lane, release 1.2 first development build of c027cd2 (``vidalia_dpc-1.2-dev``): write-register gate, threshold-voltage stage, frozen clock network
+     - GDS, SIGNOFF PASS (``record`` writing)
+     - +26.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,577 (cells), 4,666 die
+   * - top, release 1.2 first development build of c027cd2 (``vidalia_dpc-1.2-dev``)
+     - GDS, sign-off passes every check but the ``power_mw`` goal (63.91 mW against 62.0)
+     - met (0 ps at a borrowing latch; +40.5 over flops, memories and lane pins)
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 1,376.4 (cells), 109,182 die
 
 DRC is the router's violation count after detailed routing. The kit's
 deck also reports markers in rules that stock ASAP7 blocks break, which

@@ -1,0 +1,248 @@
+Vidalia-DPC release 1.2, first development build
+================================================
+
+This build is the first one of release 1.2 from the RTL, with the
+``ERROR`` register in the RTL, the gated write-register branch, the lane's
+threshold-voltage stage and the clock stages that freeze the clock network.
+It ran on 2026-12-27 in the development build folder, from the flow of
+commit c027cd2 (the lane from 11:25, the top's placement from 13:02 and
+its sign-off at 14:44 UTC). The lane ran with 8 threads, the top with 4,
+sign-off with 8 and the own checks with 2 a session. Both sign-off runs
+used ``--record`` so that the figures that moved by design (the lane's
+power) did not fail ``record``. The recorded ``runs/signoff.csv`` of this
+build is not committed, because the release run records its own.
+
+One stage was run twice. The first lane final stage left the supplies of
+702 frozen clock cells unconnected (``global_connect`` passes over
+dont-touch cells), and sign-off's ``grid`` failed with 1,404 bare supply
+pins. Commit 548885c releases the cells before ``global_connect``, and the
+lane's final stage and everything after it ran again. The first ``make
+signoff`` also stopped the top after its clock stage when the lane's
+sign-off failed on ``record``. Commit 730c5ce makes it go on, and the top
+was finished with ``make top-final top-handoff``.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.1 release run
+     - 1.2 development build
+   * - Lane verdict
+     - PASS, 27 checks
+     - PASS, 27 checks (``record`` writing)
+   * - Top verdict
+     - ECO top PASS, 31 checks
+     - FAIL on ``goals`` alone: ``power_mw`` 63.911 mW against the goal
+       of 62.0; 29 checks passed
+   * - Lane setup / hold, func
+     - +35.5 / +5.0 ps
+     - +26.1 / +4.7 ps
+   * - Lane power (TT, workload)
+     - 1.142 mW, leakage 0.057 mW
+     - 0.966 mW, leakage 0.017 mW
+   * - Top hold, FF
+     - +5.3 ps
+     - +2.7 ps
+   * - Top ``power_mw``
+     - 65.35 mW
+     - 63.91 mW
+   * - Lane and top IR drop
+     - 0.125% and 0.955%
+     - 0.162% and 0.953%
+
+The lane's worst setup path is the one of 1.1, from the ``rst_n`` port to
+the enable of a term clock gate. It arrives 16 ps later at the gate: the
+placement buffer that drives 16 of the enables in 1.2 (``place476``, a
+BUFx2) carries 23.0 fF and gives a 148 ps slew and 182 ps of delay,
+against 15.7 fF, 106 ps and 105 ps for its 1.1 counterpart. The ``rst_n``
+net also feeds the new write-register gate. The lane's threshold-voltage stage leaves port paths alone, so it did
+not touch this path.
+
+The top's ``power_mw`` is the sum of its own cells (2.80 mW), eight lanes
+at the lane's own figure (8 x 0.966 mW) and the eight memories, which
+sign-off counts at 53.39 mW together from their Liberty and ``macro_mw``
+in both releases. The standard cells therefore carry 10.53 mW of the
+63.91, against 11.96 mW in 1.1, and the goal needs 8.61 mW. Sign-off
+reads power at the typical corner, where leakage is small, so the
+threshold-voltage stage saves 0.32 mW of it. The lane's per-instance
+power shows where the rest goes: logic 0.393 mW, flops 0.296 mW, clock
+buffers 0.266 mW and clock gates 0.011 mW. Of the clock buffers, the 17
+BUFx12f delay buffers that the tree builder puts ahead of the datapath
+gate to balance it against the term gates take 0.134 mW, half of the
+lane's clock-buffer power.
+
+Own checks
+----------
+
+Every own check passed on this build (``make own-checks``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.1 release run
+     - 1.2 development build
+   * - Flat hold, both modes, FF
+     - +5.0 ps
+     - +2.7 ps
+   * - Flat setup over flops and memories, func / shift
+     - +9.9 / +788.7 ps
+     - +17.9 / +779.0 ps
+   * - Top setup over flops, memories and lane pins, func
+     - +53.8 ps
+     - +40.5 ps
+   * - Lane setup over flops, func
+     - +35.5 ps
+     - +26.1 ps
+   * - Insertion delay
+     - 528.1 ps
+     - 539.6 ps
+   * - Flat ``clk_core`` skew
+     - 89.1 ps
+     - 61.6 ps
+   * - Memory clock offsets
+     - 95.2 to 103.5 ps early
+     - 93.3 to 103.0 ps early
+   * - Muted power, share of full load
+     - 11.35% (7.3122 of 64.4188 mW)
+     - 6.83% (3.9704 of 58.0907 mW)
+   * - SLVT share over all levels
+     - 17.77%
+     - 1.40% (lane 0.24%, top 14.23%)
+   * - Hold buffers, share of cell area
+     - 2.33%
+     - 2.85%
+   * - Static IR drop, lane and top added
+     - VDD 1.064%, VSS 0.988%
+     - VDD 1.077%, VSS 1.026%
+
+The top's worst endpoint over flops, memories and lane pins is now
+``u_core_reset_sync/second_stage`` to ``u_lane0/rst_n`` at +40.5 ps, where
+it was 85.2 ps in 1.1. The lane's timing view puts the setup of its
+``rst_n`` pin later by the slower reset tree inside the lane (above). The
+worst top flop endpoint, ``smp_valid`` to ``u_prefix/sample[117]``, kept
++45.9 ps against +53.8 ps in 1.1. The top's registers now sit on the
+balanced tree (mean 498.0 ps against 457.1 ps in 1.1, when the output
+bank came about 40 ps early), and the cause of the 7.9 ps on that input
+path was not traced in this build. Flat, the worst flop endpoint moved
+from ``smp_valid`` (+9.9 ps) to the core reset into a lane term flop
+(+17.9 ps).
+
+Where muted power goes
+----------------------
+
+``make power-split`` splits the own check's figures by the method of the
+record "Muted power: where it goes". The 1.1 column is the same script on
+the release 1.1 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Level and kind
+     - 1.1 full mW
+     - 1.1 muted mW
+     - 1.2 full mW
+     - 1.2 muted mW
+   * - lanes, clock buffers
+     - 7.141
+     - 1.867
+     - 6.465
+     - 1.309
+   * - lanes, logic
+     - 30.325
+     - 2.864
+     - 24.613
+     - 0.280
+   * - lanes, flops
+     - 16.246
+     - 0.841
+     - 16.284
+     - 0.669
+   * - lanes, clock gates
+     - 0.088
+     - 0.058
+     - 0.092
+     - 0.062
+   * - top, clock buffers
+     - 1.866
+     - 0.954
+     - 1.872
+     - 0.915
+   * - top, logic, flops, gates and hold buffers
+     - 8.753
+     - 0.727
+     - 8.765
+     - 0.735
+   * - all standard cells
+     - 64.419
+     - 7.312
+     - 58.091
+     - 3.970
+   * - lanes, SLVT leakage (part of the rows above)
+     - 1.468
+     - 2.616
+     - 0.017
+     - 0.018
+   * - lanes, term-write branch (part of the rows above)
+     - 0.477
+     - 0.477
+     - 0.477
+     - 0.477
+   * - lanes, write-register branch (part of the rows above)
+     - 0.993
+     - 0.986
+     - 0.011
+     - 0.010
+
+The write-register gate took that branch from 0.99 mW to 0.01 mW, and the
+threshold-voltage stage took the lanes' SLVT leakage at the slow corner
+from 2.62 mW muted to 0.02 mW. What is left muted is mostly the clock
+trees that stay running (lanes 1.31 mW, top 0.92 mW) and the leakage of
+the idle term-write branch (0.48 mW).
+
+Clock network
+-------------
+
+The lane and top clock-change reports found no clock cell changed after
+the tree stage, apart from the two memory clock trims on the top
+(``clock_balance_sram0_67`` and ``clock_balance_sram7_80``, LVT to RVT).
+The trimcheck step found nothing to change, and with a schedule 30 ps off
+it would have swapped 22 buffers (``make top-trimcheck-bad``). The
+threshold-voltage stage swapped 2,662 lane cells (SLVT 2,324 to 34) and
+kept setup and hold unchanged at every corner in both modes, and its
+verification failed on the bad swap list with 187 misses down to
+-115.2 ps (``make lane-vt-bad``).
+
+Flat skew read 61.6 ps, 1.6 ps over the 1.2 target of 60 ps. The routed
+lane clock pins stood from 255.1 to 280.0 ps, because the clock stage
+balances the lane branches in whole stages of about 30 ps, and the lane's
+own flops span 36.5 ps behind the pin. Commit 2e85c21 adds a lane clock
+trim to the timing ECO. On this build's routed top it set the pins from
+258.1 to 267.3 ps with 16 flavour swaps, and the memory trim then swapped
+5 memory branch buffers. The flow's report reads 45.7 ps of skew (61.3 ps
+before), the trimcheck step finds nothing to change, no hold swap was
+needed at any corner, and the top's clock-change report lists the 21
+swaps as made by the two trims. Sign-off and the own checks have not yet
+run on that top.
+
+What failed or was not checked
+------------------------------
+
+- The top's ``power_mw`` goal (62.0 mW) is missed at 63.91 mW.
+- Flat skew is over the 1.2 target on this build. The lane clock trim is
+  judged only by the flow's estimate.
+- The lane's setup (+26.1 ps) and the top's margin over flops, memories
+  and lane pins (+40.5 ps) lost more than 5 ps against 1.1. The causes
+  are given above, except for the 7.9 ps on ``smp_valid``.
+- The top's floorplan check for channels and the hand-off were not run
+  on this build.
+
+Pictures of the routed lane (``runs/dpc_lane-1.2-dev.png``) and top
+(``runs/vidalia_dpc-1.2-dev-final.png``) are from this build, made by
+``make lane-picture`` and ``make top-picture``.

@@ -40,27 +40,39 @@ the development build judged (`runs/vidalia_dpc-eco1-dev.rst`). Every
 figure below comes from the 1.1 run. What 1.1 closes and leaves open is
 listed in doc/releases.rst.
 
-Release 1.1 adds the `ERROR` register, a sticky record of the cause of
+Release 1.1 added the `ERROR` register, a sticky record of the cause of
 every SLVERR (doc/interface.rst, Error register), as an ECO on the 1.0
-layout (doc/eco.rst): the 1.0 RTL, flow and databases stay as they are,
-the change is the patch `eco/error_register.patch`, and `make eco-final`
-places and routes it on the routed 1.0 top. Its hand-off gives lane
-timing views with supply pins. Release 1.0 (commit dac716d) stays
-reproducible from the same checkout: `make signoff` rebuilds it on the
-way, and `make handoff HANDOFF_RELEASE=1.0` hands it off.
+layout (doc/eco.rst). Releases 1.0 and 1.1 are rebuilt from their own
+commits (Running, below).
+
+**Release 1.2, in development.** The head of `main` builds release 1.2:
+the same function, ports, clocks, outline, pin plan, fences, memories and
+power grid, rebuilt from the RTL with the `ERROR` register in it, a clock
+gate on the lane's write-register branch, a threshold-voltage stage on
+the routed lane, and clock stages that freeze the clock network once the
+tree is built. Its targets are listed in doc/releases.rst (Release 1.2).
+On the first development build (`runs/vidalia_dpc-1.2-dev.rst`) the lane
+passes sign-off and the top passes every check but its `power_mw` goal
+(63.91 mW against 62.0), every own check passes, muted power is 6.83% of
+full load and SLVT 1.40% of cells, and flat skew is 61.6 ps against the
+1.2 target of 60 ps. The lane clock trim of the head brings the skew to
+45.7 ps in the flow's estimate; sign-off has not yet run on it.
 
 Sign-off's drc checks a sample of windows. In the 1.1 run it checked 227
 of the die's 1,134 windows, 51 of the middle fence's 136 and 14 of the 28
-that hold the new cells (`make eco-drc-windows`). The rest of the ECO's
+that held the ECO's new cells. The rest of the ECO's
 area is covered at the metal layers by the router's rule check, which
 sign-off's routing runs over the whole die, and at the cells' base layers
 by lvs.
 
-The RTL was frozen at commit 3c12ff5 and changed once since, at commit
-a52b725, for the reason that its message names: the muted-power analysis
-(Muted power: where it goes) found 40% of muted power in the lane's
-ungated term-write branch. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 3c12ff5 and changed three times since, each
+for the reason that its message names: at commit a52b725, because the
+muted-power analysis (Muted power: where it goes) found 40% of muted
+power in the lane's ungated term-write branch; at commit b5a478b, which
+puts release 1.1's `ERROR` register into the RTL; and at commit 8fdd884,
+which gates the lane's write-register branch for the same analysis. A
+later RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 ## Known weaknesses
 
@@ -82,9 +94,11 @@ report, a review or a failing test, named in its commit message.
   detailed routing. The timing ECO mended all three. The flow now reads
   the constraints on the global-route estimate, repairs shift-mode hold in
   a session of its own, and buffers the scan input nets by design
-  (doc/top_floorplan.rst). The clock stage still measures its port budgets
-  once, on the placement estimate before its repair, because OpenSTA
-  cannot replace a budget given against a reference pin in one session.
+  (doc/top_floorplan.rst). Up to release 1.1 the clock stage measured its
+  port budgets once, before its repair, because OpenSTA cannot replace a
+  budget given against a reference pin in one session. From 1.2 the
+  clock stage repairs in two sessions at each level, and the second reads
+  the budgets on the repaired database.
 - The shift-mode sessions of the flow and the ECO, and the own checks in
   shift mode, read the kit's sequential cells from a run-time copy in
   `build/` without the clock gate's condition `(ENA) + (!ENA * SE)`,
@@ -125,13 +139,20 @@ report, a review or a failing test, named in its commit message.
   targets table quotes. Paths from a latch to a flop's scan input still
   carry the borrowed time into that figure; they kept over 300 ps in the
   release run of commit d30de88.
-- The clock stage's setup repair may swap the flavour of cells on the
-  `clk_core` trunk. In the release run of commit d7a5197 it took the root
-  mux, the driver and the output bank's gate chain from LVT to SLVT, which
-  brought the output bank's registers about 40 ps earlier than the
-  balance intended, and flat skew rose from 57.6 to 89.1 ps (limit
-  100 ps). Keeping repair off the clock network was not tried, because it
-  changes the top after the tree and needs another release run.
+- Up to release 1.1 the clock stage's setup repair could swap the flavour
+  of cells on the `clk_core` trunk, and in the release run of commit
+  d7a5197 it took the root mux, the driver and the output bank's gate
+  chain to SLVT (flat skew 89.1 ps). From 1.2 both levels freeze the clock
+  network once the tree is built: clock buffers, inverters and the root
+  muxes are dont-touch and firmly placed, and clock gates, which repair
+  must still reach through their enable and test pins, keep their master
+  because every gate master is barred in the later sessions.
+  `global_connect` passes over dont-touch cells, so the final stage
+  releases them before it ties the supplies. `make lane-clock-changes`
+  and `make top-clock-changes` list every clock cell whose master, place
+  or clock net changed after the tree stage. They judge the cells' clock
+  pins and outputs only, so a buffer that repair puts on a gate's enable
+  net does not count.
 - The hand-off constraints give each port delay as a number against the
   clock at the port, and a number equals the port registers' latency at
   one corner only, so there is one file for each mode and corner (six in
@@ -145,24 +166,26 @@ report, a review or a failing test, named in its commit message.
   brings its straps out as ports and `write_timing_model` makes a plain
   pin of every port. From release 1.1 the hand-off rewrites its copy with
   `pg_pin` supplies (`make handoff-lane-views`); the flow keeps the
-  written views, so that the 1.0 top rebuilds unchanged. Both timing
-  views still give the lane's `area` as the sum of its cell areas
-  (2,566.9 um2), not its outline (4,665.7 um2), and the top's views do the
-  same.
-- The 1.1 ECO leaves the 1.0 timing ECO's memory clock trim out, because
-  the trim is not idempotent: run again on the released top it swaps two
-  more memory branch buffers, although the ECO touches no `clk_core`
-  branch. The ECO synthesis restructures `dpc_prefix`, whose RTL is
-  unchanged; z3 proves it equal and the layout keeps the 1.0 cells. The
-  netlist difference needs z3.
-- The ECO's route holds every untouched net with its wire and routes
-  again the held nets that its checks find in a clash: 12 in the release
-  run of 1.1 as on the development build, for 345 nets routed again
-  against the goal of 350.
-  The count follows from those checks, so the margin is thin. The drc
-  deck did not check the window of the three router markers on
-  `u_axi_slave/eco1_net_102`, markers of the form that the 1.0 top also
-  has and that sign-off's routing check does not report.
+  written views. From 1.2 every timing view gives its level's outline as
+  the cell's `area`, where `write_timing_model` gives the sum of the cell
+  areas.
+- Up to release 1.1 the memory clock trim was not idempotent: run again
+  on the released top it swapped two more memory branch buffers, so the
+  1.1 ECO left it out. From 1.2 it trims only a branch more than 8 ps
+  off its offset, to within 3 ps, and the timing ECO's `trimcheck` step
+  runs it again on its result and fails on any swap. The check reads the
+  same parasitics as the trim, so a trim that a later extraction would
+  judge differently is not caught by it. The own check `skew-schedule`
+  judges the routed offsets.
+- The threshold-voltage stage of the lane (`flow/dpc_lane/vt_recover.tcl`)
+  leaves every cell on a path from a lane port at its flavour, because
+  the port budgets are estimates of the top's paths (flat timing read the
+  lane's input paths up to 71 ps worse than the lane alone in release
+  1.1). The top has no such stage, and its timing ECO swaps cells only to
+  mend hold.
+- The lane's outline is held at release 1.0's 173 rows of 1,728 sites, so
+  the starting utilization follows the synthesized area (52.03% in 1.2)
+  instead of setting the outline.
 - Mutants of the reset terms of clock-gate enables survive the bench
   (doc/verification.rst): three in the mutants probe of commit b5409f9,
   two in the release run, whose mutants check set the third aside by its
@@ -179,11 +202,13 @@ report, a review or a failing test, named in its commit message.
   no verdict within the check's 20 s CPU limit, and it counted as a
   survivor: 27 of 30 against the bar of 26 (doc/verification.rst gives
   why no output shows it). Why the check takes its rule in some runs and
-  not in others was not found.
+  not in others was not found. On the 1.2 RTL the default draw caught 28
+  of 30 in `make ci-function` and set mutant 10 aside by the rule again.
 
 ## Targets and results
 
-Every figure comes from the release run of commit 04c7a6b (release 1.1,
+The table gives the last release. Every figure comes from the release
+run of commit 04c7a6b (release 1.1,
 `runs/vidalia_dpc-release-1.1.rst`): sign-off at each level, the own
 checks on the ECO top, `make handoff`, and the flow's own reports in that
 run's build, which equal release 1.0's. Sign-off and own-check figures are
