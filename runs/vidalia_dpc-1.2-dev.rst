@@ -240,8 +240,9 @@ What failed or was not checked
 - The lane's setup (+26.1 ps) and the top's margin over flops, memories
   and lane pins (+40.5 ps) lost more than 5 ps against 1.1. The causes
   are given above, except for the 7.9 ps on ``smp_valid``.
-- The top's floorplan check for channels and the hand-off were not run
-  on this build.
+- The hand-off was not run on this build. The top's floorplan check
+  (``scripts/check_floorplan_top.tcl`` on the placed top) passed, with a
+  channel of 10.51 um between each pair of lanes.
 
 Pictures of the routed lane (``runs/dpc_lane-1.2-dev.png``) and top
 (``runs/vidalia_dpc-1.2-dev-final.png``) are from this build, made by
