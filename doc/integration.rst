@@ -177,7 +177,8 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_cfg`` must come from one PLL with their rising edges
-aligned at the block's pins, within the 27 ps setup uncertainty. The block
+aligned at the block's pins within 8 ps, the hold uncertainty with which the
+paths between them are signed off. The block
 times every path between them in one ``clk_core`` period and has no
 synchronizer on them. ``clk_scan`` is used only in scan shift, with
 ``scan_mode`` at 1.
@@ -265,7 +266,8 @@ low for at least 8 ``clk_core`` cycles and ``cfg_rst_n`` for at least 4
 ``clk_cfg`` cycles. After a core reset the block comes up muted and with
 every term at 0, and software must write the terms again before clearing
 ``CTRL.MUTE``. Table memories keep their contents through either reset,
-but after power-up they hold random data and must be written.
+apart from a row that a write interrupted by the reset targets, which must
+be written again. After power-up they hold random data and must be written.
 
 Bring-up
 --------

@@ -235,7 +235,9 @@ bits read as 0 and ignore writes.
      - RO
      - 0x0000_0001
      - bit 0 ``MUTED`` (drained and stopped), bit 1 ``BUSY`` (a term or
-       table write is waiting or in progress)
+       table write is waiting or in progress: 1 for a read accepted after
+       the edge that accepts the write, up to and including the edge that
+       raises its ``axi_bvalid``)
    * - 0x08
      - ``INFO``
      - RO
@@ -285,7 +287,7 @@ bits read as 0 and ignore writes.
 Group *g* of a table row is in bits 8g+7:8g. Term ``INDEX`` 0 is the rise
 term (the switching term with ``TERMS`` = 1), 1 the fall term and 2 the
 static term. Reading ``TERM`` or ``TABLE`` returns the fields of the last
-accepted write.
+write to it that was not refused, including one that a core reset ended.
 
 Terms and table rows cannot be read back. You check them through the
 outputs.
@@ -307,12 +309,13 @@ is high for one cycle, so a new transfer is accepted at the earliest two
 cycles after the previous response was taken.
 
 ``axi_bvalid`` rises only once the write has taken effect. For ``CTRL``,
-the ``STAGE`` registers, ``ERROR`` and every SLVERR that is
-the cycle after acceptance. A ``TERM`` or ``TABLE`` write first waits for
-``STATUS.MUTED``, and is answered once the term flops or the table row hold
-the new value, two ``clk_cfg`` cycles after acceptance when the block is
-already drained. A following write, to ``CTRL`` for example, therefore
-cannot overtake it. ``axi_rvalid`` rises in the cycle after acceptance,
+the ``STAGE`` registers, ``ERROR`` and every refusal, ``axi_bvalid`` rises
+at the accepting edge. A ``TERM`` or ``TABLE`` write first waits for
+``STATUS.MUTED`` and is answered once the term flops or the table row hold
+the new value: ``axi_bvalid`` rises at the second ``clk_cfg`` edge after
+the later of the accepting edge and the first edge at which
+``STATUS.MUTED`` reads 1 (*E* + 10 of a mute). A following write, to
+``CTRL`` for example, therefore cannot overtake it. ``axi_rvalid`` rises in the cycle after acceptance,
 with the data sampled at the accepting edge.
 
 Responses and collisions
@@ -504,14 +507,17 @@ synchronously.
        from the first ``clk_core`` edge of the reset on. The configuration
        side sets ``CTRL.MUTE`` to 1, ends an outstanding write with
        SLVERR, and accepts no AXI transfer until the core domain is out of
-       reset. Table contents are kept. ``ERROR`` keeps its value, and
-       ``ERROR.CORE`` is set if a write was ended.
+       reset. Table contents are kept, apart from the row of a write that
+       the reset ends. ``ERROR`` keeps its value, and ``ERROR.CORE`` is set
+       if a write was ended. ``STATUS.MUTED`` reads 1 from the first access
+       after the reset until ``CTRL.MUTE`` is cleared.
    * - ``cfg_rst_n``
      - 4 ``clk_cfg`` cycles
      - Every AXI ready and valid output falls at once. The registers take
        their reset values, so ``CTRL.MUTE`` goes to 1 and the core drains
        and stops as for any mute, and ``ERROR`` goes to 0. Terms and
-       table contents are kept. No transfer is accepted while the reset
+       table contents are kept, apart from the target of a write that the
+       reset drops. No transfer is accepted while the reset
        is asserted. The synchronizer releases at the second ``clk_cfg`` edge after the pin
        rises at the earliest, and the readies are registered, so no
        transfer is accepted before the fourth ``clk_cfg`` edge after the

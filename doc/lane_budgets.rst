@@ -131,7 +131,7 @@ whose figure is less certain.
      - 300 ps in
      - 227 ps
    * - ``ram_addr``
-     - the memory's 50 ps setup with its 10% derate, its early clock and
+     - the memory's 50 ps setup, its early clock and
        up to 60 um with a buffer
      - 215 ps
      - 350 ps out
