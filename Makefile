@@ -13,7 +13,7 @@ SIGNOFF_RECORD ?=
 # Reports that make signoff runs beside the own checks, and after them
 # A report that reads what an own check writes goes in the second list.
 # Both are set here, ahead of the flows, so that a flow file can add its own.
-SIGNOFF_REPORTS := lane-picture top-picture lane-clock-changes top-clock-changes lane-vt-bad top-trimcheck-bad
+SIGNOFF_REPORTS := lane-picture top-picture lane-clock-changes top-clock-changes lane-vt-bad top-trimcheck-bad cell-mix-bad
 SIGNOFF_OWN_REPORTS := power-split
 
 -include flow/dpc_lane/lane.mk

@@ -118,7 +118,8 @@ Checks
        ``tests/cases/bad_skew_schedule``, whose copy of the top netlist
        renames ``u_sram7/u_ram``: 7 clock pins match (expected 8), FAIL
    * - ``cell-mix``, ``scripts/cell_mix.tcl``
-     - Hold-buffer area under 10% of cell area over all levels. SLVT at
+     - Hold-buffer area under 10% of cell area over all levels, counting
+       the buffers of every hold step (see the end of this page). SLVT at
        most 28% of cells in the lane, in the top and over all levels,
        counting the eight lane copies. Placed cells over all levels,
        reported against the 178,000 estimate.
@@ -205,6 +206,15 @@ checks. Each one fails the run when it fails.
      - by design: on release 1.1's routed top the trim would swap 21
        buffers against the wrong schedule, FAIL, and changed nothing
        against the right one.
+   * - ``cell-mix-bad``, ``scripts/cell_mix.tcl`` and
+       ``tests/cases/bad_hold_buffers``
+     - The cell-mix check on a copy of the routed top to which the case
+       adds placed, unconnected ``BUFx2`` buffers named ``hold_leafN`` and
+       ``shift_holdN`` until they alone carry 12% of the cell area over
+       all levels. The target passes only when the check fails on the
+       hold-buffer share and on nothing else, while the resizer's
+       ``holdN`` buffers alone stay under 10%.
+     - by design: see the run record for the figures
    * - ``power-split``, ``scripts/power_split.tcl``
      - The own check's muted and full-load standard-cell power split by
        level and kind (clock buffers, logic, flops and clock gates of the
@@ -395,8 +405,15 @@ The cell models for that run and for the scan shift are built from the
 kit's Liberty functions by ``scripts/cell_models.sh``, with the integrated
 clock gate written by hand because Yosys leaves it out.
 
-Hold buffers are the buffers that the resizer's hold repair names
-``holdN``. Fill, decap and tap cells are not counted as cells.
+Hold buffers are the instances that any hold step of the flow or the ECO
+inserts. Every such step names what it inserts with ``hold`` as one word of
+the name: the resizer's hold repair ``holdN`` at both levels, the top's
+leaf hold step in the clock stage ``hold_leafN`` and its shift-mode hold
+step ``shift_holdN``. The check therefore counts an instance whose name,
+without its trailing number and split at underscores, holds the word
+``hold``, reports the area of each such name over all levels, and fails if
+one of them is not a buffer or delay cell. A new hold step keeps to that
+naming. Fill, decap and tap cells are not counted as cells.
 
 The scan shift runs in Icarus Verilog, so an unknown value that reaches
 ``scan_out`` after the chain is flushed fails the chain.

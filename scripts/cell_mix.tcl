@@ -27,10 +27,24 @@ proc abandon {reason} {
     exit 1
 }
 
+# The hold step that inserted an instance, or "" for none
+# Every hold step of the flow and the ECO names what it inserts with hold as
+# one word of the name: the resizer's hold repair holdN, the top's leaf hold
+# step hold_leafN and its shift-mode hold step shift_holdN. The step is the
+# name's last part without its number, split at underscores.
+proc hold_step {inst_name} {
+    set step [regsub {\d+$} [lindex [split $inst_name /] end] ""]
+    if {"hold" in [split $step _]} {
+        return $step
+    }
+    return ""
+}
+
 # Count one level
 # Fill, decap, taps and macros are left out, as in the placed-cell count of
-# sign-off. Hold buffers are the buffers that repair_timing -hold names
-# holdN, and the flavour is the last part of the master name.
+# sign-off. Hold buffers are the instances that hold_step names, which must
+# all be buffers or delay cells, and the flavour is the last part of the
+# master name.
 proc survey {db_file} {
     if {![file readable $db_file]} {
         abandon "database $db_file is missing"
@@ -42,7 +56,7 @@ proc survey {db_file} {
     set block [[$db getChip] getBlock]
     set dbu [$block getDbUnitsPerMicron]
     set counts [dict create cells 0 area 0.0 hold_cells 0 hold_area 0.0 lanes 0 unplaced 0 \
-        LVT 0 RVT 0 SLVT 0]
+        LVT 0 RVT 0 SLVT 0 steps {} step_cells {}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -57,9 +71,15 @@ proc survey {db_file} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         dict incr counts cells
         dict set counts area [expr {[dict get $counts area] + $area}]
-        if {[regexp {^hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} $name]} {
+        set step [hold_step [$inst getName]]
+        if {$step ne ""} {
+            if {![regexp {^(BUF|HB)} $name]} {
+                abandon "[$inst getName] in $db_file is named by a hold step but is $name, not a buffer or delay cell"
+            }
             dict incr counts hold_cells
             dict set counts hold_area [expr {[dict get $counts hold_area] + $area}]
+            dict set counts steps $step [expr {[dict exists $counts steps $step] ? [dict get $counts steps $step] + $area : $area}]
+            dict set counts step_cells $step [expr {[dict exists $counts step_cells $step] ? [dict get $counts step_cells $step] + 1 : 1}]
         }
         if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> suffix]} {
             abandon "$name in $db_file has no known threshold flavour"
@@ -102,6 +122,21 @@ foreach key {cells area hold_cells hold_area LVT RVT SLVT unplaced} {
 report_level lane $lane
 report_level top $top
 report_level all $all
+
+# Report the hold buffers of each hold step, over all levels
+set step_area [dict create]
+set step_cells [dict create]
+foreach counts [list $top $lane] copies [list 1 $lane_copies] {
+    dict for {step area} [dict get $counts steps] {
+        dict set step_area $step [expr {([dict exists $step_area $step] ? [dict get $step_area $step] : 0.0) + $copies * $area}]
+        set cells [dict get $counts step_cells $step]
+        dict set step_cells $step [expr {([dict exists $step_cells $step] ? [dict get $step_cells $step] : 0) + $copies * $cells}]
+    }
+}
+foreach step [lsort [dict keys $step_area]] {
+    puts [format "%s: hold step %-12s %6d cells %8.1f um2 %5.2f%% of cell area over all levels" $check $step \
+        [dict get $step_cells $step] [dict get $step_area $step] [percent [dict get $step_area $step] [dict get $all area]]]
+}
 
 # Judge placement
 judge placed [expr {[dict get $all unplaced] == 0}] "[dict get $all unplaced] cells are not placed"

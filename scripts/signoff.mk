@@ -63,6 +63,28 @@ skew-schedule:
 cell-mix:
 	@$(call own_run,cell_mix,LANE_DB=$(OWN_LANE_DB) TOP_DB=$(OWN_TOP_DB) $(OWN_OPENROAD) scripts/cell_mix.tcl)
 
+# The cell-mix check on a top whose flow hold steps alone break the limit
+# A report outside own-checks. It passes only when the check fails on the
+# hold-buffer share alone while the resizer's holdN buffers stay under it.
+OWN_BAD_HOLD = $(OWN_DIR)/bad_hold_buffers
+.PHONY: cell-mix-bad
+cell-mix-bad:
+	@mkdir -p $(OWN_BAD_HOLD) $(OWN_LOGS)
+	@BAD_SOURCE_DB=$(OWN_TOP_DB) BAD_LANE_DB=$(OWN_LANE_DB) BAD_DB=$(OWN_BAD_HOLD)/top.odb \
+		$(OWN_OPENROAD) tests/cases/bad_hold_buffers/add_hold_buffers.tcl > $(OWN_LOGS)/cell_mix_bad_input.log 2>&1 || \
+		{ echo "cell_mix_bad: FAIL the bad top could not be made (see $(OWN_LOGS)/cell_mix_bad_input.log)"; exit 1; }
+	@grep '^add_hold_buffers:' $(OWN_LOGS)/cell_mix_bad_input.log
+	@! $(call own_run,cell_mix_bad,LANE_DB=$(OWN_LANE_DB) TOP_DB=$(OWN_BAD_HOLD)/top.odb $(OWN_OPENROAD) scripts/cell_mix.tcl) || \
+		{ echo "cell_mix_bad: FAIL the check passed the bad top"; exit 1; }
+	@log=$(OWN_LOGS)/cell_mix_bad.log; \
+	fails=$$(grep -E '^cell_mix: FAIL ' $$log | grep -v -E '^cell_mix: FAIL hold_area ' | grep -c -v SUMMARY); \
+	resizer=$$(awk '$$2 == "hold" && $$3 == "step" && $$4 == "hold" {print $$9}' $$log | tr -d '%'); \
+	grep -q '^cell_mix: FAIL hold_area ' $$log || { echo "cell_mix_bad: FAIL the check did not fail on hold_area"; exit 1; }; \
+	[ "$$fails" = 0 ] || { echo "cell_mix_bad: FAIL the check also failed on something else"; exit 1; }; \
+	[ -n "$$resizer" ] && awk -v s="$$resizer" 'BEGIN { exit !(s < 10.0) }' || \
+		{ echo "cell_mix_bad: FAIL the resizer's holdN buffers alone are not under 10% ($$resizer)"; exit 1; }; \
+	echo "cell_mix_bad: PASS the check failed on hold_area, with the resizer's holdN buffers at $$resizer% of cell area"
+
 # Muted against full-load power from the workload on the final netlists
 muted-power:
 	@$(call own_run,workload_saif,TOP_NETLIST=$(OWN_TOP_NETLIST) LANE_NETLIST=$(OWN_LANE_NETLIST) \
