@@ -214,7 +214,10 @@ checks. Each one fails the run when it fails.
        all levels. The target passes only when the check fails on the
        hold-buffer share and on nothing else, while the resizer's
        ``holdN`` buffers alone stay under 10%.
-     - by design: see the run record for the figures
+     - by design: on the 1.2 development build's top the check read
+       14.72%, with the resizer's ``holdN`` buffers at 2.52%, FAIL; a
+       rule that counts only names ``holdN`` passed the same copy at
+       2.51%
    * - ``power-split``, ``scripts/power_split.tcl``
      - The own check's muted and full-load standard-cell power split by
        level and kind (clock buffers, logic, flops and clock gates of the
@@ -409,9 +412,10 @@ Hold buffers are the instances that any hold step of the flow or the ECO
 inserts. Every such step names what it inserts with ``hold`` as one word of
 the name: the resizer's hold repair ``holdN`` at both levels, the top's
 leaf hold step in the clock stage ``hold_leafN`` and its shift-mode hold
-step ``shift_holdN``. The check therefore counts an instance whose name,
-without its trailing number and split at underscores, holds the word
-``hold``, reports the area of each such name over all levels, and fails if
+step ``shift_holdN``. Inside a kept module the resizer's names carry the
+module's prefix, such as ``u_axi_slave/holdN``. The check therefore counts
+an instance whose name's last part, without its trailing number and split
+at underscores, holds the word ``hold``, reports the area of each such name over all levels, and fails if
 one of them is not a buffer or delay cell. A new hold step keeps to that
 naming. Fill, decap and tap cells are not counted as cells.
 

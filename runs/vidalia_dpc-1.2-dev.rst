@@ -115,8 +115,9 @@ Every own check passed on this build (``make own-checks``).
      - 17.77%
      - 1.40% (lane 0.24%, top 14.23%)
    * - Hold buffers, share of cell area
-     - 2.33%
-     - 2.85%
+     - 2.33%, ``holdN`` names only
+     - 2.85%, ``holdN`` names only; 3.09% counting every hold step
+       (below)
    * - Static IR drop, lane and top added
      - VDD 1.064%, VSS 0.988%
      - VDD 1.077%, VSS 1.026%
@@ -230,6 +231,63 @@ before), the trimcheck step finds nothing to change, no hold swap was
 needed at any corner, and the top's clock-change report lists the 21
 swaps as made by the two trims. Sign-off and the own checks have not yet
 run on that top.
+
+Hold buffers of every hold step
+-------------------------------
+
+Until commit 189b371 the cell-mix check counted a hold buffer only when
+its whole name was ``holdN``, so it left out the top's leaf hold step
+(``hold_leafN``), its shift-mode hold step (``shift_holdN``) and the
+resizer's hold buffers inside the AXI slave's module, whose names carry
+the module's prefix (``u_axi_slave/holdN``). The check now counts every
+instance whose last name part, without its number, holds the word
+``hold`` (Own sign-off checks, end of the page).
+
+The build folder of the first development build was gone at the start of
+the next session, so both levels were built again with ``make signoff``
+from commit 8d0e077, whose flow is commit 2e85c21's with the lane
+clock trim, on 2026-12-27 and 28 (the lane from 23:47 UTC, the top's
+final stage at 02:50), at the same thread counts. The lane came out with
+the sign-off figures of the first build to the last digit (setup
++26.1 ps, hold +4.7 ps, power 0.9663 mW). On that build's two final
+databases (``make cell-mix``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Hold step, name
+     - Cells over all levels
+     - Area
+     - Share of cell area
+   * - Resizer's hold repair, ``holdN`` (lane 1,071 a copy, top 767)
+     - 8,623
+     - 628.6 um2
+     - 2.86%
+   * - Top's leaf hold step, ``hold_leafN``
+     - 658
+     - 48.0 um2
+     - 0.22%
+   * - Top's shift-mode hold step, ``shift_holdN``
+     - 54
+     - 3.9 um2
+     - 0.02%
+   * - Every hold step
+     - 9,335
+     - 680.5 um2
+     - 3.09% of 21,995.3 um2, PASS (under 10%)
+
+The former rule read 2.85% (8,613 buffers) on the same databases: it
+missed the 658 leaf and 54 shift-mode buffers and 10 of the resizer's
+buffers under ``u_axi_slave``. The top's flow log gives the same counts
+for the two named steps (``hold_at_leaves`` 169, 384 and 105 buffers,
+``shift_hold`` 54). The share stays under the 10% limit.
+
+``make cell-mix-bad`` added 41,144 unconnected ``hold_leafN`` and
+``shift_holdN`` buffers to a copy of that top, 12% of the cell area over
+all levels. The check failed on the hold-buffer share alone, 14.72%,
+with the resizer's ``holdN`` buffers at 2.52%, and the target passed.
+The former rule passed the same copy at 2.51%.
 
 What failed or was not checked
 ------------------------------

@@ -236,7 +236,7 @@ target with release 1.0.
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 95.2 to 103.5 ps early, flat, each pin in the skew schedule |
 | Clock latency at the port registers (SS / FF, mean) | reported | samples 473.1 / 294.3 ps, DAC outputs 443.9 / 284.3 ps, AXI inputs 521.5 / 301.9 ps, AXI outputs 521.4 / 301.3 ps (doc/integration.rst) |
 | Hand-off constraints against sign-off's | equal within 1 ps | within 0.001 ps at every port, mode and corner |
-| Hold buffers | < 10% of cell area | 2.33% over all levels |
+| Hold buffers | < 10% of cell area | 2.33% over all levels, counting only buffers named `holdN`; the rule now counts every hold step's buffers (Own sign-off checks), which reads 3.09% on the 1.2 development build against 2.85% by the former rule (run record of that build, Hold buffers of every hold step) |
 | SLVT share | <= 28% of cells | lane 18.08%; top 14.36%; all 17.77% |
 | Muted standard-cell power | <= 15% of full load | 11.35% (7.3122 of 64.4188 mW) |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.064%, VSS 0.988% (lane and top added) |
