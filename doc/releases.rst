@@ -248,32 +248,29 @@ in a session of its own on the repaired database.
 State before the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first development build (``runs/vidalia_dpc-1.2-dev.rst``) meets the
-muted-power target (6.83%), the own check's full-load figure (58.09 mW),
-the SLVT target (1.40% over all levels), the insertion delay (539.6 ps),
-the memory offsets (93.3 to 103.0 ps early, trimmed by an idempotent
-trim) and the clock-change report, and every margin stays at least 0. Two
-targets are missed on it:
+The head's layout flow, that of commit 8d0e077 with the lane clock trim,
+was built by ``make signoff`` (``runs/vidalia_dpc-1.2-dev.rst``, section
+Rebuild with the lane clock trim). On that build every own check passes,
+and it meets the muted-power target (6.90%), the own check's full-load
+figure (58.13 mW), the SLVT target (1.42% over all levels), the flat
+``clk_core`` skew (46.0 ps), the insertion delay (530.3 ps), the memory
+offsets (97.3 to 105.9 ps early, trimmed by an idempotent trim) and the
+clock-change report, and every margin stays at least 0. One target is
+missed on it:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
 
    * - Target
-     - Best figure
+     - Figure of the head's build
      - What limits it, and the next attempt
    * - Sign-off ``power_mw`` at most 62.0 mW
-     - 63.91 mW
+     - 63.94 mW
      - Sign-off reads power at the typical corner, where the
        threshold-voltage stage saves little, and the memories take
        53.39 mW of the total, so the standard cells must come down from
-       10.53 to 8.61 mW. Half of a lane's clock-buffer power (0.134 of
+       10.56 to 8.61 mW. Half of a lane's clock-buffer power (0.134 of
        0.266 mW) is in 17 BUFx12f delay buffers that balance the datapath
        gate against the term gates. Smaller delay cells at the lane's tree
        stage are the next attempt.
-   * - Flat ``clk_core`` skew at most 60 ps
-     - 61.6 ps
-     - The lane clock pins stood 24.9 ps apart after routing. The lane
-       clock trim of commit 2e85c21 gives 45.7 ps in the flow's estimate
-       on the same routed top. Sign-off and the own checks are still to
-       run on it.

@@ -1,9 +1,14 @@
-Vidalia-DPC release 1.2, first development build
-================================================
+Vidalia-DPC release 1.2, development builds
+===========================================
 
-This build is the first one of release 1.2 from the RTL, with the
-``ERROR`` register in the RTL, the gated write-register branch, the lane's
-threshold-voltage stage and the clock stages that freeze the clock network.
+This record holds two builds of release 1.2. The first development build
+is described first; the rebuild of the head's layout flow, with the lane
+clock trim, follows in section Rebuild with the lane clock trim.
+
+The first development build is the first one of release 1.2 from the
+RTL, with the ``ERROR`` register in the RTL, the gated write-register
+branch, the lane's threshold-voltage stage and the clock stages that
+freeze the clock network.
 It ran on 2026-12-27 in the development build folder, from the flow of
 commit c027cd2 (the lane from 11:25, the top's placement from 13:02 and
 its sign-off at 14:44 UTC). The lane ran with 8 threads, the top with 4,
@@ -96,7 +101,8 @@ Every own check passed on this build (``make own-checks``).
    * - Top setup over flops, memories and lane pins, func
      - +53.8 ps
      - +40.5 ps
-   * - Lane setup over flops, func
+   * - Lane setup, func, sign-off's worst endpoint (a term clock gate's
+       enable)
      - +35.5 ps
      - +26.1 ps
    * - Insertion delay
@@ -229,8 +235,166 @@ trim to the timing ECO. On this build's routed top it set the pins from
 5 memory branch buffers. The flow's report reads 45.7 ps of skew (61.3 ps
 before), the trimcheck step finds nothing to change, no hold swap was
 needed at any corner, and the top's clock-change report lists the 21
-swaps as made by the two trims. Sign-off and the own checks have not yet
-run on that top.
+swaps as made by the two trims. That top was not signed off; the rebuild
+below was.
+
+Rebuild with the lane clock trim
+--------------------------------
+
+The build folder of the first development build was gone at the start of
+the next session, so both levels were built again with ``make signoff``
+from commit 8d0e077, whose flow is commit 2e85c21's with the lane clock
+trim, on 2026-12-27 and 28 (the lane from 23:47 UTC, the top's final
+stage at 02:50, the top's sign-off until 03:59 and the own checks until
+05:10), at the same thread counts. The later commits of the head change
+only documents, the cell-mix check and its bad-input target, so this is
+the build of the head's layout flow. Sign-off ran without ``--record``,
+so ``record`` compared each level with the figures committed in
+``runs/signoff.csv``.
+
+The lane came out with the sign-off figures of the first build to the
+last digit. The top's timing ECO trimmed the lane clock pins from 255.1
+to 280.1 ps to 258.1 to 267.3 ps with 16 flavour swaps and the memory
+branches with 5 (the flow's log, ``5_eco_clock_func_SS.log``); the
+trimcheck step copied its database unchanged.
+
+Sign-off verdicts, from the two runs' summaries:
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail power_mw: 0.96633, recorded as 1.1423 (within 0.0228)
+   SIGNOFF FAIL dpc_lane (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dpc_lane: build/signoff/dpc_lane/report.json says FAIL
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail power_mw: 63.944 (at most 62)
+   FAIL  record       20 of 21 items passed, 0 s
+           fail power_mw: 63.944, recorded as 65.326 (within 1.31)
+   SIGNOFF FAIL vidalia_dpc (not signed off): 28 passed; failed: levels, goals, record; not applicable: frozen, antenna, faults
+
+The lane fails only ``record``, on the power that 1.2 lowers on purpose.
+The top fails ``levels`` because it reads the lane's verdict, ``goals`` on
+``power_mw`` and ``record`` on the same figure. Every other check passed
+at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - First development build
+     - Rebuild with the lane clock trim
+   * - Lane verdict
+     - PASS, 27 checks (``record`` writing)
+     - FAIL on ``record`` alone; 27 checks passed
+   * - Top verdict
+     - FAIL on ``goals`` alone; 29 checks passed
+     - FAIL on ``levels``, ``goals`` and ``record``; 28 checks passed
+   * - Lane setup / hold, func
+     - +26.1 / +4.7 ps
+     - +26.1 / +4.7 ps
+   * - Lane power (TT, workload)
+     - 0.966 mW, leakage 0.017 mW
+     - 0.966 mW, leakage 0.017 mW
+   * - Top setup, func, SS
+     - 0 ps at a borrowing scan lockup latch
+     - 0 ps at a borrowing scan lockup latch
+   * - Top hold, FF
+     - +2.7 ps
+     - +2.7 ps
+   * - Top ``power_mw``
+     - 63.91 mW
+     - 63.94 mW
+   * - Lane and top IR drop
+     - 0.162% and 0.953%
+     - 0.162% and 0.956%
+
+Of the 63.94 mW, the memories take 53.39 mW, the eight lanes 7.73 mW and
+the top's own cells 2.83 mW, against 2.80 mW on the first build.
+
+Every own check passed (``make own-checks``), and so did ``make
+power-split``. Lines from their logs:
+
+.. code-block:: text
+
+   clock_insertion: PASS insertion 530.3 ps (at most 600) at u_axi_slave/stage_data[118]$_SDFFE_PN0P_/CLK
+   clock_insertion: PASS skew/clk_core 46.0 ps (at most 100) over 24307 flops, 480.5 ps at u_lane4/u_term_bank.cell_terms[47].term_flops[0].value[5]$_DFF_P_/CLK to 526.5 ps at u_lane7/u_input.ram_addr[1]$_DFF_P_/CLK
+   flat_timing: PASS hold/func/fast WNS 2.7 ps, TNS 0.0 ps
+   flat_timing: PASS hold/shift/fast WNS 2.7 ps, TNS 0.0 ps
+   setup_margins: PASS setup/flat/func/slow WNS over flops and memories 20.8 ps
+   setup_margins: PASS setup/top/func/slow WNS over flops and memories 46.3 ps
+   setup_margins: PASS setup/lane/func/slow WNS over flops and memories 35.6 ps
+   muted_power: standard-cell power at slow, full load 58.1340 mW, muted 4.0134 mW
+   muted_power: PASS ratio muted 6.90% of full load (at most 15%)
+   cell_mix: PASS hold_area 3.09% of cell area (under 10%), 9335 buffers over all levels
+   cell_mix: PASS slvt/all 1.42% of 125782 cells (at most 28%)
+   ir_total: PASS drop/VDD 1.079 % (at most 3), lane 0.124 + top 0.956, 7.56 mV
+   ir_total: PASS drop/VSS 1.026 % (at most 3), lane 0.162 + top 0.864, 7.18 mV
+   clock_network_diff: SUMMARY PASS, 0 unexplained changes, 21 made by named steps, 0 allowances not seen, 264 clock-network cells
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - First development build
+     - Rebuild with the lane clock trim
+   * - Flat hold, both modes, FF
+     - +2.7 ps
+     - +2.7 ps
+   * - Flat setup over flops and memories, func / shift
+     - +17.9 / +779.0 ps
+     - +20.8 / +779.0 ps
+   * - Top setup over flops, memories and lane pins, func
+     - +40.5 ps
+     - +46.3 ps (lane pins +49.2 ps)
+   * - Lane setup over flops, func
+     - not recorded
+     - +35.6 ps (the clock gate enable that the check leaves out,
+       +26.1 ps)
+   * - Insertion delay
+     - 539.6 ps
+     - 530.3 ps
+   * - Flat ``clk_core`` skew
+     - 61.6 ps
+     - 46.0 ps, within the 1.2 target of 60 ps
+   * - Memory clock offsets
+     - 93.3 to 103.0 ps early
+     - 97.3 to 105.9 ps early
+   * - Muted power, share of full load
+     - 6.83% (3.9704 of 58.0907 mW)
+     - 6.90% (4.0134 of 58.1340 mW)
+   * - SLVT share over all levels
+     - 1.40% (lane 0.24%, top 14.23%)
+     - 1.42% (lane 0.24%, top 14.41%)
+   * - Hold buffers, share of cell area
+     - 2.85%, ``holdN`` names only
+     - 3.09%, every hold step (below)
+   * - Static IR drop, lane and top added
+     - VDD 1.077%, VSS 1.026%
+     - VDD 1.079%, VSS 1.026%
+   * - Scan chains
+     - every chain shifts
+     - every chain shifts
+   * - Clock changes after the tree stage
+     - lane none; top 2 memory trims
+     - lane none; top 21, each made by the lane or the memory trim
+
+The top's SLVT share rose by the 19 swaps of the two trims that went to
+SLVT. The muted-power split differs from the first build's only in the
+top's clock buffers, full load 1.915 against 1.872 mW and muted 0.959
+against 0.915 mW; every other row is within 0.001 mW of it. ``make lane-vt-bad`` failed the threshold-voltage stage's
+verification on its bad swap list again (187 misses down to -115.2 ps)
+and ``make top-trimcheck-bad`` failed the trim check on a schedule 30 ps
+off (21 buffers would swap), as both must.
+
+Not run on the rebuild: sign-off with ``--record`` or ``--release``, the
+hand-off checks of ``make handoff`` (the views were written, not read
+back or compared), ``make eco-paths`` and the top's floorplan check. Its
+pictures were made, and the committed ones are still those of the first
+build.
 
 Hold buffers of every hold step
 -------------------------------
@@ -243,14 +407,7 @@ the module's prefix (``u_axi_slave/holdN``). The check now counts every
 instance whose last name part, without its number, holds the word
 ``hold`` (Own sign-off checks, end of the page).
 
-The build folder of the first development build was gone at the start of
-the next session, so both levels were built again with ``make signoff``
-from commit 8d0e077, whose flow is commit 2e85c21's with the lane
-clock trim, on 2026-12-27 and 28 (the lane from 23:47 UTC, the top's
-final stage at 02:50), at the same thread counts. The lane came out with
-the sign-off figures of the first build to the last digit (setup
-+26.1 ps, hold +4.7 ps, power 0.9663 mW). On that build's two final
-databases (``make cell-mix``):
+On the two final databases of the rebuild (``make cell-mix``):
 
 .. list-table::
    :header-rows: 1
@@ -292,16 +449,22 @@ The former rule passed the same copy at 2.51%.
 What failed or was not checked
 ------------------------------
 
-- The top's ``power_mw`` goal (62.0 mW) is missed at 63.91 mW.
-- Flat skew is over the 1.2 target on this build. The lane clock trim is
-  judged only by the flow's estimate.
+- The top's ``power_mw`` goal (62.0 mW) is missed at 63.91 mW on the
+  first build and at 63.94 mW on the rebuild.
+- Flat skew is over the 1.2 target on the first build (61.6 ps); the
+  rebuild with the lane clock trim meets it (46.0 ps).
+- The rebuild's sign-off ran without ``--record``, so both levels fail
+  ``record`` on ``power_mw``, and the top fails ``levels`` on the lane's
+  verdict.
 - The lane's setup (+26.1 ps) and the top's margin over flops, memories
   and lane pins (+40.5 ps) lost more than 5 ps against 1.1. The causes
   are given above, except for the 7.9 ps on ``smp_valid``.
-- The hand-off was not run on this build. The top's floorplan check
+- The hand-off was not run on the first build, nor its checks on the
+  rebuild. The top's floorplan check
   (``scripts/check_floorplan_top.tcl`` on the placed top) passed, with a
   channel of 10.51 um between each pair of lanes.
 
 Pictures of the routed lane (``runs/dpc_lane-1.2-dev.png``) and top
-(``runs/vidalia_dpc-1.2-dev-final.png``) are from this build, made by
+(``runs/vidalia_dpc-1.2-dev-final.png``) are from the first development
+build, made by
 ``make lane-picture`` and ``make top-picture``.

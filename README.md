@@ -51,12 +51,15 @@ power grid, rebuilt from the RTL with the `ERROR` register in it, a clock
 gate on the lane's write-register branch, a threshold-voltage stage on
 the routed lane, and clock stages that freeze the clock network once the
 tree is built. Its targets are listed in doc/releases.rst (Release 1.2).
-On the first development build (`runs/vidalia_dpc-1.2-dev.rst`) the lane
-passes sign-off and the top passes every check but its `power_mw` goal
-(63.91 mW against 62.0), every own check passes, muted power is 6.83% of
-full load and SLVT 1.40% of cells, and flat skew is 61.6 ps against the
-1.2 target of 60 ps. The lane clock trim of the head brings the skew to
-45.7 ps in the flow's estimate; sign-off has not yet run on it.
+The head's layout flow, that of commit 8d0e077 with the lane clock trim,
+was built by `make signoff` (`runs/vidalia_dpc-1.2-dev.rst`, section
+Rebuild with the lane clock trim). The top misses its `power_mw` goal at
+63.94 mW against 62.0. Every own check passes: flat `clk_core` skew is
+46.0 ps, within the 1.2 target of 60 ps, insertion delay 530.3 ps, muted
+power 6.90% of full load and SLVT 1.42% of cells. That sign-off ran
+without `--record`, so each level also fails `record` on the `power_mw`
+figure that 1.2 lowers, and the top fails `levels` on the lane's verdict;
+every other check passes at both levels.
 
 Sign-off's drc checks a sample of windows. In the 1.1 run it checked 227
 of the die's 1,134 windows, 51 of the middle fence's 136 and 14 of the 28
@@ -236,7 +239,7 @@ target with release 1.0.
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 95.2 to 103.5 ps early, flat, each pin in the skew schedule |
 | Clock latency at the port registers (SS / FF, mean) | reported | samples 473.1 / 294.3 ps, DAC outputs 443.9 / 284.3 ps, AXI inputs 521.5 / 301.9 ps, AXI outputs 521.4 / 301.3 ps (doc/integration.rst) |
 | Hand-off constraints against sign-off's | equal within 1 ps | within 0.001 ps at every port, mode and corner |
-| Hold buffers | < 10% of cell area | 2.33% over all levels, counting only buffers named `holdN`; the rule now counts every hold step's buffers (Own sign-off checks), which reads 3.09% on the 1.2 development build against 2.85% by the former rule (run record of that build, Hold buffers of every hold step) |
+| Hold buffers | < 10% of cell area | 2.33% over all levels in release 1.1, counting only buffers named `holdN`; 3.09% on the 1.2 development build, counting every hold step's buffers |
 | SLVT share | <= 28% of cells | lane 18.08%; top 14.36%; all 17.77% |
 | Muted standard-cell power | <= 15% of full load | 11.35% (7.3122 of 64.4188 mW) |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.064%, VSS 0.988% (lane and top added) |
