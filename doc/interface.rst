@@ -202,11 +202,11 @@ falls against the mute word.
 
 Eight cycles after the first tagged vector of a mute, every stage holds
 tagged vectors. The block then stops the clocks of its datapath and of its
-lanes, and disables the tables' memories, whose clocks keep running. The
+lanes, and disables the tables' memories and stops their clocks. The
 last clocked edge is *E* + 9, and ``STATUS.MUTED`` reads 1 for a read
 accepted at *E* + 10 or later.
-Only the clock trunk up to the root gates, the memories' clock pins, the
-configuration side and leakage still draw power. Term and table writes
+Only the clock trunk up to the root gates, the configuration side and
+leakage still draw power. Term and table writes
 are carried out only in this state.
 
 Registers

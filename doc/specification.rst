@@ -239,6 +239,9 @@ addressed term, which takes its value at *s* + 2. The top acknowledges at
 raises ``ram_load`` at *s*, drives ``we_in`` and ``ce_in`` from *s* + 1,
 and the memory writes at *s* + 2. The memory's ``ce_in`` is ``run`` or
 its write enable. A read of the row being written returns the old data.
+The same signal enables the memory's own clock gate
+(``u_sramN/u_clock_gate``), so the memory's clock pin sees no edge in a
+cycle with ``ce_in`` at 0, and its read data then hold the last row read.
 
 A tagged vector must carry code 32 (``smp_word`` = 0x8000). The lane
 forms the mute word by inverting its ``on`` mask, which is cells
@@ -268,8 +271,8 @@ takes the mute vector and tags it. A drain counter counts the tagged
 vectors, and with the eighth, taken at *E* + 9, every stage holds tagged
 vectors. ``run`` falls at that edge, which closes the root gates of the
 top's datapath banks and of every lane, and the memories' ``ce_in`` falls
-with it. ``STATUS.MUTED`` is ``run`` inverted, and only while it is 1 are
-term and table writes carried out. ``run`` is taken from ``CTRL.MUTE``
+with it, which closes their clock gates. ``STATUS.MUTED`` is ``run``
+inverted, and only while it is 1 are term and table writes carried out. ``run`` is taken from ``CTRL.MUTE``
 itself, so when the bit is cleared ``run`` rises at *E* + 1 together with
 the copy, and T1 takes the port at *E* + 2 with its clock running. A vector
 with ``smp_valid`` low is tagged in the same way but does not stop the
@@ -307,6 +310,13 @@ directly, which kept the branch's 192 gates and the tree buffers that feed
 them switching at full rate while muted: about 40% of the muted power on
 the second-pass netlists (Muted power: where it goes), against the
 requirement that muted power be no more than 15% of full load.
+
+Each table memory is clocked through a clock gate of its own
+(``u_sramN/u_clock_gate``), enabled by the memory's ``ce_in``. The
+memory's clock pin draws its charge on every edge, enabled or not (1.345
+pJ an edge in its Liberty view, 3.03 mW at 1.125 GHz), so an ungated
+memory clock would draw that while the memory is idle: while muted, and
+in every cycle of configuration in which the memory takes no row.
 
 The registers of the write bus (``write_enable``, the cell, index and
 value, 19 flops) sit behind their own gate

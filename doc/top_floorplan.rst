@@ -312,7 +312,9 @@ the logic.
    by a chain that runs down the channel and then along the spine under
    the north lanes, because no horizontal layer is free over a lane.
 #. Each memory clock branches off the lane driver across the spine from
-   its own lane, since its clock pin is at that end of the memory.
+   its own lane, since its clock pin is at that end of the memory. The
+   branch ends at the memory's clock gate, which is locked beside the
+   memory's clock pin and drives nothing else.
 
 The tree builder builds the register trees below a root buffer beside
 each mux and each gate. A bank's registers sit in two clusters, one at

@@ -190,7 +190,7 @@ proc merge_clones {} {
     set block [ord::get_db_block]
     set clones {}
     foreach inst [$block getInsts] {
-        if {[regexp {^clone_[0-9]+_(u_(core|cfg)_clock_mux/u_mux|u_(prefix|pointer|output)_gate/u_icg)$} [$inst getName] -> original]} {
+        if {[regexp {^clone_[0-9]+_(u_(core|cfg)_clock_mux/u_mux|u_(prefix|pointer|output)_gate/u_icg|u_sram[0-7]/u_clock_gate/u_icg)$} [$inst getName] -> original]} {
             lappend clones [list $inst $original]
         }
     }
@@ -313,12 +313,26 @@ puts "cts: [llength $bare] bare ports buffered"
 # Take the lanes and memories off the tree
 # The tree builder would put them on one macro tree with a coarse offset.
 # They are joined again below on a trunk of their own, timed against the
-# built register trees.
+# built register trees. Each memory is clocked through its own clock gate,
+# which drives the memory's clock pin alone, so the gate's clock pin is
+# the memory branch's end.
 set lane_pins {}
 set sram_pins {}
+set sram_gates {}
 for {set index 0} {$index < 8} {incr index} {
     set lane_pin [[$block findInst u_lane$index] findITerm clk]
-    set sram_pin [[$block findInst u_sram$index/u_ram] findITerm clk]
+    set sram_gate [$block findInst u_sram$index/u_clock_gate/u_icg]
+    if {$sram_gate eq "NULL"} { error "cts: u_sram$index has no clock gate" }
+    set gated [[$sram_gate findITerm GCLK] getNet]
+    set gated_loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend gated_loads [[$iterm getInst] getName] }
+    }
+    if {$gated_loads ne [list u_sram$index/u_ram]} {
+        error "cts: u_sram$index clock gate drives $gated_loads, not the memory alone"
+    }
+    set sram_pin [$sram_gate findITerm CLK]
+    dict set sram_gates $index $sram_gate
     $lane_pin disconnect
     $sram_pin disconnect
     dict set lane_pins $index $lane_pin
@@ -511,12 +525,16 @@ dict for {index pin} $lane_pins {
 # The north lane's memory has its clock pin at its south end, next to the
 # south lane's pin, and the other way round, so each memory is fed from
 # the lane driver across the spine from its own lane.
+# Each memory's clock gate is locked beside the memory's clock pin, and the
+# branch's last buffer next to it.
 dict for {index pin} $sram_pins {
-    set point [pin_point $pin]
+    set ram_pin [[$block findInst u_sram$index/u_ram] findITerm clk]
+    set point [pin_point $ram_pin]
     set sram_box [[$block findInst u_sram$index/u_ram] getBBox]
     set sram_centre [ord::dbu_to_microns [expr {([$sram_box xMin] + [$sram_box xMax]) / 2}]]
     set x [expr {[lindex $point 0] + ([lindex $point 0] < $sram_centre ? -2.5 : 2.5)}]
     set end [list $x [lindex $point 1]]
+    lock_at [dict get $sram_gates $index] $end
     set source_lane [expr {($index + 4) % 8}]
     set source_net [dict get $lane_nets $source_lane]
     set net [add_chain $cts(stage_buffer) clock_sram$index $source_net [list $end]]

@@ -371,7 +371,8 @@ proc trim_lane_clocks {} {
 # plus its own mean insertion once for each of its flops. The lane trim
 # moves that latency, so this trim runs after it. Only buffers that drive
 # nothing but the next buffer of the branch, or the memory, are swapped,
-# from the memory back: every other clock pin keeps its arrival.
+# from the memory's clock gate back: every other clock pin keeps its
+# arrival. The gate itself is never swapped.
 proc branch_buffers {iterm} {
     set buffers {}
     set net [$iterm getNet]
@@ -398,7 +399,7 @@ proc trim_memory_clocks {} {
     puts [format "eco: memory clock offsets against a balanced latency of %.1f ps" $balanced]
     set trims {}
     foreach index {0 1 2 3 4 5 6 7} {
-        set clock_iterm [[$block findInst u_sram$index/u_ram] findITerm clk]
+        set clock_iterm [[$block findInst u_sram$index/u_clock_gate/u_icg] findITerm CLK]
         set pin [get_pins u_sram$index/u_ram/clk]
         set buffers [branch_buffers $clock_iterm]
         if {![llength $buffers]} { error "eco: no buffer serves u_sram$index alone" }

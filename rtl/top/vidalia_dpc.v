@@ -434,6 +434,7 @@ module vidalia_dpc (
         .we(sram_we[0]),
         .addr(ram_addr[7:0]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[127:0])
     );
 
@@ -443,6 +444,7 @@ module vidalia_dpc (
         .we(sram_we[1]),
         .addr(ram_addr[15:8]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[255:128])
     );
 
@@ -452,6 +454,7 @@ module vidalia_dpc (
         .we(sram_we[2]),
         .addr(ram_addr[23:16]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[383:256])
     );
 
@@ -461,6 +464,7 @@ module vidalia_dpc (
         .we(sram_we[3]),
         .addr(ram_addr[31:24]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[511:384])
     );
 
@@ -470,6 +474,7 @@ module vidalia_dpc (
         .we(sram_we[4]),
         .addr(ram_addr[39:32]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[639:512])
     );
 
@@ -479,6 +484,7 @@ module vidalia_dpc (
         .we(sram_we[5]),
         .addr(ram_addr[47:40]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[767:640])
     );
 
@@ -488,6 +494,7 @@ module vidalia_dpc (
         .we(sram_we[6]),
         .addr(ram_addr[55:48]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[895:768])
     );
 
@@ -497,6 +504,7 @@ module vidalia_dpc (
         .we(sram_we[7]),
         .addr(ram_addr[63:56]),
         .wdata(stage_data),
+        .test_enable(scan_en),
         .rdata(ram_rdata[1023:896])
     );
 
