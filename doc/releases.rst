@@ -244,33 +244,66 @@ LVT where every path through them keeps a guard band. The clock stage
 freezes the clock network once the tree is built, so later repair can
 neither swap nor move a clock cell, and measures its port budgets again
 in a session of its own on the repaired database.
+Each table memory is clocked through a clock gate of its own, enabled
+by the memory's ``ce_in``, since the memory's clock pin draws its charge
+on every edge, enabled or not.
 
 State before the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The head's layout flow, that of commit 8d0e077 with the lane clock trim,
-was built by ``make signoff`` (``runs/vidalia_dpc-1.2-dev.rst``, section
-Rebuild with the lane clock trim). On that build every own check passes,
-and it meets the muted-power target (6.90%), the own check's full-load
-figure (58.13 mW), the SLVT target (1.42% over all levels), the flat
-``clk_core`` skew (46.0 ps), the insertion delay (530.3 ps), the memory
-offsets (97.3 to 105.9 ps early, trimmed by an idempotent trim) and the
-clock-change report, and every margin stays at least 0. One target is
-missed on it:
+The head's layout flow, that of commit bb71a24, which clocks each table
+memory through a clock gate of its own enabled by the memory's ``ce_in``
+(specification, section Clocks, resets and modes), was built on 2026-12-28
+(``runs/vidalia_dpc-1.2-dev.rst``, section Build with gated memory
+clocks). Both levels pass sign-off, the lane with 27 checks and the top
+with 30, each run with ``--record``, and every own check passes. The build
+meets every target of 1.2:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 40 30 30
 
    * - Target
+     - 1.2 target
      - Figure of the head's build
-     - What limits it, and the next attempt
-   * - Sign-off ``power_mw`` at most 62.0 mW
-     - 63.94 mW
-     - Sign-off reads power at the typical corner, where the
-       threshold-voltage stage saves little, and the memories take
-       53.39 mW of the total, so the standard cells must come down from
-       10.56 to 8.61 mW. Half of a lane's clock-buffer power (0.134 of
-       0.266 mW) is in 17 BUFx12f delay buffers that balance the datapath
-       gate against the term gates. Smaller delay cells at the lane's tree
-       stage are the next attempt.
+   * - Sign-off ``power_mw`` of the top
+     - at most 62.0 mW
+     - 41.91 mW
+   * - Muted standard-cell power, share of full load
+     - at most 8.0%
+     - 6.72% (3.8961 of 57.9910 mW)
+   * - Full-load standard-cell power of the own check
+     - below 64.42 mW
+     - 57.99 mW
+   * - SLVT share of cells over all levels
+     - at most 10%
+     - 1.38% (lane 0.24%, top 14.19%)
+   * - Flat ``clk_core`` skew
+     - at most 60 ps
+     - 42.5 ps
+   * - Insertion delay, any flop or memory clock pin
+     - at most 600 ps
+     - 528.2 ps
+   * - Memory clock offset
+     - 100 ps early within 20 ps
+     - 87.8 to 104.1 ps early; the trim changes nothing when run on its
+       own result
+   * - Clock cells changed after the tree stage
+     - only swaps of named steps
+     - lane none; top 18, each made by the lane or the memory trim
+   * - Setup and hold, every level and flat
+     - at least 0
+     - flat setup +22.0 ps func, hold +4.5 ps in both modes; top hold
+       +4.1 ps (sign-off)
+   * - Hold buffers, IR drop, lane utilization, channels
+     - under 10%, rail budgets, 52%, at most 12 um
+     - 3.05%, VDD 0.692% and VSS 0.804%, 52.03%, 10.51 um (channels from
+       the floorplan check of commit 8d0e077; the floorplan is unchanged)
+
+``power_mw`` is the mean over the bench's ``workload`` run (3,966 ns),
+in which the memories are enabled in about a tenth of the cycles: while
+tables are written and while samples stream. Each memory's clock pin
+draws 3.03 mW while its memory is enabled, so at full load, with every
+memory enabled in every cycle, the memories' clock power is the same as
+without the gates, about 21.9 mW more than in the workload's mean. The
+gates save power while muted and while configuring.

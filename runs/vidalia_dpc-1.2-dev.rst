@@ -1,9 +1,11 @@
 Vidalia-DPC release 1.2, development builds
 ===========================================
 
-This record holds two builds of release 1.2. The first development build
-is described first; the rebuild of the head's layout flow, with the lane
-clock trim, follows in section Rebuild with the lane clock trim.
+This record holds three builds of release 1.2. The first development
+build is described first; the rebuild of the layout flow with the lane
+clock trim follows in section Rebuild with the lane clock trim, and the
+build with a clock gate on each table memory in section Build with gated
+memory clocks.
 
 The first development build is the first one of release 1.2 from the
 RTL, with the ``ERROR`` register in the RTL, the gated write-register
@@ -446,25 +448,197 @@ all levels. The check failed on the hold-buffer share alone, 14.72%,
 with the resizer's ``holdN`` buffers at 2.52%, and the target passed.
 The former rule passed the same copy at 2.51%.
 
+Build with gated memory clocks
+------------------------------
+
+Commit bb71a24 clocks each table memory through a clock gate of its own,
+enabled by the memory's ``ce_in``, and ends each memory branch of the
+top's tree at that gate. The rebuild's sign-off power report
+(``power/instances.tsv``) gave each memory 3.03 mW of internal power on
+its clock pin, 1.345 pJ for each rising and each falling edge of an
+ungated ``clk_core``, and ``power_mw`` missed its goal at 63.94 mW.
+
+The build ran on 2026-12-28 at the same thread counts. The lane came from
+``make signoff`` in a second clone of commit 857eff2, from 14:19 UTC to
+its hand-off by 14:51. Commit bb71a24 changes no input of the lane's
+stages, so in the clone of bb71a24, with that lane's build folder copied
+in, make reran none of the lane's stages. The top ran from synthesis at
+14:52 to its hand-off at 15:36 (``make top-final top-handoff``). The
+lane's sign-off ran with ``--record`` in that clone from 15:08 to 15:19
+(``make signoff-lane SIGNOFF_RECORD=--record``), and the top's from 15:37
+to 16:18 (``signoff run signoff/vidalia_dpc.toml -j 8 --record``). The own
+checks, the reports and ``make power-split``, the rest of ``make
+signoff``, ran from 16:19 to 16:56. The clone of 857eff2 was stopped in
+its top's sign-off.
+
+Sign-off verdicts, from the two runs' summaries:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dpc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vidalia_dpc: 30 passed; not applicable: frozen, antenna, faults, record
+
+The committed ``runs/signoff.csv`` holds the figures that these two runs
+recorded. ``record`` was not compared in them, since a run with
+``--record`` writes the figures instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Rebuild with the lane clock trim
+     - Build with gated memory clocks
+   * - Lane verdict
+     - FAIL on ``record`` alone; 27 checks passed
+     - PASS, 27 checks (``record`` writing)
+   * - Top verdict
+     - FAIL on ``levels``, ``goals`` and ``record``; 28 checks passed
+     - PASS, 30 checks (``record`` writing)
+   * - Lane setup / hold, func
+     - +26.1 / +4.7 ps
+     - +26.1 / +4.7 ps
+   * - Lane power (TT, workload)
+     - 0.966 mW
+     - 0.965 mW
+   * - Top setup, func, SS
+     - 0 ps at a borrowing scan lockup latch
+     - 0 ps at a borrowing scan lockup latch
+   * - Top hold, FF
+     - +2.7 ps
+     - +4.1 ps
+   * - Top ``power_mw``
+     - 63.94 mW
+     - 41.91 mW
+   * - Memories, lanes and top's own cells in ``power_mw``
+     - 53.39, 7.73 and 2.83 mW
+     - 31.50, 7.72 and 2.69 mW
+   * - Top IR drop
+     - 0.956%
+     - 0.643%
+
+Each memory's clock pin now draws 0.291 mW in the workload's mean
+(against 3.03 mW), so the memories are enabled in about 9.6% of the
+workload's 3,966 ns. The memories' figure holds the 3.5 mW that the
+configuration counts for each memory. At full load, with every memory
+enabled in every cycle, the memories' clock power is what it was without
+the gates. The lane's power moved by 0.0015 mW because the memories' read
+data now hold the last row read in a cycle with ``ce_in`` at 0, where the
+model gave unknown values before.
+
+Every own check passed (``make own-checks``), and so did ``make
+power-split``. Lines from their logs:
+
+.. code-block:: text
+
+   clock_insertion: PASS insertion 528.2 ps (at most 600) at u_lane3/u_input.ram_addr[1]$_DFF_P_/CLK
+   clock_insertion: PASS skew/clk_core 42.5 ps (at most 100) over 24307 flops, 485.7 ps at u_lane1/u_term_bank.cell_terms[47].term_flops[0].value[5]$_DFF_P_/CLK to 528.2 ps at u_lane3/u_input.ram_addr[1]$_DFF_P_/CLK
+   flat_timing: PASS hold/func/fast WNS 4.5 ps, TNS 0.0 ps
+   flat_timing: PASS hold/shift/fast WNS 4.5 ps, TNS 0.0 ps
+   setup_margins: PASS setup/flat/func/slow WNS over flops and memories 22.0 ps
+   setup_margins: PASS setup/top/func/slow WNS over flops and memories 43.9 ps
+   setup_margins: PASS setup/lane/func/slow WNS over flops and memories 35.6 ps
+   muted_power: standard-cell power at slow, full load 57.9910 mW, muted 3.8961 mW
+   muted_power: PASS ratio muted 6.72% of full load (at most 15%)
+   cell_mix: PASS hold_area 3.05% of cell area (under 10%), 9194 buffers over all levels
+   cell_mix: PASS slvt/all 1.38% of 125549 cells (at most 28%)
+   ir_total: PASS drop/VDD 0.692 % (at most 3), lane 0.124 + top 0.568, 4.85 mV
+   ir_total: PASS drop/VSS 0.804 % (at most 3), lane 0.162 + top 0.643, 5.63 mV
+   skew_schedule: SUMMARY PASS, 0 misses over 1 groups
+   clock_network_diff: SUMMARY PASS, 0 unexplained changes, 18 made by named steps, 0 allowances not seen, 256 clock-network cells
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Rebuild with the lane clock trim
+     - Build with gated memory clocks
+   * - Flat hold, both modes, FF
+     - +2.7 ps
+     - +4.5 ps
+   * - Flat setup over flops and memories, func / shift
+     - +20.8 / +779.0 ps
+     - +22.0 / +780.8 ps
+   * - Top setup over flops and memories, func
+     - +46.3 ps
+     - +43.9 ps (lane pins +45.3 ps)
+   * - Worst enable of a top clock gate, func
+     - not recorded
+     - +135.5 ps (``u_output_gate``); no memory gate's is smaller
+   * - Insertion delay
+     - 530.3 ps
+     - 528.2 ps
+   * - Flat ``clk_core`` skew
+     - 46.0 ps
+     - 42.5 ps
+   * - Memory clock offsets
+     - 97.3 to 105.9 ps early
+     - 87.8 to 104.1 ps early
+   * - Muted power, share of full load
+     - 6.90% (4.0134 of 58.1340 mW)
+     - 6.72% (3.8961 of 57.9910 mW)
+   * - SLVT share over all levels
+     - 1.42% (lane 0.24%, top 14.41%)
+     - 1.38% (lane 0.24%, top 14.19%)
+   * - Hold buffers, share of cell area
+     - 3.09%
+     - 3.05%
+   * - Static IR drop, lane and top added
+     - VDD 1.079%, VSS 1.026%
+     - VDD 0.692%, VSS 0.804%
+   * - Scan chains
+     - every chain shifts
+     - every chain shifts
+   * - Clock changes after the tree stage
+     - lane none; top 21, each made by the lane or the memory trim
+     - lane none; top 18, each made by the lane or the memory trim
+
+The top's timing ECO trimmed the lane clock pins from 268.7 to 284.9 ps
+to 263.4 to 268.9 ps with 12 flavour swaps, and the memory branches with
+6 (the flow's log, ``5_eco_clock_func_SS.log``). The routed offset of
+``u_sram4`` stood at 70.9 ps early, outside the 20 ps window; its four
+branch buffers took it to 87.2 ps, and the trim can take it no further,
+since each of them is at SLVT. Every other memory stands within 6.5 ps of
+its schedule. The muted-power split moved most in the top's clock
+buffers, muted 0.838 against 0.959 mW. ``make lane-vt-bad`` failed the
+threshold-voltage stage's verification on its bad swap list, and ``make
+top-trimcheck-bad`` failed the trim check on a schedule 30 ps off (18
+buffers would swap), as both must.
+
+Not run on this build: sign-off with ``--release``, the hand-off checks
+of ``make handoff`` (the views were written, not read back or compared),
+``make eco-paths`` and the top's floorplan check. The sign-off, own
+checks and reports ran as the parts of ``make signoff``, in the order
+that it runs them, not as one ``make signoff`` from an empty folder. The
+pictures ``runs/dpc_lane-1.2-dev.png`` and
+``runs/vidalia_dpc-1.2-dev-final.png`` are from this build, made by
+``make lane-picture`` and ``make top-picture``.
+
 What failed or was not checked
 ------------------------------
 
 - The top's ``power_mw`` goal (62.0 mW) is missed at 63.91 mW on the
-  first build and at 63.94 mW on the rebuild.
+  first build and at 63.94 mW on the rebuild, and met at 41.91 mW on the
+  build with gated memory clocks. That figure is the workload's mean; at
+  full load the memories' clock power is unchanged by the gates.
 - Flat skew is over the 1.2 target on the first build (61.6 ps); the
-  rebuild with the lane clock trim meets it (46.0 ps).
+  later builds meet it (46.0 and 42.5 ps).
 - The rebuild's sign-off ran without ``--record``, so both levels fail
   ``record`` on ``power_mw``, and the top fails ``levels`` on the lane's
   verdict.
 - The lane's setup (+26.1 ps) and the top's margin over flops, memories
   and lane pins (+40.5 ps) lost more than 5 ps against 1.1. The causes
   are given above, except for the 7.9 ps on ``smp_valid``.
+- ``u_sram4``'s clock stands 87.8 ps early on the build with gated memory
+  clocks, within the 20 ps window but 12.2 ps from its schedule, where
+  the other memories stand within 6.5 ps.
 - The hand-off was not run on the first build, nor its checks on the
-  rebuild. The top's floorplan check
-  (``scripts/check_floorplan_top.tcl`` on the placed top) passed, with a
-  channel of 10.51 um between each pair of lanes.
-
-Pictures of the routed lane (``runs/dpc_lane-1.2-dev.png``) and top
-(``runs/vidalia_dpc-1.2-dev-final.png``) are from the first development
-build, made by
-``make lane-picture`` and ``make top-picture``.
+  later builds. The top's floorplan check
+  (``scripts/check_floorplan_top.tcl`` on the placed top) passed on the
+  rebuild, with a channel of 10.51 um between each pair of lanes.

@@ -48,18 +48,21 @@ commits (Running, below).
 **Release 1.2, in development.** The head of `main` builds release 1.2:
 the same function, ports, clocks, outline, pin plan, fences, memories and
 power grid, rebuilt from the RTL with the `ERROR` register in it, a clock
-gate on the lane's write-register branch, a threshold-voltage stage on
-the routed lane, and clock stages that freeze the clock network once the
+gate on the lane's write-register branch and on each table memory, a
+threshold-voltage stage on the routed lane, and clock stages that freeze the clock network once the
 tree is built. Its targets are listed in doc/releases.rst (Release 1.2).
-The head's layout flow, that of commit 8d0e077 with the lane clock trim,
-was built by `make signoff` (`runs/vidalia_dpc-1.2-dev.rst`, section
-Rebuild with the lane clock trim). The top misses its `power_mw` goal at
-63.94 mW against 62.0. Every own check passes: flat `clk_core` skew is
-46.0 ps, within the 1.2 target of 60 ps, insertion delay 530.3 ps, muted
-power 6.90% of full load and SLVT 1.42% of cells. That sign-off ran
-without `--record`, so each level also fails `record` on the `power_mw`
-figure that 1.2 lowers, and the top fails `levels` on the lane's verdict;
-every other check passes at both levels.
+The head's layout flow, that of commit bb71a24, which clocks each table
+memory through a clock gate of its own, was built on 2026-12-28
+(`runs/vidalia_dpc-1.2-dev.rst`, section Build with gated memory clocks):
+SIGNOFF PASS at both levels, each run with `--record`, whose figures are
+in `runs/signoff.csv`, and every own check passes. The top's `power_mw`
+is 41.91 mW against the goal of 62.0; it is the mean over the bench's
+workload, in which the memories are enabled in about a tenth of the
+cycles, and at full load the memories' clock power is what it was
+without the gates. Flat `clk_core` skew is 42.5 ps, within the 1.2
+target of 60 ps, insertion delay 528.2 ps, muted power 6.72% of full
+load and SLVT 1.38% of cells. The release run, with `--release` and the
+hand-off checks, has not run on it.
 
 Sign-off's drc checks a sample of windows. In the 1.1 run it checked 227
 of the die's 1,134 windows, 51 of the middle fence's 136 and 14 of the 28
@@ -68,12 +71,15 @@ area is covered at the metal layers by the router's rule check, which
 sign-off's routing runs over the whole die, and at the cells' base layers
 by lvs.
 
-The RTL was frozen at commit 3c12ff5 and changed three times since, each
+The RTL was frozen at commit 3c12ff5 and changed four times since, each
 for the reason that its message names: at commit a52b725, because the
 muted-power analysis (Muted power: where it goes) found 40% of muted
 power in the lane's ungated term-write branch; at commit b5a478b, which
-puts release 1.1's `ERROR` register into the RTL; and at commit 8fdd884,
-which gates the lane's write-register branch for the same analysis. A
+puts release 1.1's `ERROR` register into the RTL; at commit 8fdd884,
+which gates the lane's write-register branch for the same analysis; and
+at commit bb71a24, which clocks each table memory through a gate enabled
+by its `ce_in`, because sign-off's power report charged each memory's
+clock pin on every edge while the memory was idle. A
 later RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
@@ -239,7 +245,7 @@ target with release 1.0.
 | Memory clock offset | 100 ps early within 20 ps, <= 150 ps | 95.2 to 103.5 ps early, flat, each pin in the skew schedule |
 | Clock latency at the port registers (SS / FF, mean) | reported | samples 473.1 / 294.3 ps, DAC outputs 443.9 / 284.3 ps, AXI inputs 521.5 / 301.9 ps, AXI outputs 521.4 / 301.3 ps (doc/integration.rst) |
 | Hand-off constraints against sign-off's | equal within 1 ps | within 0.001 ps at every port, mode and corner |
-| Hold buffers | < 10% of cell area | 2.33% over all levels in release 1.1, counting only buffers named `holdN`; 3.09% on the 1.2 development build, counting every hold step's buffers |
+| Hold buffers | < 10% of cell area | 2.33% over all levels in release 1.1, counting only buffers named `holdN`; 3.05% on the 1.2 build with gated memory clocks, counting every hold step's buffers |
 | SLVT share | <= 28% of cells | lane 18.08%; top 14.36%; all 17.77% |
 | Muted standard-cell power | <= 15% of full load | 11.35% (7.3122 of 64.4188 mW) |
 | Static IR drop | <= 3% per rail (lane 1%, top 2%) | VDD 1.064%, VSS 0.988% (lane and top added) |
