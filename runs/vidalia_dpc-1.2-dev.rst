@@ -611,12 +611,27 @@ threshold-voltage stage's verification on its bad swap list, and ``make
 top-trimcheck-bad`` failed the trim check on a schedule 30 ps off (18
 buffers would swap), as both must.
 
+Once these figures were recorded and committed (commit 294df94), one
+``make signoff`` ran in a fresh clone of that commit with an empty build
+folder, from 17:04 to 19:35 UTC on 2026-12-28, at the same thread
+counts and without ``--record``. It exited with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vidalia_dpc: 31 passed; not applicable: frozen, antenna, faults
+   own-checks: PASS
+   power_split: SUMMARY PASS, 0 misses, 115 s
+
+Both levels passed ``record`` against the committed figures, the top with
+``power_mw`` at 41.911 mW and the lane at 0.96479 mW, and the own checks
+gave the figures above to the last digit.
+
 Not run on this build: sign-off with ``--release``, the hand-off checks
 of ``make handoff`` (the views were written, not read back or compared),
-``make eco-paths`` and the top's floorplan check. The sign-off, own
-checks and reports ran as the parts of ``make signoff``, in the order
-that it runs them, not as one ``make signoff`` from an empty folder. The
-pictures ``runs/dpc_lane-1.2-dev.png`` and
+``make eco-paths`` and the top's floorplan check. For the recorded
+figures the sign-off, own checks and reports ran as the parts of ``make
+signoff``; the one ``make signoff`` above repeated them. The pictures ``runs/dpc_lane-1.2-dev.png`` and
 ``runs/vidalia_dpc-1.2-dev-final.png`` are from this build, made by
 ``make lane-picture`` and ``make top-picture``.
 
