@@ -257,7 +257,9 @@ memory through a clock gate of its own enabled by the memory's ``ce_in``
 (``runs/vidalia_dpc-1.2-dev.rst``, section Build with gated memory
 clocks). Both levels pass sign-off, the lane with 27 checks and the top
 with 30, each run with ``--record``, and every own check passes. The build
-meets every target of 1.2:
+meets every target of 1.2 but one part of one: every setup and hold margin
+is at least 0, but four of them lost more than 5 ps against 1.1 without a
+traced cause.
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +294,91 @@ meets every target of 1.2:
      - only swaps of named steps
      - lane none; top 18, each made by the lane or the memory trim
    * - Setup and hold, every level and flat
-     - at least 0
-     - flat setup +22.0 ps func, hold +4.5 ps in both modes; top hold
-       +4.1 ps (sign-off)
+     - at least 0, each margin compared with 1.1 and any loss of more
+       than 5 ps explained
+     - at least 0: flat setup +22.0 ps func, hold +4.5 ps in both modes;
+       top hold +4.1 ps (sign-off). Missed in part, since four losses
+       have no traced cause (run record, section Margins against 1.1):
+       the lane's setup over flops (+35.6 ps against +51.6, 16.0 ps
+       lost), the top's setup over flops and memories (+43.9 against
+       +53.8, 9.9 ps), 30.5 ps of the 39.9 ps lost at the top's lane pins
+       (+45.3 against +85.2) and the core reset's recovery (+780.8,
+       +818.5 and +832.2 ps at SS, TT and FF, 7.9, 6.4 and 7.1 ps lost).
+       The lane's sign-off setup (+26.1 against +35.5) has its cause.
+   * - Hold buffers, IR drop, lane utilization, channels
+     - 2.33%, 1.064%, 51.99%, 10.512 um
+     - under 10% of cell area, within the rail budgets, 52%, at most
+       12 um
+
+The power work follows the record "Muted power: where it goes". The
+lane's write-register branch (19 registers behind a balancing chain of
+11 buffers, clocked at full rate while muted) gets a clock gate in the
+RTL, and a threshold-voltage stage on the routed lane swaps SLVT cells to
+LVT where every path through them keeps a guard band. The clock stage
+freezes the clock network once the tree is built, so later repair can
+neither swap nor move a clock cell, and measures its port budgets again
+in a session of its own on the repaired database.
+Each table memory is clocked through a clock gate of its own, enabled
+by the memory's ``ce_in``, since the memory's clock pin draws its charge
+on every edge, enabled or not.
+
+State before the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head's layout flow, that of commit bb71a24, which clocks each table
+memory through a clock gate of its own enabled by the memory's ``ce_in``
+(specification, section Clocks, resets and modes), was built on 2026-12-28
+(``runs/vidalia_dpc-1.2-dev.rst``, section Build with gated memory
+clocks). Both levels pass sign-off, the lane with 27 checks and the top
+with 30, each run with ``--record``, and every own check passes. The build
+meets every target of 1.2 but one part of one: every setup and hold margin
+is at least 0, but four of them lost more than 5 ps against 1.1 without a
+traced cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - 1.2 target
+     - Figure of the head's build
+   * - Sign-off ``power_mw`` of the top
+     - at most 62.0 mW
+     - 41.91 mW
+   * - Muted standard-cell power, share of full load
+     - at most 8.0%
+     - 6.72% (3.8961 of 57.9910 mW)
+   * - Full-load standard-cell power of the own check
+     - below 64.42 mW
+     - 57.99 mW
+   * - SLVT share of cells over all levels
+     - at most 10%
+     - 1.38% (lane 0.24%, top 14.19%)
+   * - Flat ``clk_core`` skew
+     - at most 60 ps
+     - 42.5 ps
+   * - Insertion delay, any flop or memory clock pin
+     - at most 600 ps
+     - 528.2 ps
+   * - Memory clock offset
+     - 100 ps early within 20 ps
+     - 87.8 to 104.1 ps early; the trim changes nothing when run on its
+       own result
+   * - Clock cells changed after the tree stage
+     - only swaps of named steps
+     - lane none; top 18, each made by the lane or the memory trim
+   * - Setup and hold, every level and flat
+     - at least 0, each margin compared with 1.1 and any loss of more
+       than 5 ps explained
+     - at least 0: flat setup +22.0 ps func, hold +4.5 ps in both modes;
+       top hold +4.1 ps (sign-off). Missed in part: four losses have no
+       traced cause (run record, section Margins against 1.1), the lane's setup over flops (+35.6 ps against +51.6,
+       16.0 ps lost), the top's setup over flops and memories (+43.9
+       against +53.8, 9.9 ps), 30.5 ps of the 39.9 ps lost at the top's
+       lane pins (+45.3 against +85.2) and the core reset's recovery
+       (+780.8, +818.5 and +832.2 ps at SS, TT and FF, 7.9, 6.4 and
+       7.1 ps lost). The lane's sign-off setup (+26.1 against +35.5) has
+       its cause.
    * - Hold buffers, IR drop, lane utilization, channels
      - under 10%, rail budgets, 52%, at most 12 um
      - 3.05%, VDD 0.692% and VSS 0.804%, 52.03%, 10.51 um (channels from

@@ -635,6 +635,139 @@ signoff``; the one ``make signoff`` above repeated them. The pictures ``runs/dpc
 ``runs/vidalia_dpc-1.2-dev-final.png`` are from this build, made by
 ``make lane-picture`` and ``make top-picture``.
 
+Margins against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The 1.2 target for setup and hold (Releases, section Targets of 1.2) is
+at least 0, with each margin compared with 1.1 and any loss of more than
+5 ps explained. The table compares every margin that the records of 1.1
+give with the figure of this build: sign-off's from the clean ``make
+signoff`` run above (``slack`` items and ``runs/signoff.csv``), the own
+checks' from the same run. Every margin is at least 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Margin
+     - 1.1
+     - This build
+     - Change
+   * - Lane setup, func, SS (sign-off; a term clock gate's enable)
+     - +35.5 ps
+     - +26.1 ps
+     - -9.4 ps, cause below
+   * - Lane setup over flops, func, SS (own check)
+     - +51.6 ps
+     - +35.6 ps
+     - -16.0 ps, cause not traced
+   * - Lane setup over flops, shift, SS (own check)
+     - +2,748.3 ps
+     - +2,765.3 ps
+     - +17.0 ps
+   * - Lane hold, FF (sign-off)
+     - +5.0 ps
+     - +4.7 ps
+     - -0.3 ps
+   * - Top setup over flops and memories, func, SS (own check)
+     - +53.8 ps
+     - +43.9 ps
+     - -9.9 ps, cause not traced
+   * - Top setup at the lane pins, func, SS (own check)
+     - +85.2 ps
+     - +45.3 ps
+     - -39.9 ps, 9.4 ps of it explained below, the rest not traced
+   * - Top setup, func, SS / TT / FF (sign-off)
+     - 0 / 0 / +53.4 ps
+     - 0 / +11.4 / +80.5 ps
+     - none lost; 0 at SS is a borrowing scan lockup latch
+   * - Reset recovery, ``core_rst_n`` to the core reset synchronizer,
+       SS / TT / FF (sign-off, both modes; in 1.1 the top's shift setup
+       figure)
+     - +788.7 / +824.9 / +839.3 ps
+     - +780.8 / +818.5 / +832.2 ps
+     - -7.9 / -6.4 / -7.1 ps, cause not traced
+   * - Top hold, FF / TT / SS (sign-off, both modes)
+     - +5.3 / +12.8 / +24.8 ps
+     - +4.1 / +12.9 / +25.9 ps
+     - -1.2 ps at FF
+   * - Flat setup over flops and memories, func, SS
+     - +9.9 ps
+     - +22.0 ps
+     - +12.1 ps
+   * - Flat hold, FF / SS, both modes
+     - +5.0 / +23.8 ps
+     - +4.5 / +21.2 ps
+     - -0.5 / -2.6 ps
+
+The 1.1 figures are those of the record of release 1.1 and of the
+excerpt of its release run's console logs, and for the lane pins the
+first development build's reading of 1.1 (section Own checks). The top's
+and the flat shift figures over flops and memories equal the recovery
+row at SS, 788.7 ps in 1.1 and 780.8 ps on this build, and the flat
+shift figure at FF equals it too (839.3 and 832.2 ps).
+
+The paths below are from ``report_checks -format full_clock_expanded``
+(openroad) on sign-off's final layouts and parasitics of the same run,
+with the committed constraints; each slack equals the own checks' or
+sign-off's figure.
+
+- Lane setup, sign-off (+26.1 ps): the path of the first build, ``rst_n``
+  to a term clock gate's enable. Its placement buffer ``place476`` carries
+  23.0 fF with a 147.9 ps slew and 182.1 ps of delay, as on the first
+  build, against 15.7 fF and 105 ps in 1.1.
+- Top setup at the lane pins (+45.3 ps): ``u_core_reset_sync/second_stage``
+  to ``u_lane0/rst_n``. The first build's record gives as its cause the
+  lane's slower reset tree, which the lane's slow timing view carries to
+  the pin as a setup time (220.4 ps on this build). That tree lost 9.4 ps
+  inside the lane (previous item), which accounts for about as much at
+  the pin; the cause of the other 30.5 ps against 1.1 was not traced. On
+  the top's side of the pin, the synchronizer is clocked at 514.6 ps
+  (late arrival), the reset reaches the pin 328.8 ps later through the
+  synchronizer, an inverter and four buffers, and the lane's clock pin is
+  clocked at 233.1 ps (early arrival).
+- Lane setup over flops (+35.6 ps): ``rst_n`` to
+  ``u_term_bank.cell_terms[46].term_flops[0].value[8]``. The input's
+  delay counts from an input register's clock pin
+  (``u_input.prev_code[0]``, 251.4 ps), and the term flop, behind the
+  term-bank branch gate and its own term gate, is clocked at 197.0 ps,
+  54.4 ps before that register.
+  The reset reaches the flop 393.2 ps after the input delay, through a
+  buffer, an inverter, ``place468`` (BUFx3, 15 loads, 30.4 fF, 133.7 ps
+  slew), a NOR2x2 at RVT (121.0 ps) and two buffers.
+- Top setup over flops and memories (+43.9 ps):
+  ``u_core_reset_sync/second_stage`` to ``u_output_bank/dac_sel[486]``,
+  the core reset into the output bank. The synchronizer is clocked at
+  514.6 ps (its late arrival) on the core branch, behind 11 balancing
+  buffers, and the output register at 423.3 ps (its early arrival,
+  behind the output gate), with 14.1 ps taken back as common path. The
+  reset takes 614.6 ps from the synchronizer's clock pin to the
+  register's input, through an inverter, 11 buffers and a NAND2. The path ``smp_valid`` to
+  ``u_prefix/sample[117]``, whose loss on the first build was not traced,
+  has +56.6 ps on this build.
+- Reset recovery (+780.8 ps at SS): ``core_rst_n`` to
+  ``u_core_reset_sync/second_stage``, under the 888.9 ps maximum delay
+  that the constraints set on the reset input in both modes. The reset
+  arrives in 106.7 ps: 79.6 ps to the output of
+  ``port_buffer_core_rst_n`` (BUFx2, four loads, 15.3 fF) and 27.1 ps of
+  wire from it to the synchronizer. The second stage, an SLVT flop, needs
+  1.3 ps of recovery time. The first stage, an LVT flop on the same net with the
+  same arrival, has a recovery time of -19.8 ps and keeps 801.9 ps. At FF
+  the path arrives in 58.8 ps and keeps 832.2 ps, and the first stage
+  keeps 843.4 ps. The second stage is LVT in the tree stage's database
+  and SLVT after the first repair session that follows it; the top's worst
+  flop paths start at its output.
+
+Release 1.1's layouts and timing reports were not kept, and its records
+give these margins as figures, not as paths. The causes of four losses
+against 1.1 are therefore not traced: the lane's flops (16.0 ps), the
+top's flops (9.9 ps), 30.5 ps of the 39.9 ps at the lane pins, and the
+reset recovery (7.9, 6.4 and 7.1 ps at SS, TT and FF). The recovery
+lost nearly the same time at all three corners, which fits a longer wire
+better than a slower cell, but that was not checked against 1.1. This
+build therefore misses the part of the 1.2 target that asks each such
+loss to be explained.
+
 What failed or was not checked
 ------------------------------
 
@@ -647,9 +780,20 @@ What failed or was not checked
 - The rebuild's sign-off ran without ``--record``, so both levels fail
   ``record`` on ``power_mw``, and the top fails ``levels`` on the lane's
   verdict.
-- The lane's setup (+26.1 ps) and the top's margin over flops, memories
-  and lane pins (+40.5 ps) lost more than 5 ps against 1.1. The causes
-  are given above, except for the 7.9 ps on ``smp_valid``.
+- Four margins of the build with gated memory clocks lost more than 5 ps
+  against 1.1 without a traced cause (section Margins against 1.1): the
+  lane's setup over flops (+35.6 ps against +51.6), the top's setup over
+  flops and memories (+43.9 against +53.8), 30.5 ps of the top's setup
+  at the lane pins (+45.3 against +85.2), and the core reset's recovery
+  (+780.8, +818.5 and +832.2 ps against +788.7, +824.9 and +839.3 at SS,
+  TT and FF, which is also the top's and the flat shift figure). The
+  build misses that part of the 1.2 setup and hold target. The lane's
+  sign-off setup (+26.1 against +35.5) lost more than 5 ps with its cause
+  given.
+- On the first build, the top's margin over flops, memories and lane
+  pins (+40.5 ps) lost more than 5 ps against 1.1, and the 7.9 ps lost on
+  ``smp_valid`` was not traced; that path has +56.6 ps on the build with
+  gated memory clocks.
 - ``u_sram4``'s clock stands 87.8 ps early on the build with gated memory
   clocks, within the 20 ps window but 12.2 ps from its schedule, where
   the other memories stand within 6.5 ps.

@@ -61,9 +61,12 @@ workload, in which the memories are enabled in about a tenth of the
 cycles, and at full load the memories' clock power is what it was
 without the gates. Flat `clk_core` skew is 42.5 ps, within the 1.2
 target of 60 ps, insertion delay 528.2 ps, muted power 6.72% of full
-load and SLVT 1.38% of cells. One `make signoff` from an empty build
-folder on commit 294df94 then gave SIGNOFF PASS at both levels, `record`
-included, and every own check passed. The release run, with `--release`
+load and SLVT 1.38% of cells. Every setup and hold margin is at least
+0, but four of them lost more than 5 ps against 1.1 without a traced
+cause, so the build misses that part of the 1.2 timing target
+(doc/releases.rst, State before the release run). One `make signoff`
+from an empty build folder on commit 294df94 then gave SIGNOFF PASS at
+both levels, `record` included, and every own check passed. The release run, with `--release`
 and the hand-off checks, has not run on it.
 
 Sign-off's drc checks a sample of windows. In the 1.1 run it checked 227
